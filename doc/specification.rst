@@ -1,0 +1,345 @@
+Soapstone-PNC specification
+===========================
+
+Soapstone-PNC removes oscillator phase noise from one 400 MHz carrier of a
+millimeter-wave uplink. It sits between the equalizer and the demapper, takes
+up to four DFT-s-OFDM allocations in each 120 kHz symbol, and returns each
+allocation as de-spread time-domain samples with the phase noise removed. It is
+built in ASAP7 at 1.0625 GHz (``clk`` period 0.941 ns).
+
+Four identical lanes (``pnc_lane``, hardened once and placed four times as
+``u_lane0`` to ``u_lane3``) do the signal processing, one allocation each. The
+top (``pnc_top``) distributes the ingress stream, generates the pilot sequence,
+holds the register port and returns the lane outputs in allocation order.
+Allocation ``k`` of a symbol (its ``SLOT``) goes to lane ``k``. The ports,
+formats and registers are given in the interface description. This document
+gives the function, bit for bit, and the structure that implements it.
+
+The reference model (``model/pnc_model.py``) implements this document. Where
+the two disagree, the document is to be corrected or the model fixed, and the
+RTL follows the model.
+
+Number formats
+--------------
+
+=================== ================================================================
+Quantity            Format
+=================== ================================================================
+sample              16-bit two's complement I and Q
+block exponent E    integer; a block of samples ``s`` represents ``s * 2**E``
+twiddle, ``w0``     16-bit two's complement I and Q, 15 fraction bits
+ICI side tap        8-bit two's complement I and Q, 7 fraction bits
+angle               16-bit binary angle, 2**16 is one turn; 24 bits inside the lane
+=================== ================================================================
+
+``sat16(v)`` clamps to -32768 to 32767. ``>>>`` is an arithmetic shift right
+(floor). Products and sums are exact integers unless a rounding is written out.
+The complex product with rounding, used everywhere a twiddle or ``w0`` is
+applied, is::
+
+    cmul(z, w) = ((z.re*w.re - z.im*w.im + 2**14) >>> 15,
+                  (z.re*w.im + z.im*w.re + 2**14) >>> 15)
+
+Lane processing
+---------------
+
+A lane runs one allocation of M = 3 * 2**n samples (n = 5 to 8, so M = 96 to
+768, and N = M / 3 = 2**n) through these passes, in order.
+
+=== ================================================ ============== =========== ====================
+#   Pass                                             Units          Read guard  Cycles at M = 768
+=== ================================================ ============== =========== ====================
+1   load samples in natural order, sum the gain      lane_load      none        768
+2   inverse DFT                                      transform      per stage   1,864
+3   correlate pilot groups, take each angle          pilot,         none        about 120
+                                                     phase
+4   interpolate the angle, derotate                  interpolator,  1           about 410
+                                                     derotator
+5   forward DFT                                      transform      per stage   1,864
+6   common phase and three-tap ICI                   ici_canceller  3           about 400
+7   inverse DFT (de-spreading)                       transform      per stage   1,864
+8   unload in sample order                           lane_unload    0           768, beside the
+                                                                                next load
+=== ================================================ ============== =========== ====================
+
+From the start of one load to the start of the next the lane needs about
+7,290 cycles at M = 768, because the next load runs while the previous
+allocation unloads. The bound is 7,464 cycles (see Throughput).
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Every pass that writes samples detects the leading signs of what it writes,
+and every pass that reads them with a guard applies one common shift to the
+whole block it reads, as the block-formatting algorithm of "An Efficient
+Implementation of the Sign LMS Algorithm Using Block Floating Point Format"
+(Section 2) does. The count of a block is complete only when its last sample
+is written, so the shift is applied on the read side of the next pass.
+
+* ``lsc(v)`` of a 16-bit value is the number of bits below the sign bit that
+  equal it: 15 for 0 and -1, 0 for values of 16384 or more in magnitude.
+* The block count ``L`` is the least ``lsc`` over the I and Q parts of every
+  sample written by a pass.
+* A pass that reads with guard ``g`` uses the shift ``sh = L - g`` on every
+  sample it reads: ``v << sh`` for ``sh >= 0``, otherwise
+  ``(v + 2**(-sh-1)) >>> -sh``. The block exponent becomes ``E - sh``.
+
+The guards are 3 for the radix-3 stage (its sums grow by up to 4.25), 2 for a
+radix-2 stage (2.42), 1 for derotation (a rotation grows a part by up to 1.42)
+and 3 for the ICI pass (up to 5.42 with full side taps). The unload shifts by
+``L`` with no guard, so every allocation leaves with its largest part using
+all 16 bits. The results of every pass are saturated with ``sat16``, which the
+guards keep from acting except through rounding.
+
+The load sets ``E`` to the header's ``EXP``. The egress ``EXP`` is the final
+``E`` clamped to -256 to 255 (an all-zero allocation reaches the lower bound).
+
+Load
+~~~~
+
+Beat ``t`` (t = 0 to M-1) of the allocation is sample ``X[t]``. The lane
+stores it, adds its ``GAIN`` to a sum, takes its ``lsc`` into the block count
+and keeps the pilot bit ``b_t`` of the pilot positions. The mean gain is::
+
+    GAIN_out = min(65535, ((sum >> n) * 21846) >> 16)
+
+Transform
+~~~~~~~~~
+
+The transform computes ``Y[k] = sum over t of X[t] * W**(k*t)`` with
+``W = exp(s * 2j*pi / M)``, where ``s = +1`` for the inverse DFT and ``s = -1``
+for the forward DFT, with no 1/M factor (the block exponent carries the
+scale). It is one radix-3 stage on the natural-order input, then ``n`` radix-2
+stages on the three sub-sequences.
+
+Twiddle table. After reset the lane fills a 256-word table by the CORDIC
+(below). Word ``i`` holds ``T1[i] = rot(A(i))`` in its low half and
+``T2[i] = rot(A(2*i))`` in its high half, where::
+
+    A(k)   = floor((k * 65536 + 1) / 3)        24-bit angle of k / 768 of a turn
+    rot(a) = CORDIC rotation of (19898 << 4, 0) by a, each part
+             (x + 8) >>> 4, clamped to -32767 to 32767
+
+For a size with ``d = 8 - n`` the twiddle ``W**k`` of the forward direction is
+the complex conjugate of the inverse one. ``j`` below is the quarter turn
+``(re, im) -> (-im, re)`` for the inverse and ``(im, -re)`` for the forward
+direction, so that ``W**(M/4) = j`` in both.
+
+Radix-3 stage, guard 3. For m = 0 to N-1, with ``a, b, c`` the shifted
+``X[m], X[m+N], X[m+2N]``::
+
+    s1 = b + c          s2 = b - c
+    y0 = sat16(a + s1)
+    u  = a - (s1 >>> 1)                         per part
+    v  = (s2 * 28378 + 2**14) >>> 15             per part (sqrt(3)/2)
+    z1 = u + j v        z2 = u - j v
+    y1 = sat16(cmul(z1, W1))  with W1 = T1[m << d], conjugated when forward
+    y2 = sat16(cmul(z2, W2))  with W2 = T2[m << d], conjugated when forward
+
+The outputs form three sub-sequences ``V[r][m]`` (r = 0, 1, 2 for y0, y1, y2).
+
+Radix-2 stages, guard 2, for s = n-1 down to 0, with span ``h = 2**s``. For
+each r and each m with bit s clear, with ``a, b`` the shifted ``V[r][m]`` and
+``V[r][m+h]``::
+
+    p = cmul(b, Wr)
+    V[r][m]   = sat16(a + p)
+    V[r][m+h] = sat16(a - p)
+
+The twiddle ``Wr`` is ``T1[0]`` (conjugated when forward) in the first stage
+(s = n-1). In the other stages, let ``l = n-1-s``, let ``m'`` be m with bit
+s+1 cleared, and ``e = bitrev_l(m' >> (s+1)) << s``, where ``bitrev_l``
+reverses the low l bits. Then ``Wr = T1[3*e << d]`` (conjugated when forward)
+if bit s+1 of m is clear, and ``j`` times that if it is set. Because
+``3*e << d`` is below 192, every radix-2 twiddle comes from the first three
+quarters of ``T1`` and a quarter turn.
+
+After the last stage, output ``Y[3 * bitrev_n(m) + r]`` is ``V[r][m]``.
+
+Pilots and angles
+~~~~~~~~~~~~~~~~~
+
+The pilot pattern has G groups (2, 4 or 8) of S samples (2 or 4). With
+``D = M / G``, sample j of group g lies at ``t = g*D + D/2 - S/2 + j``. The
+pilots are pi/2-BPSK, ``p_t = exp(j*pi/4) * j**(t mod 2) * (1 - 2*b_t)``, with
+``b_t`` from the top's pilot generator (interface description, register
+``PILOT_SEEDk``). With ``x`` the output of pass 2, with no shift::
+
+    q_t       = x[t] times -j if t is odd (I, Q -> Q, -I), negated if b_t = 1
+    corr[g]   = sum over the group of q_t             19-bit I and Q
+
+``corr`` is written into the group register file. In a separate pass, the
+phase estimator reads it back and takes each angle with the CORDIC in
+vectoring mode, ``theta[g] = ((vec(corr[g] << 2) + 128) >> 8) - 0x2000``,
+modulo 2**16, where 0x2000 removes the pilots' pi/4. The common phase is::
+
+    theta_mean = theta[0] + (sum over g of sext16(theta[g] - theta[0])) >>> log2(G)
+
+modulo 2**16, and ``w0 = rot(-theta_mean << 8)``, with the same rounding as
+the twiddles, is the common phase correction.
+
+Interpolation and derotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Group g's center is ``c[g] = g*D + D/2`` and ``D = 3 * 2**jd``. The angle of
+sample t, in 24-bit units, is::
+
+    phi[t] = theta[0] << 8                        for t < c[0]
+    phi[t] = theta[G-1] << 8                      for t >= c[G-1]
+    phi[t] = (theta[g] << 8) + (t - c[g]) * dlt[g]  for c[g] <= t < c[g+1]
+    dlt[g] = (sext16(theta[g+1] - theta[g]) * 21845) >>> (jd + 8)
+
+modulo 2**24. Because ``dlt`` is an integer, accumulating it sample by sample
+gives exactly this value. Each sample is read with guard 1 and rotated by
+``(theta_mean << 8) - phi[t]`` in the CORDIC (rotation mode, data placed as
+``v << 4``), and each part of the result is
+``sat16((x * 19898 + 2**18) >>> 19)``, which removes the CORDIC gain. The two
+rotators take samples t and t + M/2 in the same cycle.
+
+Common phase and ICI
+~~~~~~~~~~~~~~~~~~~~
+
+With ``Y`` the output of pass 5, read with guard 3, ``Y[-1] = Y[M] = 0``, and
+the side taps ``C_M1`` and ``C_P1`` of ``ICI_COEF`` sampled with the header::
+
+    Z[k] = sat16((w0 * Y[k] + ((C_M1 * Y[k-1] + C_P1 * Y[k+1]) << 8) + 2**14) >>> 15)
+
+per part, with exact complex products. The center tap runs on the butterfly
+multipliers and the side taps on four reduced-width multipliers. Outputs k and
+k + M/2 are produced in the same cycle.
+
+Unload
+~~~~~~
+
+The unload reads the output of pass 7 in sample order, shifts it left by its
+block count ``L`` and sends it with ``EXP = E - L``, ``GAIN_out`` and the
+allocation's ``SIZE``.
+
+CORDIC
+~~~~~~
+
+Both modes use 16 iterations on 26-bit ``x`` and ``y`` and a 24-bit angle
+``z``, with the arctangent table (24-bit units)::
+
+    A_i = 2097152 1238021 654136 332050 166669 83416 41718 20860
+          10430 5215 2608 1304 652 326 163 81
+
+Iteration i::
+
+    x' = x - d * (y >>> i)
+    y' = y + d * (x >>> i)
+    z' = z - d * A_i
+
+In rotation mode by an angle ``a``, the vector is first turned by the quarter
+turns in ``a[23:22]`` (``(x, y) -> (-y, x)`` for each), z starts at
+``a[21:0]``, and ``d = +1`` when z is not negative, else -1. In vectoring
+mode, a vector with x below zero is first negated and z starts at 0x800000,
+else at 0, and ``d = +1`` when y is negative, else -1. The result angle is z
+modulo 2**24.
+
+Bank layouts
+------------
+
+Each lane has eight 256x32 banks. Butterfly 0 owns banks 0 to 3 and
+butterfly 1 owns banks 4 to 7. The banks form two sets of four, set 0 (banks
+0, 1, 4, 5) and set 1 (banks 2, 3, 6, 7). Every pass that writes reads one set
+and writes the other, and the roles swap after it. A local bank index 0 to 3
+within a set names, in order, the two banks of butterfly 0 and the two of
+butterfly 1. A word holds I in bits 15:0 and Q in bits 31:16.
+
+================ =========================================== ================================ ==========================
+Layout           Element                                     Local bank                       Word
+================ =========================================== ================================ ==========================
+natural          ``X[k]``, ``k = r*N + m``                   ``(r + m) mod 4``                ``r*N/4 + (m >> 2)``
+stage s          ``V[r][m]`` before radix-2 stage s          ``2*(m[t_s] ^ q_r) + (par(m)     ``r*N/4 + m`` without bits
+                                                             ^ p_r)``                         s and ``t_s``
+output           ``V[r][m]`` after the last stage            ``m mod 4``                      ``r*N/4 + (m >> 2)``
+================ =========================================== ================================ ==========================
+
+Here ``t_s = s + 1`` for s below n-1 and ``t_(n-1) = n - 2``, ``par`` is the
+parity of all bits, and ``(q_r, p_r)`` is (0, 0), (0, 1) and (1, 0) for r = 0,
+1 and 2. The load, the derotation and the ICI pass write the natural layout,
+the radix-3 stage reads it and writes stage n-1, stage s writes stage s-1, the
+last stage writes the output layout, and the pilot correlator, the derotation,
+the ICI pass and the unload read the output layout.
+
+Each radix-2 stage reads one quad ``{m, m+h, m + 2**t_s, m + h + 2**t_s}`` of
+one sub-sequence a cycle, which lies in four different banks, and the two
+pairs fall to the two butterflies. The pair whose twiddle is ``j`` times the
+other's is the one with bit ``t_s = s+1`` set, so one twiddle word a cycle
+serves both. Its results lie in four different banks of the next layout. The
+radix-3 stage reads and writes one triple a cycle, in three different banks.
+The readers of the output layout take samples t and t + M/2 a cycle, which
+differ in bit 0 of m, and the writers of the natural layout write k and
+k + M/2, which differ in ``(r + m) mod 4``. The model checks every one of
+these rules for every pass of every size, cycle by cycle.
+
+A radix-2 stage takes ``3N/4`` cycles and the radix-3 stage N. Each stage
+ends with a drain of 8 cycles, in which the last results are written and the
+block count settles, so a transform takes ``N + n * 3N/4 + 8 * (n + 1)``
+cycles: 1,864 at M = 768 and 216 at M = 96.
+
+Butterfly pipeline
+~~~~~~~~~~~~~~~~~~
+
+The read-to-write loop counts from the edge at which a bank takes the read
+address (edge 0) to the edge at which a bank takes the result. It is 7 edges,
+one under the limit of 8.
+
+===== ======================================================== ==================================
+Edge  Radix-2 stage                                            Radix-3 stage
+===== ======================================================== ==================================
+1     bank read (240 ps at sign-off) through the four-bank     the same
+      read crossbar into the operand register
+2     block shift                                              the same
+3     complex multiply, first half                             three-point sums and the
+                                                               sqrt(3)/2 product
+4     complex multiply, second half                            complex multiply, first half
+5     add and subtract                                         complex multiply, second half
+6     rounding, saturation, leading signs, write crossbar      the same
+      into the bank input register
+7     bank write                                               the same
+===== ======================================================== ==================================
+
+The SRAM output is launched by the macro's own clock and is not registered
+again. Every bank input is registered next to its macro.
+
+Lane units
+----------
+
+================== ============================================================================
+Unit               Function
+================== ============================================================================
+lane_load          takes the ingress beats, writes the natural layout, sums the gain, counts
+                   leading signs, keeps the header and the pilot bits
+bank_array         eight ``sram_256x32`` with their input registers, read and write crossbars
+fft_sequencer      stage control, addresses, twiddle addresses, block shifts of a transform
+butterfly (two)    one full 16x16 complex multiplier each, also used by the radix-3 stage and
+                   for the ICI center tap
+radix3_core        three-point sums and the sqrt(3)/2 product
+twiddle_store      ``sram_256x64`` and its fill after reset through CORDIC 0
+pilot_correlator   reads the pilot samples, writes the group register file
+phase_estimator    reads the group register file in its own pass, angles by CORDIC 0,
+                   common phase and ``w0``
+cordic (two)       shift-and-add, rotation and vectoring, one iteration a cycle, pipelined
+phase_interpolator the angle of each sample, accumulated
+derotator          feeds the two rotators and removes the CORDIC gain
+ici_canceller      four reduced-width multipliers (16-bit data, 8-bit taps), sums with the
+                   center tap
+lane_unload        reads the output layout in sample order, normalizes, sends the egress beats
+lane_control       pass sequence, bank set, block counts and exponent
+================== ============================================================================
+
+The sizing parameter ``NUM_BUTTERFLIES`` of ``pnc_lane`` is 2. The RTL also
+accepts 4, which doubles the banks, because the bank interleave needs a power
+of two. At 2 the design holds the 42 macros of the requirements.
+
+Throughput
+----------
+
+Take a symbol of four 768s followed, at the nominal rate of 9,480 cycles a
+symbol, by one of three 96s and a 768. Lane 3 starts its last load 2,304
+cycles into the first symbol, and its next allocation arrives 288 cycles into
+the second, 7,464 cycles later. The lane's load-to-load time is therefore held
+under 7,464 cycles. The model reports it for every size, and the testbench
+runs this sequence with ``in_ready`` required high.
