@@ -179,7 +179,7 @@ Address Name         Type Reset      Contents
 0x0020  ICI_COEF     RW   0          [7:0] C_M1 real, [15:8] C_M1 imaginary, [23:16] C_P1 real,
                                      [31:24] C_P1 imaginary, each two's complement with 7
                                      fraction bits
-0x0030  ALLOCATIONS  RO   0          [31:0] allocations accepted, wraps
+0x0030  ALLOCATIONS  RO   0          [31:0] allocations sent to a lane, wraps
 0x0034  SYMBOLS      RO   0          [31:0] symbols sent at egress, wraps
 0x0038  ERRORS       RO   0          [7:0] DROPPED, [15:8] FRAMING, [23:16] ORDER, [31:24] HEADER;
                                      each counts events and stops at 255

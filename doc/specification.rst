@@ -77,7 +77,7 @@ Implementation of the Sign LMS Algorithm Using Block Floating Point Format"
 is written, so the shift is applied on the read side of the next pass.
 
 * ``lsc(v)`` of a 16-bit value is the number of bits below the sign bit that
-  equal it: 15 for 0 and -1, 0 for values of 16384 or more in magnitude.
+  equal it: 15 for 0 and -1, 0 for 16384 and above and for -16385 and below.
 * The block count ``L`` is the least ``lsc`` over the I and Q parts of every
   sample written by a pass.
 * A pass that reads with guard ``g`` uses the shift ``sh = L - g`` on every
@@ -88,8 +88,10 @@ The guards are 3 for the radix-3 stage (its sums grow by up to 4.25), 2 for a
 radix-2 stage (2.42), 1 for derotation (a rotation grows a part by up to 1.42)
 and 3 for the ICI pass (up to 5.42 with full side taps). The unload shifts by
 ``L`` with no guard, so every allocation leaves with its largest part using
-all 16 bits. The results of every pass are saturated with ``sat16``, which the
-guards keep from acting except through rounding.
+all 16 bits. The guards bound every result below 23,200 in magnitude (radix-3
+21,617, radix-2 19,777, derotation 23,170, ICI 22,177), so ``sat16`` in the
+formulas below never acts and the RTL need not build it. Inside the lane the
+exponent needs 10 bits, from -405 for an all-zero 768 at ``EXP`` = -16 to +76.
 
 The load sets ``E`` to the header's ``EXP``. The egress ``EXP`` is the final
 ``E`` clamped to -256 to 255 (an all-zero allocation reaches the lower bound).

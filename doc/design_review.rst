@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each row is a fault they
+showed with a concrete case, the fix taken into the plan, and the test or run
+that covers it. The last column says where the coverage stands today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A butterfly reads a bank and writes its result back in place eight
+       cycles later while the next read hits the same bank. A one-port
+       fakeram cannot do both in one cycle.
+     - serious
+     - Each butterfly's four banks split into two read and two written per
+       pass, roles swapping after each pass. Three bank layouts (natural,
+       stage, output) keep every quad, triple and reader pair in different
+       banks.
+     - Bank schedule proof of the model for 96, 192, 384 and 768, in CI;
+       RTL assertion that no bank sees two accesses in a cycle.
+     - proof written
+   * - R2
+     - The block shift of a stage used a leading-sign count that is complete
+       only after the stage's last write, so a block that used its guard bit
+       overflowed in the next stage.
+     - serious
+     - The shift of the block being read is applied on the read side, and
+       the leading signs of the block being written are counted at the write.
+       A drain of 8 cycles ends each stage.
+     - ``growth`` case (tone and impulse near full scale at each size),
+       compared bit for bit with the model.
+     - open
+   * - R3
+     - A die sized from 54% utilization of lanes and top left 45 to 52 um for
+       both side columns, where the six 84 um reorder macros need 68 um.
+     - serious
+     - The die is built from its contents: lane grid, east column of about
+       68 um, west column of about 12 um, south strip of about 35 um.
+     - Top floorplan run with every macro legal; floorplan check script.
+     - open
+   * - R4
+     - A synchronous reset behind a closed clock gate left gated valid bits
+       and counters at power-up values, so twiddles landed at wrong addresses.
+     - serious
+     - Every clock gate ORs its domain's reset into the enable.
+     - Four-state reset simulation; ``resets`` run of the testbench.
+     - open
+   * - R5
+     - Fakeram inputs need 50 ps of hold at every corner, which a scan
+       flop's clock-to-output at FF does not give.
+     - minor
+     - SRAM clock pins tapped early in the tree, hold buffers for the rest,
+       two buffers an SRAM input in the area plan.
+     - Hold at FF in the routed sign-off run of each level.
+     - open
+   * - R6
+     - The lane's M2 rails and M6 straps both run horizontally, and M5 ran
+       only over the SRAMs, so the rails never reached the supply pins.
+     - serious
+     - M5 straps across the whole lane join M2 to M6.
+     - Grid check of the lane placement run in CI; ``grid`` and ``ir`` in
+       sign-off.
+     - open
+   * - R7
+     - Derotation and ICI on their own full multipliers made ten complex
+       multipliers a lane, 30,000 to 50,000 cells.
+     - serious
+     - Two butterfly multipliers also serve the radix-3 twiddles and the ICI
+       center tap, two shift-and-add CORDICs derotate, four 16x8 multipliers
+       take the side taps.
+     - First synthesis cell count per unit in the runs table.
+     - open
+   * - R8
+     - A registered SRAM output plus the crossbar made the read-to-write loop
+       nine edges, over the limit of eight.
+     - serious
+     - The SRAM output is not registered again, and the loop is seven edges
+       for both stage kinds.
+     - RTL assertion on the loop depth; placed lane timing within 5% of the
+       period.
+     - open
+   * - R9
+     - Four 768s then 96, 96, 96, 768 at the nominal rate: lane 3 was busy
+       586 cycles past the arrival of its next allocation, so ``in_ready``
+       fell.
+     - serious
+     - The lane loads its next allocation while it unloads the last, about
+       7,290 cycles from load to load against 7,464.
+     - ``late_early`` run with ``in_ready`` required high; the model's
+       load-to-load report.
+     - open
+   * - R10
+     - ``rst_n`` cleared the read data while the ``reg_clk`` side was still
+       capturing it, returning a reset value or a metastable word.
+     - serious
+     - The read data holding register has no reset and the acknowledge level
+       has, so a read across the reset returns the old value or, repeated,
+       the reset value.
+     - ``resets`` run: ``rst_n`` at each phase of a register read.
+     - open
+   * - R11
+     - The top left reset four cycles before the lanes and lost the first
+       beat after a short ``rst_n`` pulse.
+     - serious
+     - Reset stretched to 16 cycles; the top's reset delayed to release with
+       the lanes; ``in_ready`` low until every twiddle fill is done.
+     - ``resets`` run with the shortest pulse; four-state reset simulation.
+     - open
+   * - R12
+     - Configuration went back to defaults on ``rst_n`` alone and software
+       was not told.
+     - minor
+     - Sticky ``CLK_RESET`` bit in the ``reg_clk`` domain.
+     - ``resets`` run: read of the sticky bit and reprogramming, then traffic.
+     - open
+   * - R13
+     - Stitching by location could end a chain on a synchronizer's first
+       stage, which fails the crossings check after layout.
+     - minor
+     - The stitching keeps synchronizer stages together and never ends a chain
+       on a first stage.
+     - Floorplan and scan check in CI; ``crossings`` in sign-off.
+     - open
+
+The review also recomputed and found consistent the macro count (42 at two
+butterflies), the transform cycle count (1,864 at M = 768), the reorder buffer
+capacity and bandwidth, twiddle coverage, the central channel's tracks, the pin
+counts per edge, the clock insertion budget and the SRAM read path.

@@ -1,0 +1,420 @@
+"""Testbench vectors from the reference model."""
+
+import argparse
+import dataclasses
+import pathlib
+import sys
+
+import numpy as np
+
+import bank_schedule
+import pnc_model as model
+
+CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+COMMAND = "python3 model/make_vectors.py"
+SYMBOL_PERIOD = 9480
+CYCLE_BUDGET = 60000
+
+# Register settings
+SEEDS = (0x1ACE, 0x2B0D, 0x3C5F, 0x0D21)
+SIZES_ICI_COEF = 0xFD05_03FA
+
+
+@dataclasses.dataclass
+class Reference:
+    """Transmitted samples of one allocation, for the EVM of the test."""
+    symbols: np.ndarray
+    pilots: np.ndarray
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    writes: list = dataclasses.field(default_factory=list)
+    ingress: list = dataclasses.field(default_factory=list)
+    references: list = dataclasses.field(default_factory=list)
+    paced: bool = False
+
+    def seed_of(self, slot):
+        seeds = dict(self.writes)
+        return seeds.get(model.PILOT_SEED[slot], model.PILOT_SEED_RESET)
+
+    def add(self, samples, header, eos=False, gains=None):
+        """Append one allocation as ingress beats."""
+        M = header.size
+        gains = [0x4000] * M if gains is None else gains
+        for t, (re, im) in enumerate(samples):
+            self.ingress.append(model.ingress_beat(
+                re, im, int(gains[t]), first=int(t == 0), last=int(t == M - 1),
+                eos=int(eos and t == M - 1), header=header if t == 0 else None))
+
+
+# Stimulus
+
+def pattern_codes(G, S):
+    groups = {2: 0, 4: 1, 8: 2}[G]
+    return groups, {2: 0, 4: 1}[S]
+
+
+def make_header(M, slot, exponent, G, S):
+    groups, group_size = pattern_codes(G, S)
+    size_code = {v: k for k, v in model.SIZE_CODES.items()}[M]
+    return model.Header(size_code, slot, exponent, groups, group_size, 0)
+
+
+def modulated(rng, M, G, S, seed, order, phase_step=0.01, snr_db=35.0):
+    """DFT-s-OFDM subcarriers of QPSK (order 4) or 16-QAM (order 16) with pilots and phase noise."""
+    levels = np.array([-1.0, 1.0]) if order == 4 else np.array([-3.0, -1.0, 1.0, 3.0])
+    symbols = rng.choice(levels, M) + 1j * rng.choice(levels, M)
+    symbols /= np.sqrt(np.mean(np.abs(levels) ** 2) * 2)
+
+    # Place the pi/2-BPSK pilots of the slot's sequence
+    bits = model.pilot_sequence(seed, M)
+    pilots = np.zeros(M, dtype=bool)
+    for group in model.pilot_positions(M, G, S):
+        for t in group:
+            symbols[t] = np.exp(1j * np.pi / 4) * 1j ** (t % 2) * (1 - 2 * bits[t])
+            pilots[t] = True
+
+    # Apply a random-walk phase and white noise in time
+    phase = rng.uniform(-0.5, 0.5) + np.cumsum(rng.normal(0.0, phase_step, M))
+    noise = (rng.normal(0.0, 1.0, M) + 1j * rng.normal(0.0, 1.0, M)) * 10 ** (-snr_db / 20) / np.sqrt(2)
+    received = symbols * np.exp(1j * phase) + noise
+    return Reference(symbols, pilots), np.fft.fft(received)
+
+
+def quantize(spectrum, peak):
+    """Integer I and Q with the largest part at peak."""
+    scale = peak / np.max(np.abs(np.concatenate([spectrum.real, spectrum.imag])))
+    parts = np.clip(np.round(spectrum * scale), -32768, 32767)
+    return [(int(value.real), int(value.imag)) for value in parts]
+
+
+def random_gains(rng, M):
+    mean = rng.uniform(8000, 40000)
+    return np.clip(np.round(mean * rng.uniform(0.9, 1.1, M)), 0, 65535).astype(int)
+
+
+def add_modulated(case, rng, M, slot, G, S, eos, order=4, exponent=None):
+    """Append one realistic allocation, about 12 bits, with its reference."""
+    reference, spectrum = modulated(rng, M, G, S, case.seed_of(slot), order)
+    samples = quantize(spectrum, 2047 * rng.uniform(0.5, 1.0))
+    exponent = int(rng.integers(-8, 1)) if exponent is None else exponent
+    case.add(samples, make_header(M, slot, exponent, G, S), eos, random_gains(rng, M))
+    case.references.append(reference)
+
+
+def seed_writes(seeds):
+    return [(model.PILOT_SEED[slot], seed) for slot, seed in enumerate(seeds)]
+
+
+def twiddle(s, m, n, inverse):
+    """Exact twiddle of radix-2 stage s for element m, as the model indexes it."""
+    word, turned = model.radix2_twiddle_word(s, m, n)
+    angle = 2 * np.pi * (word / 768 + (0.25 if turned else 0.0))
+    return np.exp(1j * angle) if inverse else np.exp(-1j * angle)
+
+
+def stage_peak_target(M, s, inverse):
+    """Transform output whose stage-s input is one pair that grows by 2.41 in a part."""
+
+    # Put a at 45 degrees where the twiddle is an eighth of a turn, and b where the
+    # twiddle turns it onto the real axis, so a part of a + p is 1 + sqrt(2) times a part of a
+    N = M // 3
+    n = model.log2(N)
+    h = 1 << s
+    eighth = next(m for m in range(N) if not m & h and model.radix2_twiddle_word(s, m, n) == (96, False))
+    V = np.zeros((3, N), dtype=complex)
+    V[0][eighth] = 1 + 1j
+    V[0][eighth + h] = (1 - 1j) if inverse else (1 + 1j)
+
+    # Run the remaining stages in floating point
+    for stage in range(s, -1, -1):
+        span = 1 << stage
+        for r in range(3):
+            for m in range(N):
+                if m & span:
+                    continue
+                p = V[r][m + span] * twiddle(stage, m, n, inverse)
+                V[r][m], V[r][m + span] = V[r][m] + p, V[r][m] - p
+    Y = np.zeros(M, dtype=complex)
+    for r in range(3):
+        for m in range(N):
+            Y[3 * model.bit_reverse(m, n) + r] = V[r][m]
+    return Y
+
+
+def lane_shifts(record):
+    """Block shifts of a lane run by (transform number, stage name) or pass name."""
+    shifts = {}
+    transform_number = 0
+    for entry in record:
+        name = entry[0]
+        if name == "radix3":
+            transform_number += 1
+        if name.startswith("radix"):
+            shifts[(transform_number, name)] = entry[1]
+        elif name in ("derotation", "ici"):
+            shifts[name] = entry[1]
+    return shifts
+
+
+def add_peak(case, table, M, slot, G, S, target, wanted):
+    """Append the allocation, among scales of one octave, that gives the wanted block shift."""
+    key, shift = wanted
+    if target == "forward stage 0":
+        time_signal = np.fft.ifft(stage_peak_target(M, 0, False))
+
+        # Place consistent pilots so that every group angle, and so the derotation, is zero
+        bits = model.pilot_sequence(case.seed_of(slot), M)
+        level = np.max(np.abs(time_signal))
+        for group in model.pilot_positions(M, G, S):
+            for t in group:
+                time_signal[t] = level * np.exp(1j * np.pi / 4) * 1j ** (t % 2) * (1 - 2 * bits[t])
+        spectrum = np.fft.fft(time_signal)
+    else:
+        s = 1 if target == "inverse stage 1" else 0
+        spectrum = np.fft.fft(stage_peak_target(M, s, True))
+    header = make_header(M, slot, 0, G, S)
+    for scale in np.linspace(1.0, 0.5, 64):
+        samples = quantize(spectrum, 32767 * scale)
+        beats = [model.ingress_beat(re, im, 0x8000, first=int(t == 0), header=header if t == 0 else None)
+                 for t, (re, im) in enumerate(samples)]
+        record = []
+        model.pnc_lane(beats, model.pilot_sequence(case.seed_of(slot), M), 0, table, record)
+        if lane_shifts(record).get(key) == shift:
+            case.add(samples, header, eos=False, gains=[0x8000] * M)
+            return
+    raise RuntimeError(f"no scale gives block shift {shift} at {key} for M={M}")
+
+
+# Cases
+
+def workload_case():
+    """Steady state: four symbols of four 768-subcarrier allocations."""
+    case = Case("workload", writes=seed_writes(SEEDS))
+    rng = np.random.default_rng(768)
+    for symbol in range(4):
+        for slot in range(4):
+            order = 4 if (slot + symbol) % 2 == 0 else 16
+            add_modulated(case, rng, 768, slot, 8, 4, eos=slot == 3, order=order)
+    return case
+
+
+def sizes_case():
+    """Every size, one to four allocations a symbol, every pilot pattern."""
+    case = Case("sizes", writes=seed_writes(SEEDS) + [(model.ICI_COEF, SIZES_ICI_COEF)])
+    rng = np.random.default_rng(96)
+    symbols = [[(96, 0)],
+               [(192, 1), (384, 3)],
+               [(96, 0), (768, 1), (192, 2)],
+               [(384, 0), (192, 1), (96, 2), (96, 3)]]
+    exponents = iter((-16, -9, -3, 0, 4, 15, -1, 7, -12, 2))
+    index = 0
+    for allocations in symbols:
+        for position, (M, slot) in enumerate(allocations):
+            G, S = bank_schedule.PILOT_PATTERNS[index % 6]
+            add_modulated(case, rng, M, slot, G, S, eos=position == len(allocations) - 1,
+                          order=4 if index % 2 else 16, exponent=next(exponents))
+            index += 1
+    return case
+
+
+def late_early_case():
+    """Four 768s, then three 96s and a 768, paced at one symbol a period."""
+    case = Case("late_early", writes=seed_writes(SEEDS), paced=True)
+    rng = np.random.default_rng(9480)
+    for slot in range(4):
+        add_modulated(case, rng, 768, slot, 8, 4, eos=slot == 3)
+    for slot, M in enumerate((96, 96, 96, 768)):
+        add_modulated(case, rng, M, slot, 8, 4, eos=slot == 3)
+    return case
+
+
+def malformed_case():
+    """Each malformed-input case of the interface description."""
+    case = Case("malformed")
+    rng = np.random.default_rng(404)
+    M = 96
+
+    def allocation(slot, eos, groups_code=None, reserved=0):
+        header = make_header(M, slot, -4, 4, 2)
+        if groups_code is not None:
+            header.groups_code = groups_code
+        header.reserved = reserved
+        _, spectrum = modulated(rng, M, 4, 2, case.seed_of(slot), 4)
+        start = len(case.ingress)
+        case.add(quantize(spectrum, 1500), header, eos, random_gains(rng, M))
+        return start
+
+    # Stray beats without FIRST: 300 drops, so DROPPED stops at 255
+    for t in range(300):
+        case.ingress.append(model.ingress_beat(t, -t, 7, last=t % 2, eos=int(t % 3 == 0)))
+
+    # Slot 0: LAST on beat 10, FIRST and LAST on beat 20, no LAST on the 96th
+    start = allocation(0, eos=False)
+    case.ingress[start + 10] |= 1 << 49
+    case.ingress[start + 20] |= 1 << 48 | 1 << 49
+    case.ingress[start + M - 1] &= ~(1 << 49)
+
+    # Slot 1: FIRST with another header on beat 50, EOS closes the symbol
+    start = allocation(1, eos=True)
+    case.ingress[start + 50] |= 1 << 48 | 3 << 51 | 3 << 53
+
+    # Slot 2 opens a symbol without EOS
+    allocation(2, eos=False)
+
+    # GROUPS = 3 in slot 3 with EOS: dropped, and its EOS leaves the symbol open
+    allocation(3, eos=True, groups_code=3)
+
+    # Slot 1 after slot 2: the open symbol closes, slot 1 opens the next
+    allocation(1, eos=False)
+
+    # Reserved bit set: dropped
+    allocation(2, eos=False, reserved=1)
+
+    # Slot 1 after slot 1, then EOS
+    allocation(1, eos=True)
+
+    # Slot 3 alone, closed by EOS
+    allocation(3, eos=True)
+    return case
+
+
+def growth_case():
+    """Full-scale tones and impulses at every size, edge values and peaks of every guard."""
+    case = Case("growth", writes=seed_writes(SEEDS))
+    rng = np.random.default_rng(32767)
+    sizes = (96, 192, 384, 768)
+    patterns = iter(bank_schedule.PILOT_PATTERNS * 2)
+
+    # Tones at full scale, each part reaching 32767
+    for slot, M in enumerate(sizes):
+        t = np.arange(M)
+        tone = 32767 * np.exp(2j * np.pi * (slot + 1) * t / M)
+        samples = [(int(round(v.real)), int(round(v.imag))) for v in tone]
+        gains = [0xFFFF] * M if slot == 3 else random_gains(rng, M)
+        case.add(samples, make_header(M, slot, 15 if slot == 0 else -2, *next(patterns)),
+                 eos=slot == 3, gains=gains)
+
+    # Impulses at the 16-bit limits
+    for slot, M in enumerate(sizes):
+        samples = [(0, 0)] * M
+        samples[(37 * (slot + 1)) % M] = (-32768, 32767)
+        case.add(samples, make_header(M, slot, -16 if slot == 1 else 3, *next(patterns)),
+                 eos=slot == 3, gains=random_gains(rng, M))
+
+    # All-zero allocation at the lowest exponent, a constant, full-scale noise
+    case.add([(0, 0)] * 96, make_header(96, 0, -16, 8, 4), gains=[0] * 96)
+    case.add([(-32768, -32768)] * 192, make_header(192, 1, 0, 2, 2), gains=random_gains(rng, 192))
+    noise = rng.integers(-32768, 32768, size=(384, 2))
+    case.add([(int(re), int(im)) for re, im in noise], make_header(384, 2, 5, 4, 4), eos=True,
+             gains=random_gains(rng, 384))
+
+    # Peaks that take the right shift of radix-2, derotation and ICI to their largest
+    table = model.twiddle_table()
+    add_peak(case, table, 96, 0, 4, 2, "inverse stage 1", ((1, "radix2 s=0"), -2))
+    add_peak(case, table, 192, 1, 4, 4, "inverse stage 0", ("derotation", -1))
+    add_peak(case, table, 384, 2, 2, 2, "forward stage 0", ("ici", -3))
+    case.ingress[-1] |= 1 << 50
+    return case
+
+
+def short_case():
+    """A single 96-subcarrier allocation at the reset register values."""
+    case = Case("short")
+    rng = np.random.default_rng(1)
+    add_modulated(case, rng, 96, 0, 4, 2, eos=True)
+    return case
+
+
+CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case)
+
+
+# Cycle estimate
+
+def estimated_cycles(case, result):
+    """Last egress cycle with one beat a cycle at both ports and lanes at their load-to-load time."""
+    pipeline = bank_schedule.Pipeline(18, 8)
+    lane_free = [0, 0, 0, 0]
+    ingress_cycle = 0
+    symbol_start = 0
+    finish = 0
+    for allocation in result.allocations:
+        header = allocation.header
+        M = header.size
+        if case.paced and header.slot == 0:
+            ingress_cycle = max(ingress_cycle, symbol_start)
+            symbol_start = ingress_cycle + SYMBOL_PERIOD
+        start = max(ingress_cycle, lane_free[header.slot])
+        busy = pipeline.load_to_load(M, header.groups, header.group_size)
+        lane_free[header.slot] = start + busy
+        ingress_cycle = start + M
+        finish = max(finish, start + busy + M)
+    return len(case.ingress) - sum(len(a.beats) for a in result.allocations) + finish
+
+
+# Files
+
+def header_line(case, kind):
+    return f"// Generated by {COMMAND}; do not edit. Case {case.name}, {kind}.\n"
+
+
+def write_beats(path, case, kind, beats):
+    with open(path, "w") as file:
+        file.write(header_line(case, kind))
+        file.write(f"{len(beats):016x}\n")
+        for beat in beats:
+            file.write(f"{beat:016x}\n")
+
+
+def write_registers(path, case, kind, pairs):
+    with open(path, "w") as file:
+        file.write(header_line(case, kind))
+        file.write(f"{len(pairs):08x}\n")
+        for address, data in pairs:
+            file.write(f"{address:04x} {data:08x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", type=pathlib.Path, default=CASES_DIRECTORY)
+    parser.add_argument("cases", nargs="*", help="case names, all by default")
+    arguments = parser.parse_args()
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    table = model.twiddle_table()
+    failed = False
+
+    for build in CASES:
+        case = build()
+        if arguments.cases and case.name not in arguments.cases:
+            continue
+
+        # Run the model on the case
+        model.saturations.clear()
+        result = model.pnc_top(case.ingress, case.writes, table)
+        cycles = estimated_cycles(case, result)
+        errors = result.read(model.ERRORS)
+        print(f"{case.name}: {len(case.ingress)} beats in, {len(result.egress)} out, "
+              f"{len(result.allocations)} allocations, {result.read(model.SYMBOLS)} symbols, "
+              f"errors {errors:08x}, saturations {sum(model.saturations.values())}, "
+              f"about {cycles} cycles", flush=True)
+        if cycles > CYCLE_BUDGET:
+            print(f"{case.name}: over the budget of {CYCLE_BUDGET} cycles")
+            failed = True
+
+        # Write its files
+        base = arguments.output / case.name
+        write_beats(f"{base}.in.hex", case, "ingress beats", case.ingress)
+        write_beats(f"{base}.out.hex", case, "expected egress beats", result.egress)
+        write_registers(f"{base}.cfg.hex", case, "register writes before traffic", case.writes)
+        if case.name == "malformed":
+            addresses = (model.ID, *model.PILOT_SEED, model.ICI_COEF,
+                         model.ALLOCATIONS, model.SYMBOLS, model.ERRORS)
+            write_registers(f"{base}.csr.hex", case, "expected register reads after traffic",
+                            [(address, result.read(address)) for address in addresses])
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

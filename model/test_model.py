@@ -1,0 +1,215 @@
+"""Reference model checks against floating point."""
+
+import filecmp
+import math
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+import make_vectors
+import pnc_model as model
+
+MODEL_DIRECTORY = pathlib.Path(__file__).resolve().parent
+TABLE = model.twiddle_table()
+
+
+def complex_array(samples):
+    return np.array([complex(re, im) for re, im in samples])
+
+
+def egress_samples(beats):
+    """Egress samples scaled by their block exponent."""
+    exponent = model.sext(beats[0] >> 55, 9)
+    return complex_array([model.beat_sample(beat) for beat in beats]) * 2.0 ** exponent
+
+
+def evm(received, symbols, mask):
+    """RMS error vector over the masked samples after a real gain, so phase errors count."""
+    gain = np.sqrt(np.sum(np.abs(symbols[mask]) ** 2) / np.sum(np.abs(received[mask]) ** 2))
+    error = gain * received[mask] - symbols[mask]
+    return math.sqrt(np.sum(np.abs(error) ** 2) / np.sum(np.abs(symbols[mask]) ** 2))
+
+
+# Transform
+
+@pytest.mark.parametrize("M", [96, 192, 384, 768])
+@pytest.mark.parametrize("inverse", [True, False])
+@pytest.mark.parametrize("peak", [2047, 32767])
+def test_transform_matches_numpy(M, inverse, peak):
+    rng = np.random.default_rng(M + peak)
+    x = rng.integers(-peak - 1, peak + 1, size=(M, 2))
+    samples = [(int(re), int(im)) for re, im in x]
+    y, exponent = model.transform(samples, 0, inverse, TABLE)
+
+    # Compare with numpy's DFT, which has no 1/M on the forward side
+    values = complex_array(samples)
+    expected = np.fft.ifft(values) * M if inverse else np.fft.fft(values)
+    error = complex_array(y) * 2.0 ** exponent - expected
+    relative = math.sqrt(np.mean(np.abs(error) ** 2) / np.mean(np.abs(expected) ** 2))
+    print(f"M={M} inverse={inverse} peak={peak}: exponent {exponent}, relative error {relative:.2e}")
+    assert relative < 2.0 ** -9
+
+
+def test_transform_of_a_tone_is_one_bin():
+    M = 384
+    tone = [(round(20000 * math.cos(2 * math.pi * 5 * t / M)), round(20000 * math.sin(2 * math.pi * 5 * t / M)))
+            for t in range(M)]
+    y, _ = model.transform(tone, 0, False, TABLE)
+    magnitudes = np.abs(complex_array(y))
+    assert int(np.argmax(magnitudes)) == 5
+    assert np.sort(magnitudes)[-2] < magnitudes[5] / 500
+
+
+# CORDIC
+
+def test_cordic_vector_matches_atan2():
+    rng = np.random.default_rng(3)
+    worst = 0.0
+    for re, im in rng.integers(-(1 << 19), 1 << 19, size=(2000, 2)):
+        if math.hypot(re, im) < 4096:
+            continue
+        angle = model.cordic_vector(int(re), int(im)) * 2 * math.pi / model.ANGLE_TURN
+        error = (angle - math.atan2(im, re) + math.pi) % (2 * math.pi) - math.pi
+        worst = max(worst, abs(error))
+    print(f"vectoring: worst angle error {math.degrees(worst):.5f} degrees")
+    assert worst < math.radians(0.005)
+
+
+def test_cordic_rotation_matches_cos_sin():
+    worst = 0.0
+    for angle in range(0, model.ANGLE_TURN, 4099):
+        value = model.rot(angle)
+        radians = angle * 2 * math.pi / model.ANGLE_TURN
+        error = math.hypot(value[0] - 32767 * math.cos(radians), value[1] - 32767 * math.sin(radians))
+        worst = max(worst, error)
+    print(f"rotation: worst error {worst:.2f} LSB at 15 fraction bits")
+    assert worst <= 2.0
+
+
+def test_derotation_gain_is_removed():
+    rng = np.random.default_rng(4)
+    worst = 0.0
+    for re, im, angle in zip(rng.integers(-16384, 16384, 500), rng.integers(-16384, 16384, 500),
+                             rng.integers(0, model.ANGLE_TURN, 500)):
+        x, y = model.cordic_rotate(int(re) << 4, int(im) << 4, int(angle))
+        result = complex(*(((part * model.CORDIC_SCALE) + (1 << 18)) >> 19 for part in (x, y)))
+        expected = complex(re, im) * np.exp(2j * np.pi * angle / model.ANGLE_TURN)
+        worst = max(worst, abs(result - expected))
+    print(f"derotation: worst error {worst:.2f} LSB")
+    assert worst < 3.0
+
+
+# Top rules
+
+def test_pilot_sequence_is_maximal_length():
+    bits = model.pilot_sequence(1, 2 * 32767)
+    assert bits[:32767] == bits[32767:]
+
+    # Check the ones and zeros of one period of an m-sequence
+    assert sum(bits[:32767]) == 16384
+    assert model.pilot_sequence(0, 96) == [0] * 96
+
+
+def test_mean_gain():
+    header = make_vectors.make_header(768, 0, 0, 2, 2)
+    beats = [model.ingress_beat(0, 0, 0xFFFF, first=int(t == 0), header=header if t == 0 else None)
+             for t in range(768)]
+    assert model.lane_load(beats)[3] == 65535
+    beats = [beat & ~(0xFFFF << 32) | 0x4000 << 32 for beat in beats]
+    assert model.lane_load(beats)[3] == 0x4000
+
+
+def test_malformed_counters():
+    case = make_vectors.malformed_case()
+    result = model.pnc_top(case.ingress, case.writes, TABLE)
+    errors = result.read(model.ERRORS)
+    print(f"malformed: ERRORS {errors:08x}, ALLOCATIONS {result.read(model.ALLOCATIONS)}, "
+          f"SYMBOLS {result.read(model.SYMBOLS)}")
+    assert errors & 0xFF == 255
+    assert (errors >> 8) & 0xFF == 4
+    assert (errors >> 16) & 0xFF == 2
+    assert errors >> 24 == 2
+    assert result.read(model.ALLOCATIONS) == 6
+    assert result.read(model.SYMBOLS) == 5
+    slots = [(beat >> 53) & 3 for beat in result.egress[::96]]
+    assert slots == [0, 1, 2, 1, 1, 3]
+
+
+def test_egress_framing():
+    case = make_vectors.sizes_case()
+    result = model.pnc_top(case.ingress, case.writes, TABLE)
+    position = 0
+    for allocation in result.allocations:
+        M = allocation.header.size
+        beats = result.egress[position:position + M]
+        position += M
+        assert [(beat >> 48) & 1 for beat in beats] == [1] + [0] * (M - 1)
+        assert [(beat >> 49) & 1 for beat in beats] == [0] * (M - 1) + [1]
+        assert len({beat >> 51 for beat in beats}) == 1
+        assert len({(beat >> 32) & 0xFFFF for beat in beats}) == 1
+        assert (beats[0] >> 53) & 3 == allocation.header.slot
+        assert (beats[-1] >> 50) & 1 == int(allocation.closes_symbol)
+    assert position == len(result.egress) == len(case.ingress)
+
+
+def test_open_symbol_holds_its_last_beat():
+    case = make_vectors.Case("open")
+    make_vectors.add_modulated(case, np.random.default_rng(5), 96, 2, 4, 2, eos=False)
+    result = model.pnc_top(case.ingress, case.writes, TABLE)
+    assert len(result.egress) == 95 and result.read(model.SYMBOLS) == 0
+
+
+def test_guards_keep_saturation_from_acting():
+    model.saturations.clear()
+    for build in (make_vectors.growth_case, make_vectors.sizes_case):
+        case = build()
+        model.pnc_top(case.ingress, case.writes, TABLE)
+    print(f"saturations: {dict(model.saturations)}")
+    assert not model.saturations
+
+
+# Whole chain
+
+def test_workload_reduces_phase_noise():
+    case = make_vectors.workload_case()
+    result = model.pnc_top(case.ingress, case.writes, TABLE)
+    before = []
+    after = []
+    for index, (allocation, reference) in enumerate(zip(result.allocations, case.references)):
+        M = allocation.header.size
+        data = ~reference.pilots
+        ingress = complex_array([model.beat_sample(beat) for beat in allocation.beats])
+        before.append(evm(np.fft.ifft(ingress), reference.symbols, data))
+        after.append(evm(egress_samples(result.egress[index * M:(index + 1) * M]), reference.symbols, data))
+    print(f"workload EVM before {100 * np.mean(before):.1f}% (worst {100 * max(before):.1f}%), "
+          f"after {100 * np.mean(after):.1f}% (worst {100 * max(after):.1f}%)")
+    assert max(after) < 0.08
+    assert np.mean(after) < np.mean(before) / 3
+
+
+# Schedule and vectors
+
+def test_bank_schedule_passes():
+    run = subprocess.run([sys.executable, str(MODEL_DIRECTORY / "bank_schedule.py")],
+                         capture_output=True, text=True)
+    print(run.stdout)
+    assert run.returncode == 0
+
+
+def test_bank_schedule_fails_on_a_swapped_bank_bit():
+    run = subprocess.run([sys.executable, str(MODEL_DIRECTORY / "bank_schedule.py"), "--fault", "swap-bank-bits"],
+                         capture_output=True, text=True)
+    assert run.returncode == 1
+    assert "FAIL pair within one butterfly's banks" in run.stdout
+
+
+def test_committed_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(MODEL_DIRECTORY / "make_vectors.py"), "--output", str(tmp_path)],
+                   check=True, capture_output=True)
+    committed = MODEL_DIRECTORY.parent / "tests" / "cases"
+    names = sorted(path.name for path in tmp_path.iterdir())
+    _, mismatch, missing = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
+    assert not mismatch and not missing, f"regenerate with {make_vectors.COMMAND}: {mismatch + missing}"
