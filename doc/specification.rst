@@ -279,7 +279,7 @@ these rules for every pass of every size, cycle by cycle.
 A radix-2 stage takes ``3N/4`` cycles and the radix-3 stage N. Each stage
 ends with a drain of 8 cycles, in which the last results are written and the
 block count settles, so a transform takes ``N + n * 3N/4 + 8 * (n + 1)``
-cycles: 1,864 at M = 768 and 216 at M = 96.
+cycles: 1,864 at M = 768 and 200 at M = 96.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -293,9 +293,9 @@ Edge  Radix-2 stage                                            Radix-3 stage
 ===== ======================================================== ==================================
 1     bank read (240 ps at sign-off) through the four-bank     the same
       read crossbar into the operand register
-2     block shift                                              the same
-3     complex multiply, first half                             three-point sums and the
-                                                               sqrt(3)/2 product
+2     block shift                                              block shift, then b + c and b - c
+3     complex multiply, first half                             a + s1, u and the sqrt(3)/2
+                                                               product
 4     complex multiply, second half                            complex multiply, first half
 5     add and subtract                                         complex multiply, second half
 6     rounding, saturation, leading signs, write crossbar      the same
