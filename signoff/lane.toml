@@ -1,0 +1,44 @@
+# Lane sign-off
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth/pnc_lane.v"
+def = "build/lane/final/pnc_lane.def"
+gds = "build/lane/final/pnc_lane.gds"
+
+# Bank and twiddle SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+# Clock driver
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Port budgets, from the top's channel wiring: the top's share of the period on each side of a port
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
