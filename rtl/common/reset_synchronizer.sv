@@ -11,6 +11,7 @@ module reset_synchronizer #(
   logic                  first_stage;
   logic                  second_stage;
   logic [HOLD_WIDTH-1:0] hold_count;
+  logic                  released;
 
   // Assert asynchronously, release on the clock
   always_ff @(posedge clk or negedge async_rst_n) begin
@@ -23,15 +24,18 @@ module reset_synchronizer #(
     end
   end
 
-  // Hold the output for 2**HOLD_WIDTH cycles after release
+  // Hold the release for 2**HOLD_WIDTH cycles
   always_ff @(posedge clk) begin
     if (!second_stage) begin
       hold_count <= '0;
-      rst_n      <= 1'b0;
-    end else if (!rst_n) begin
+      released   <= 1'b0;
+    end else if (!released) begin
       hold_count <= hold_count + 1'b1;
-      rst_n      <= &hold_count;
+      released   <= &hold_count;
     end
   end
+
+  // Let the second stage assert the output without waiting for an edge, so that no port acts on the edge after the pin falls
+  assign rst_n = second_stage && released;
 
 endmodule
