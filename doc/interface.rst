@@ -18,9 +18,11 @@ reg_rst_n  in                                  resets the ``reg_clk`` domain, ac
 ========== ========= ============ ============ ==========================================
 
 Both resets may be asserted at any time, without a clock. Each is released
-through a reset synchronizer whose output stays asserted for at least 16 cycles
-of its clock after the pin rises, so a pulse of any width gives one complete
-reset.
+through a reset synchronizer whose output asserts at once and stays asserted
+after the pin rises, for 64 ``clk`` cycles or 16 ``reg_clk`` cycles, so a pulse
+of any width gives one complete reset. The longer ``clk`` hold lets the
+``reg_clk`` side finish capturing a read before the bridge can repeat it, and it
+assumes that ``reg_clk`` runs at 100 MHz.
 
 What each reset does on its own:
 
@@ -31,14 +33,20 @@ What each reset does on its own:
   low until all four lanes have finished (about 560 cycles after release).
   Allocations in flight are lost, and ``out_valid`` is low until new traffic
   comes through.
-* ``reg_rst_n`` clears only the register bridge front end (the ``csr_ack`` level,
-  the captured request and the read data holding register on the ``reg_clk``
-  side). The configuration, the sticky ``CLK_RESET`` bit excepted, and all traffic
-  are unaffected. ``CLK_RESET`` is cleared by ``reg_rst_n``.
+* ``reg_rst_n`` clears only the register bridge front end: ``csr_ack``, the
+  captured request level, ``csr_rdata`` and ``CLK_RESET``. The held address,
+  write data and write bit are kept, so that the reset cannot change an access
+  already passed to the ``clk`` side. The configuration and all traffic are
+  unaffected. After power-up ``CLK_RESET`` reads 1 only if ``rst_n`` was released
+  after ``reg_rst_n``.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 and ``out_valid`` are low while the ``clk`` domain is in reset, and ``csr_ack``
-stays low while either domain is in reset.
+stays low while either domain is in reset. ``in_ready`` and ``out_valid`` fall
+within 2 ``clk`` cycles of ``rst_n`` falling. After a ``clk`` reset, ``csr_ack``
+falls within 4 ``reg_clk`` cycles, because the reset reaches the ``reg_clk`` side
+through a synchronizer, and rises again after the reset if ``csr_req`` is still
+high, since the bridge then repeats the request.
 
 Top-level ports
 ---------------
@@ -121,8 +129,14 @@ or missing on the M-th
 ``SLOT`` not above the previous slot of   the open symbol is closed as if ``EOS`` had come,
 the open symbol                           and the allocation opens a new symbol (``ORDER``)
 ``GROUPS`` = 3 or reserved bit set        the whole allocation is accepted and dropped
-                                          (``HEADER``)
+                                          (``HEADER``). It has no effect on the symbol: its
+                                          slot is not checked, its ``EOS`` is ignored and it
+                                          is not counted in ``ALLOCATIONS``
 ========================================= =====================================================
+
+A beat counts at most once in ``FRAMING``, even with both a stray ``FIRST`` and
+a wrong ``LAST``. The symbol table holds four symbols. While it is full, the
+next allocation waits (``in_ready`` low), even one that joins the open symbol.
 
 Egress
 ------
@@ -146,7 +160,11 @@ Bits         Field    Meaning
 63:55        EXP      output block exponent, two's complement (-256 to 255)
 ============ ======== =====================================================
 
-GAIN, SIZE, SLOT and EXP are the same on every beat of an allocation. A sample
+GAIN, SIZE, SLOT and EXP are the same on every beat of an allocation. An
+allocation starts at the egress only once it is known whether it ends its
+symbol, from its ``EOS``, from a later allocation of the same symbol, or from
+the slot-order rule. An allocation that ends its symbol without ``EOS`` is
+therefore held until the next allocation's header arrives. A sample
 ``s`` represents the value ``s * 2**EXP``. The specification gives the
 arithmetic and the exponent rule.
 
@@ -171,7 +189,8 @@ Address Name         Type Reset      Contents
 0x0000  ID           RO   0x504E4301 design identifier and version
 0x0004  STATUS       RO   0          [0] FILL_DONE, all lanes have filled their twiddle tables;
                      W1C             [1] CLK_RESET, sticky, set by every ``clk`` domain reset,
-                                     cleared by writing 1; [2] BUSY, an allocation is in the design
+                                     cleared by writing 1; [2] BUSY, an allocation is in the design,
+                                     one cycle late
 0x0010  PILOT_SEED0  RW   0x0001     [14:0] pilot sequence seed of slot 0
 0x0014  PILOT_SEED1  RW   0x0001     [14:0] slot 1
 0x0018  PILOT_SEED2  RW   0x0001     [14:0] slot 2
@@ -180,7 +199,7 @@ Address Name         Type Reset      Contents
                                      [31:24] C_P1 imaginary, each two's complement with 7
                                      fraction bits
 0x0030  ALLOCATIONS  RO   0          [31:0] allocations sent to a lane, wraps
-0x0034  SYMBOLS      RO   0          [31:0] symbols sent at egress, wraps
+0x0034  SYMBOLS      RO   0          [31:0] symbols sent at egress (after the ``EOS`` beat), wraps
 0x0038  ERRORS       RO   0          [7:0] DROPPED, [15:8] FRAMING, [23:16] ORDER, [31:24] HEADER;
                                      each counts events and stops at 255
 ======= ============ ==== ========== =============================================================

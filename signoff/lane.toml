@@ -10,9 +10,11 @@ gds = "build/lane/final/pnc_lane.gds"
 # Bank and twiddle SRAMs
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
 
 # Modes
 [[mode]]

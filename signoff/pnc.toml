@@ -1,6 +1,6 @@
 # Top level sign-off
 include = "signoff/pnc.limits.toml"
-design = "designs/pnc.json"
+design = "design.json"
 
 [files]
 synth = "build/pnc/synth/pnc_top.v"
@@ -17,12 +17,15 @@ lib = { slow = "build/lane/pnc_lane_slow.lib", typical = "build/lane/pnc_lane_ty
 # SRAMs of the reorder buffer, and those inside the lanes
 [[macro]]
 name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
 
 # Modes
 [[mode]]

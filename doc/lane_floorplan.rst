@@ -1,0 +1,107 @@
+Lane floorplan
+==============
+
+The lane is drawn as the south-west copy (R0): its macro row lies along the
+south edge and every signal pin on the north edge, which faces the central
+channel. The top places the north lanes mirrored top to bottom (MX), so you
+find the same pin order, west to east, on all four lanes.
+
+Macro row
+---------
+
+The nine macros stand in one row, flush with the south edge of the core. The
+four banks of butterfly 0 take the west half, those of butterfly 1 the east
+half, and the twiddle memory stands between them. A fakeram has all of its pins
+on its left edge, on M4, so the western macro of each bank pair is mirrored
+(MY) and the two face each other across a shared pin channel. The twiddle
+memory (R0) has a pin channel of its own on its west side. Macros whose backs
+meet are 1.08 um apart.
+
+=================== ======================== ============ ==========
+Position, from west Macro                    Orientation  Pins face
+=================== ======================== ============ ==========
+1                   bank 0 (256x32)          MY           east
+2                   bank 1 (256x32)          R0           west
+3                   bank 2 (256x32)          MY           east
+4                   bank 3 (256x32)          R0           west
+5                   twiddles (256x64)        R0           west
+6                   bank 4 (256x32)          MY           east
+7                   bank 5 (256x32)          R0           west
+8                   bank 6 (256x32)          MY           east
+9                   bank 7 (256x32)          R0           west
+=================== ======================== ============ ==========
+
+Pin channel width
+-----------------
+
+A channel between two banks carries 2 x 74 pins (42 inputs and 32 outputs
+each), and the twiddle channel 138. Every SRAM input is registered next to its
+macro and needs hold buffers, two planned and up to five in the worst case. For
+a bank pair that is 84 SDFHx1 (30.6 um2) and 168 to 420 BUFx2 (12.2 to
+30.6 um2), 43 to 61 um2 in all. Over the 42 um height of the macros at the
+channel's density limit of 50%, these cells need 2.0 to 2.9 um of row width.
+
+The wires need more. The 148 signals leave the channel northwards on the
+vertical layers M3 (pitch 0.036 um) and M5 (pitch 0.048 um, less the 6% that
+the M5 supply straps take), about 47 tracks per um together. At half of these
+tracks for the channel's own signals, 148 wires need 6.3 um. With the 1.08 um
+halo on both sides that is 8.5 um, and the channel is set to 10.368 um
+(192 sites), which leaves about 20% for the routes that cross it.
+
+Outline
+-------
+
+The core width follows from the macro row:
+
+  W = 8 x 8.36 + 16.72 + 5 x 10.368 + 3 x 1.08 = 138.68 um,
+
+138.78 um on the site grid. The core height follows from the utilization
+target of 54%, counting standard cells after the scan swap and macros over the
+core area:
+
+  H = (A_cells + A_macros) / (0.54 x W).
+
+The floorplan script measures A_cells from the synthesized netlist with every
+flop counted as its scan twin, rounds H to the row height of 0.27 um, and
+reports the utilization that it reaches. The die adds a margin of 1.08 um on
+every side.
+
+=============================== =========== =============
+Figure                          Plan        First RTL
+=============================== =========== =============
+Standard cells                  27,000      48,398
+Cell area after scan swap       3,460 um2   7,450 um2
+Macro area                      3,511 um2   3,511 um2
+Core width                      138.78 um   138.78 um
+Core height                     92 um       147.15 um
+Die                             140.9 x 94  140.94 x 149.31 um
+=============================== =========== =============
+
+The first synthesis of the lane gave 48,398 cells, against the planned 27,000 to
+30,000, so the lane grows to about 141 x 149 um at the same width.
+
+Pins
+----
+
+All 177 signal pins are on M5 on the north edge, each group spread evenly over
+its stretch and in bit order from west to east.
+
+============================ ================ ===========================
+Ports                        Pins             Share of the core width
+============================ ================ ===========================
+``in_*``                     67               0.01 to 0.33
+``csr_*``                    33               0.35 to 0.47
+``rst_n``                    1                0.47 to 0.49
+``clk``                      1                the middle
+``scan_*``                   9                0.53 to 0.59
+``out_*``                    66               0.63 to 0.99
+============================ ================ ===========================
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps (0.12 um wide, 5.4 um pitch) run over the
+whole lane, across the macros, where they meet the SRAMs' horizontal M4 supply
+pins. M6 straps (0.288 um wide, 5.4 um pitch) are the lane's supply pins.
+Because M2 and M6 both run horizontally, the rails reach M6 only through the M5
+straps.
