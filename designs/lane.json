@@ -49,6 +49,7 @@
       "rtl/top/reorder_writer.sv",
       "rtl/top/skid_buffer.sv",
       "rtl/top/symbol_scheduler.sv",
+      "tests/models/fakeram_256x128.sv",
       "tb/pnc_tb.sv"
     ],
     "inc": [],
