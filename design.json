@@ -76,6 +76,8 @@
       "+test=malformed",
       "+test=backpressure +seed=1",
       "+test=backpressure +case=growth +seed=2",
+      "+test=backpressure +case=workload +seed=3",
+      "+test=backpressure +case=malformed +seed=4",
       "+test=registers",
       "+test=resets"
     ],

@@ -69,6 +69,7 @@ module egress_reader (
   logic [1:0][127:0] word_data;
   logic [1:0]       word_valid;
   logic [1:0]       sample;
+  logic [31:0]      head_sample;
   word_tag          issue_tag;
   word_tag          head_tag;
   logic             beat_first;
@@ -190,7 +191,16 @@ module egress_reader (
   assign beat_first = head_tag.first && (sample == 2'd0);
   assign beat_last  = head_tag.last && (sample == 2'd3);
   assign beat_eos   = head_tag.eos && (sample == 2'd3);
-  assign beat       = {head_tag.exponent, head_tag.slot, head_tag.size, beat_eos, beat_last, beat_first, head_tag.gain, head_word[32 * sample +: 32]};
+  assign beat       = {head_tag.exponent, head_tag.slot, head_tag.size, beat_eos, beat_last, beat_first, head_tag.gain, head_sample};
+
+  always_comb begin
+    case (sample)
+      2'd0: head_sample = head_word[31:0];
+      2'd1: head_sample = head_word[63:32];
+      2'd2: head_sample = head_word[95:64];
+      default: head_sample = head_word[127:96];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -159,11 +159,12 @@ module reorder_writer #(
   // Pack four samples a word
   always_ff @(posedge gated_clk) begin
     if (take) begin
-      if (sample == 2'd3) begin
-        write_data <= {iq, pack};
-      end else begin
-        pack[32 * sample +: 32] <= iq;
-      end
+      case (sample)
+        2'd0: pack[31:0] <= iq;
+        2'd1: pack[63:32] <= iq;
+        2'd2: pack[95:64] <= iq;
+        default: write_data <= {iq, pack};
+      endcase
       if (!active) begin
         region_gain[target_parity] <= gain;
         region_exp[target_parity]  <= exponent;
