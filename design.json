@@ -77,7 +77,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +case=growth +seed=2",
       "+test=backpressure +case=workload +seed=3",
-      "+test=backpressure +case=malformed +seed=4",
+      "+test=backpressure +case=slots +seed=4 +stalls=10",
       "+test=registers",
       "+test=resets"
     ],

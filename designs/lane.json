@@ -59,7 +59,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_early",
+      "+test=sizes",
+      "+test=growth",
+      "+test=malformed",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +case=growth +seed=2",
+      "+test=backpressure +case=workload +seed=3",
+      "+test=backpressure +case=slots +seed=4 +stalls=10",
+      "+test=registers",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,8 +38,10 @@ A channel between two banks carries 2 x 74 pins (42 inputs and 32 outputs
 each), and the twiddle channel 138. Every SRAM input is registered next to its
 macro and needs hold buffers, two planned and up to five in the worst case. For
 a bank pair that is 84 SDFHx1 (30.6 um2) and 168 to 420 BUFx2 (12.2 to
-30.6 um2), 43 to 61 um2 in all. Over the 42 um height of the macros at the
-channel's density limit of 50%, these cells need 2.0 to 2.9 um of row width.
+30.6 um2), 43 to 61 um2 in all. Over the 42 um height of the macros at half
+density, these cells need 2.0 to 2.9 um of row width. The floorplan holds the
+input registers of each macro in a placement region over the channel that its
+pins face, and other cells may join them there.
 
 The wires need more. The 148 signals leave the channel northwards on the
 vertical layers M3 (pitch 0.036 um) and M5 (pitch 0.048 um, less the 6% that
@@ -66,16 +68,16 @@ flop counted as its scan twin, rounds H to the row height of 0.27 um, and
 reports the utilization that it reaches. The die adds a margin of 1.08 um on
 every side.
 
-=============================== =========== =============
-Figure                          Plan        First RTL
-=============================== =========== =============
-Standard cells                  27,000      48,398
-Cell area after scan swap       3,460 um2   7,450 um2
-Macro area                      3,511 um2   3,511 um2
-Core width                      138.78 um   138.78 um
-Core height                     92 um       147.15 um
-Die                             140.9 x 94  140.94 x 149.31 um
-=============================== =========== =============
+=============================== ============= ===================
+Figure                          Plan          First RTL
+=============================== ============= ===================
+Standard cells                  27,000        48,398
+Cell area after scan swap       3,440 um2     7,519 um2
+Macro area                      3,511 um2     3,511 um2
+Core width                      138.78 um     138.78 um
+Core height                     about 90 um   147.15 um
+Die                             140 x 92 um   140.94 x 149.31 um
+=============================== ============= ===================
 
 The first synthesis of the lane gave 48,398 cells, against the planned 27,000 to
 30,000, so the lane grows to about 141 x 149 um at the same width.

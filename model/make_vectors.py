@@ -34,6 +34,7 @@ class Case:
     ingress: list = dataclasses.field(default_factory=list)
     references: list = dataclasses.field(default_factory=list)
     paced: bool = False
+    register_reads: bool = False
 
     def seed_of(self, slot):
         seeds = dict(self.writes)
@@ -231,53 +232,87 @@ def late_early_case():
     return case
 
 
-def malformed_case():
-    """Each malformed-input case of the interface description."""
-    case = Case("malformed")
-    rng = np.random.default_rng(404)
-    M = 96
+def add_plain(case, rng, slot, eos, size=96, groups_code=None, reserved=0):
+    """Append one QPSK allocation (G = 4, S = 2, peak 1500) and return the index of its first beat."""
+    header = make_header(size, slot, -4, 4, 2)
+    if groups_code is not None:
+        header.groups_code = groups_code
+    header.reserved = reserved
+    _, spectrum = modulated(rng, size, 4, 2, case.seed_of(slot), 4)
+    start = len(case.ingress)
+    case.add(quantize(spectrum, 1500), header, eos, random_gains(rng, size))
+    return start
 
-    def allocation(slot, eos, groups_code=None, reserved=0):
-        header = make_header(M, slot, -4, 4, 2)
-        if groups_code is not None:
-            header.groups_code = groups_code
-        header.reserved = reserved
-        _, spectrum = modulated(rng, M, 4, 2, case.seed_of(slot), 4)
-        start = len(case.ingress)
-        case.add(quantize(spectrum, 1500), header, eos, random_gains(rng, M))
-        return start
+
+def add_malformed(case, rng):
+    """Append each malformed-input case of the interface description, in 96s."""
+    M = 96
 
     # Stray beats without FIRST: 300 drops, so DROPPED stops at 255
     for t in range(300):
         case.ingress.append(model.ingress_beat(t, -t, 7, last=t % 2, eos=int(t % 3 == 0)))
 
     # Slot 0: LAST on beat 10, FIRST and LAST on beat 20, no LAST on the 96th
-    start = allocation(0, eos=False)
+    start = add_plain(case, rng, 0, eos=False)
     case.ingress[start + 10] |= 1 << 49
     case.ingress[start + 20] |= 1 << 48 | 1 << 49
     case.ingress[start + M - 1] &= ~(1 << 49)
 
     # Slot 1: FIRST with another header on beat 50, EOS closes the symbol
-    start = allocation(1, eos=True)
+    start = add_plain(case, rng, 1, eos=True)
     case.ingress[start + 50] |= 1 << 48 | 3 << 51 | 3 << 53
 
     # Slot 2 opens a symbol without EOS
-    allocation(2, eos=False)
+    add_plain(case, rng, 2, eos=False)
 
     # GROUPS = 3 in slot 3 with EOS: dropped, and its EOS leaves the symbol open
-    allocation(3, eos=True, groups_code=3)
+    add_plain(case, rng, 3, eos=True, groups_code=3)
 
     # Slot 1 after slot 2: the open symbol closes, slot 1 opens the next
-    allocation(1, eos=False)
+    add_plain(case, rng, 1, eos=False)
 
     # Reserved bit set: dropped
-    allocation(2, eos=False, reserved=1)
+    add_plain(case, rng, 2, eos=False, reserved=1)
 
     # Slot 1 after slot 1, then EOS
-    allocation(1, eos=True)
+    add_plain(case, rng, 1, eos=True)
 
     # Slot 3 alone, closed by EOS
-    allocation(3, eos=True)
+    add_plain(case, rng, 3, eos=True)
+
+
+def malformed_case():
+    """Each malformed-input case of the interface description."""
+    case = Case("malformed", register_reads=True)
+    add_malformed(case, np.random.default_rng(404))
+    return case
+
+
+def slots_case():
+    """The malformed input, dropped allocations of every size, symbols that skip lanes, full symbols."""
+    case = Case("slots", register_reads=True)
+    rng = np.random.default_rng(4)
+    add_malformed(case, rng)
+
+    # Drop an allocation of each larger size, inside and between symbols
+    add_plain(case, rng, 1, eos=True, size=192, groups_code=3)
+    add_plain(case, rng, 0, eos=False, size=192)
+    add_plain(case, rng, 0, eos=True, size=384, reserved=1)
+    add_plain(case, rng, 2, eos=False)
+    add_plain(case, rng, 2, eos=True, size=768, groups_code=3, reserved=1)
+    add_plain(case, rng, 3, eos=True)
+
+    # Send symbols that skip lanes
+    # Lane 3 has a 96 in the first entry of the four-symbol table and then
+    # a 192 in the third entry, the fifth of its allocations.
+    for symbol in ([(1, 96), (3, 192)], [(3, 96)], [(0, 96), (1, 96), (2, 192)], [(2, 96)], [(3, 192)]):
+        for position, (slot, size) in enumerate(symbol):
+            add_plain(case, rng, slot, eos=position == len(symbol) - 1, size=size)
+
+    # Fill four symbols, so that a held egress backs up every lane
+    for symbol in range(4):
+        for slot in range(4):
+            add_plain(case, rng, slot, eos=slot == 3)
     return case
 
 
@@ -328,7 +363,7 @@ def short_case():
     return case
 
 
-CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case)
+CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case, slots_case)
 
 
 # Cycle estimate
@@ -408,7 +443,7 @@ def main():
         write_beats(f"{base}.in.hex", case, "ingress beats", case.ingress)
         write_beats(f"{base}.out.hex", case, "expected egress beats", result.egress)
         write_registers(f"{base}.cfg.hex", case, "register writes before traffic", case.writes)
-        if case.name == "malformed":
+        if case.register_reads:
             addresses = (model.ID, *model.PILOT_SEED, model.ICI_COEF,
                          model.ALLOCATIONS, model.SYMBOLS, model.ERRORS)
             write_registers(f"{base}.csr.hex", case, "expected register reads after traffic",

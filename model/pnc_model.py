@@ -624,9 +624,9 @@ def pnc_top(ingress, writes=(), table=None):
             symbols += 1
         egress.extend(beats)
 
-    # Hold back the last beat of a symbol that is still open
-    if open_symbol:
-        egress.pop()
+    # Hold back the last allocation of a symbol that is still open
+    if open_symbol and accepted:
+        del egress[-accepted[-1].header.size:]
 
     # Update the counters
     registers[ALLOCATIONS] = len(accepted) & 0xFFFFFFFF

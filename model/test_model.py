@@ -155,11 +155,11 @@ def test_egress_framing():
     assert position == len(result.egress) == len(case.ingress)
 
 
-def test_open_symbol_holds_its_last_beat():
+def test_open_symbol_holds_its_last_allocation():
     case = make_vectors.Case("open")
     make_vectors.add_modulated(case, np.random.default_rng(5), 96, 2, 4, 2, eos=False)
     result = model.pnc_top(case.ingress, case.writes, TABLE)
-    assert len(result.egress) == 95 and result.read(model.SYMBOLS) == 0
+    assert len(result.egress) == 0 and result.read(model.SYMBOLS) == 0
 
 
 def test_guards_keep_saturation_from_acting():

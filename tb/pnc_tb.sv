@@ -231,7 +231,7 @@ module pnc_tb;
     if (failed) begin
       return;
     end
-    if (name == "malformed") begin
+    if (name == "malformed" || name == "slots") begin
       $readmemh({base, ".csr.hex"}, csr_words);
       check_count({base, ".csr.hex"}, 64'(csr_words[0]), 64'(32'hFFFF_FFFF), MAX_ACCESSES, csr_count);
     end
@@ -363,13 +363,14 @@ module pnc_tb;
   logic random_ready = 1'b1;
   int ready_run = 0;
   int ready_percent = 100;
+  int long_stall_percent = 1;
 
   assign out_ready = (egress_mode == EGRESS_READY) || (egress_mode == EGRESS_RANDOM && random_ready);
 
   always @(posedge clk) begin
     if (ready_run == 0) begin
       // Pick a burst length and a duty, now and then a long stall
-      if (random_below(100) == 0) begin
+      if (random_below(100) < long_stall_percent) begin
         ready_run = 500 + random_below(2500);
         ready_percent = 0;
       end else begin
@@ -730,11 +731,18 @@ module pnc_tb;
     power_up();
     wait_fill();
     if (random_flow) begin
-      $display("random ingress gaps and random out_ready, seed %0d", seed);
+      $display("random ingress gaps and random out_ready, seed %0d, long stalls in %0d%% of out_ready bursts", seed,
+               long_stall_percent);
       egress_mode = EGRESS_RANDOM;
     end
+    stall_cycles = 0;
+    stall_check = random_flow;
     run_case(name, 0, random_flow);
+    stall_check = 1'b0;
     egress_mode = EGRESS_READY;
+    if (random_flow) begin
+      $display("in_ready was low for %0d cycles while a beat waited", stall_cycles);
+    end
   endtask
 
   // Register port run
@@ -1058,6 +1066,7 @@ module pnc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_override));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stalls=%d", long_stall_percent));
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) begin
       random_state = 1;
@@ -1072,6 +1081,7 @@ module pnc_tb;
       "growth": test_case("growth", 1'b0);
       "malformed": test_case("malformed", 1'b0);
       "short": test_case("short", 1'b0);
+      "slots": test_case("slots", 1'b0);
       "backpressure": test_case(case_override != "" ? case_override : "sizes", 1'b1);
       "registers": test_registers();
       "resets": test_resets();

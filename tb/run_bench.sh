@@ -24,7 +24,7 @@ runs=(
     "+test=backpressure +seed=1"
     "+test=backpressure +seed=2 +case=growth"
     "+test=backpressure +seed=3 +case=workload"
-    "+test=backpressure +seed=4 +case=malformed"
+    "+test=backpressure +seed=4 +case=slots +stalls=10"
     "+test=registers"
     "+test=resets"
 )
@@ -57,10 +57,10 @@ for run in "${runs[@]}"; do
     figure=$(grep -h '^FIGURE' "$log" | tr '\n' ' ')
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
         passed=$((passed + 1))
-        printf 'PASS  %-42s %6.2f s  %s\n' "$name" "$seconds" "$figure"
+        printf 'PASS  %-52s %6.2f s  %s\n' "$name" "$seconds" "$figure"
     else
         failed=$((failed + 1))
-        printf 'FAIL  %-42s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$log")"
+        printf 'FAIL  %-52s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$log")"
         grep -m 5 '^ERROR' "$log" | sed 's/^/      /'
     fi
 done
