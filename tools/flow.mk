@@ -1,0 +1,60 @@
+# Tools of the flow
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SYNTH     := gatesyn
+LAYOUT    := laypnr
+EQUIV     := eqcheck
+
+SYNTH_SCRIPT  := tools/synth.tcl
+
+# The constraints source the sign-off helper, which synthesis reads only from folders it is given
+export SYNTH_SDC_READ_DIR := /opt/signoff
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION   := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
+
+# Synthesis into folder $(1)
+define run_synthesis
+	@mkdir -p $(1)
+	SYNTH_DIR=$(1) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(1)/synth.log | awk '/^synthesis:|FLOW-040|^cells|^worst slack/ {print; fflush()}'
+endef
+
+# Layout script $(1) into folder $(2), from the previous stage's result $(3)
+define run_layout
+	@mkdir -p $(2)
+	RESULTS_DIR=$(2) INPUT_DESIGN=$(3) $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) $(1) 2>&1 \
+	  | tee $(2)/$(notdir $(basename $(1))).log | awk '/^[a-z_ ]+: |ERROR|^Error/ {print; fflush()}'
+endef
+
+# Equivalence of the placed lane with the RTL, in functional mode
+# The checker refuses paths through links and inputs in its own folder, so it runs in
+# the real folder with its inputs one folder below. The scan outputs come off both sides.
+# The RTL leaves some values open (reads past the end of an array), so an x of the
+# reference may take any value (golden_x: dont_care), as in the RTL's own semantics.
+# The lane has one clock and synchronous resets, so the glitch rule is off. rst_n passes
+# two registers at the lane's edge before it resets the logic, and the job holds it for
+# eight clocks. A pass takes about a minute; a difference ends the job once the
+# fifteen-minute budget for its diagnosis runs out.
+LANE_EQUIV_JOB    := tools/lane_eqcheck.yaml
+LANE_EQUIV_INPUTS := $(LANE)/place/$(DESIGN_NAME).v $(LANE)/synth/$(DESIGN_NAME).v $(LANE_VERILOG_FILES) \
+                     $(LANE_EQUIV_JOB) scripts/remove_ports.py
+
+$(LANE)/equivalence/inputs.sha256: $(LANE)/place/$(DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(LANE_EQUIV_INPUTS) --text "$(SYNTH_VERSION)" --text "$(EQUIV_VERSION)" --text "$(LIB_FILES)"
+
+$(LANE)/equivalence/result.txt: $(LANE)/equivalence/inputs.sha256
+	@echo "lane-eqcheck: proving the placed netlist of $(DESIGN_NAME) equal to the RTL"
+	@rm -rf $(@D)/job $@
+	@mkdir -p $(@D)/job/inputs
+	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(@D)/job/inputs/reference.v $(LANE_VERILOG_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py $(LANE)/place/$(DESIGN_NAME).v $(@D)/job/inputs/netlist.v --port scan_out
+	cp -r $(LANE)/synth/stages $(@D)/job/inputs/stages
+	sed -e 's|DESIGN_NAME|$(DESIGN_NAME)|' -e 's|NUM_CORES|$(NUM_CORES)|' \
+	  -e "s|LIBERTY_FILES|$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES)))|" $(LANE_EQUIV_JOB) > $(@D)/job/job.yaml
+	cd $$(realpath $(@D)/job) && $(EQUIV) --config job.yaml 2>&1 | tee ../eqcheck.log | awk '/search is at work|Verdict/ {print; fflush()}'
+	@echo "equivalent: $(LANE)/place/$(DESIGN_NAME).v" > $@
