@@ -1,0 +1,46 @@
+# Lane flow settings
+
+# Design
+export DESIGN_NAME      = pnc_lane
+export PLATFORM         = asap7
+FLOW_HOME              ?= /opt/orfs/flow
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+
+# Libraries: slow corner, three threshold voltages, RVT first for flops and clock buffers
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Routing layers: M1 rails, signals on M2 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+include $(PLATFORM_DIR)/config.mk
+
+# Synthesis: only flops with a scan twin (DFFHQNx1 to x3), no plain or
+# negative-edge flops without one, no latches
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+export SYNTH_LEAK_PRICE     = 0.04
+export SLVT_MAX_PERCENT     = 32
+
+# Floorplan: outline from utilization, macro row along the south edge
+export CORE_UTILIZATION     = 54
+# Core width over height, so that the die of four lanes and the top comes to about 1.6:1
+export CORE_ASPECT          = 1.53
+export CORE_MARGIN          = 1.08
+export MACRO_PIN_CHANNEL    = 10.368
+export MACRO_BACK_GAP       = 1.08
+export MACRO_HALO           = 1.08
+export TAPCELL_DISTANCE     = 25
+export PIN_LAYER            = M5
+
+# Scan
+export SCAN_CHAINS          = 4
+export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Placement
+export PLACE_DENSITY        = 0.62
+export SPARE_UNIT           = u_phase_estimator
+export SPARE_CELLS          = NAND2x1 10 NOR2x1 10 INVx1 8 XOR2x1 6 FAx1 4 BUFx2 4
+export SPARE_CELLS_PER_ROW  = 7

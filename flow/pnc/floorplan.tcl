@@ -1,0 +1,131 @@
+# Top floorplan
+
+source flow/pnc/libraries.tcl
+read_verilog $::env(INPUT_DESIGN)
+link_design $::env(PNC_DESIGN_NAME)
+read_sdc $::env(PNC_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Read the geometry worked out from the lane and macro outlines
+source $::env(RESULTS_DIR)/geometry.tcl
+
+# Build the die and the rows
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_area -core_area $core_area
+source $::env(MAKE_TRACKS)
+puts [format "floorplan: die %.3f x %.3f um" [lindex $die_area 2] [lindex $die_area 3]]
+
+# Find each macro of a master by the index in its instance path
+proc macros_by_index {master pattern count} {
+  set found {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    set name [get_full_name $cell]
+    if {![regexp $pattern $name -> index]} {
+      error "floorplan: $name does not match $pattern"
+    }
+    dict set found $index [[ord::get_db_block] findInst $name]
+  }
+  if {[dict size $found] != $count} {
+    error "floorplan: expected $count of $master, found [dict size $found]"
+  }
+  return $found
+}
+
+# Place a macro, fix it and give it a halo
+proc place_fixed {inst x y orient halo} {
+  global dbu
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set halo_dbu [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  set box [$inst getBBox]
+  puts [format "floorplan: %-28s %-4s at %8.3f %8.3f" [$inst getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Place the lanes: lane k takes slot k, south row upright, north row mirrored top to bottom
+set lanes [macros_by_index pnc_lane {u_lane([0-9]+)} 4]
+foreach index [lsort -integer [dict keys $lanes]] slot $lane_slots {
+  lassign $slot name x y orient
+  place_fixed [dict get $lanes $index] $x $y $orient $::env(PNC_LANE_HALO)
+}
+
+# Place the reorder macros: symbol parity 0 (u_sram0 to 2) in the south row, parity 1 in the north row
+set reorder [macros_by_index fakeram_256x128 {u_sram([0-9]+)} 6]
+foreach index [lsort -integer [dict keys $reorder]] slot $reorder_slots {
+  lassign $slot x y orient
+  place_fixed [dict get $reorder $index] $x $y $orient $::env(PNC_MACRO_HALO)
+}
+
+# Cut the rows under the macros and their halos
+cut_rows -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(PNC_MACRO_HALO) -halo_width_y $::env(PNC_MACRO_HALO)
+
+# Place taps and end caps
+tapcell -distance $::env(PNC_TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME)
+
+# Put the pins on their sides, each group spread evenly over its stretch in name and bit order
+proc place_pin_group {pattern side from to} {
+  global die_area
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    set base $name
+    set bit 0
+    regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
+    lappend names [list $base $bit $name]
+  }
+  set names [lsort -index 0 [lsort -index 1 -integer $names]]
+  set count [llength $names]
+  set step  [expr {($to - $from) / $count}]
+  set place [expr {$from + $step / 2}]
+  foreach entry $names {
+    switch $side {
+      west  { set location [list 0 $place]; set layer $::env(PNC_PIN_LAYER_SIDE) }
+      east  { set location [list [lindex $die_area 2] $place]; set layer $::env(PNC_PIN_LAYER_SIDE) }
+      south { set location [list $place 0]; set layer $::env(PNC_PIN_LAYER_SOUTH) }
+    }
+    place_pin -pin_name [lindex $entry 2] -layer $layer -location $location -force_to_die_boundary
+    set place [expr {$place + $step}]
+  }
+  puts [format "floorplan: %3d pins %-9s on the %-5s side from %.2f to %.2f um" $count $pattern $side $from $to]
+}
+foreach group $pin_groups {
+  place_pin_group {*}$group
+}
+
+# Swap the flops for scan flops
+source flow/pnc/scan_swap.tcl
+
+# Build the power grid
+source flow/pnc/pdn.tcl
+
+# Measure the top's utilization: cells and reorder macros over the core less the lanes
+set cell_area 0.0
+set macro_area 0.0
+set lane_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq "pnc_lane"} {
+    set lane_area [expr {$lane_area + $area}]
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area_um2 [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "floorplan: core %.1f um2, lanes %.1f um2, reorder macros %.1f um2, cells %.1f um2" \
+  $core_area_um2 $lane_area $macro_area $cell_area]
+puts [format "floorplan: top utilization %.1f%% of the core outside the lanes, %.1f%% of the whole core" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_area_um2 - $lane_area)}] \
+  [expr {100.0 * ($cell_area + $macro_area + $lane_area) / $core_area_um2}]]
+
+# Save the stage
+set_routing_layers -signal $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER)
+write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def

@@ -1,0 +1,44 @@
+# Top global placement
+
+source flow/pnc/libraries.tcl
+read_db $::env(INPUT_DESIGN)
+read_sdc $::env(PNC_SDC)
+
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Place once for the scan order, the lanes and SRAMs fixed where the floorplan put them
+global_placement -timing_driven -density $::env(PNC_PLACE_DENSITY)
+puts "place: first global placement done"
+
+# Stitch the top's chains
+source flow/pnc/scan_stitch.tcl
+global_connect
+
+# Place again from there
+global_placement -incremental -timing_driven -density $::env(PNC_PLACE_DENSITY)
+puts "place: second global placement done"
+
+# Repair slew, capacitance and fanout, which also buffers scan_en
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Report timing on estimated wires
+report_worst_slack -max
+report_tns
+puts "place: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+
+# Legalize, then check the placement and the grid
+detailed_placement
+check_placement -verbose
+puts "place: legal placement"
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply
+}
+
+# Save the stage
+write_db      $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
+write_def     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+write_verilog $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).v
