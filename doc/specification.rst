@@ -332,9 +332,21 @@ lane_unload        reads the output layout in sample order, normalizes, sends th
 lane_control       pass sequence, bank set, block counts and exponent
 ================== ============================================================================
 
-The sizing parameter ``NUM_BUTTERFLIES`` of ``pnc_lane`` is 2. The RTL also
-accepts 4, which doubles the banks, because the bank interleave needs a power
-of two. At 2 the design holds the 42 macros of the requirements.
+Size
+----
+
+The first synthesis at the slow corner gave 48,398 cells a lane (8,397
+flip-flops) and 13,863 at the top, about 207,000 in all with four lanes. The
+planned size is corrected to these figures. It is well above the first
+estimate of 112,000, because the two 26-bit CORDICs (about 6,300 cells each)
+and the ICI canceller with its four 16x8 multipliers (7,400) hold half of a
+lane. Their widths follow the arithmetic above.
+
+``NUM_BUTTERFLIES`` of ``pnc_lane`` sets the size. It stays at 2, the smallest
+value and the one nearest the estimate, where the design holds the 42 macros
+of the requirements. The bank layouts above are written for two butterflies,
+and the RTL stops elaboration with an error at 4. Supporting 4 needs a fourth
+bank bit in the stage layouts and a proof of them.
 
 Throughput
 ----------
