@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing figures
+are setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+the specification's uncertainty, in ps. Placement figures rest on estimated
+wires and ideal clocks, and every figure rests on the typical-only SRAM
+views derated by 10%, so all are estimates until extraction. A record exists
+for each run marked with a name in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-01
+     - 6e11619
+     - lane
+     - placement, outline from the macro row
+     - +3.8
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - core 20,421
+     - lane-01.rst
+   * - lane-02
+     - 5c46f3e
+     - lane
+     - placement, core aspect 1.53
+     - -6.7
+     - -20.8
+     - not timed
+     - not routed
+     - not routed
+     - core 20,430
+     - lane-02.rst
+   * - pnc-01
+     - 6d97f9a
+     - pnc
+     - synthesis
+     - -48.6 (estimate)
+     - -3,010 (estimate)
+     - not timed
+     - not placed
+     - not placed
+     - 10,293 with SRAMs
+     -
+   * - bench-01
+     - 1ca25d4
+     - both
+     - mutation check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-01.rst
