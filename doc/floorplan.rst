@@ -9,8 +9,10 @@ is a result of this geometry, not an input. The geometry script reads the
 lane's outline from its abstract and the SRAM's from the kit, so the die
 follows the lane when its size changes.
 
-The figures on this page come from a lane outline of 140.94 by 92.07 um, an
-abstract made for floorplanning before the lane's own, so they are estimates.
+The figures on this page come from ``make pnc-place`` with the lane's views
+that ``make lane-abstract`` wrote from the placed lane (``make lane-place``).
+The lane has no clock tree and no routes yet, so every timing figure here is
+an estimate, with ideal clocks and wires estimated from the placement.
 
 Sizes
 -----
@@ -18,12 +20,12 @@ Sizes
 ================== =========== ==================================================================
 Part               Size (um)   Derivation
 ================== =========== ==================================================================
-Lane               140.94 x    from the lane's abstract
-                   92.07
+Lane               178.956 x   from the lane's abstract
+                   117.720
 Lane channels      10.04 and   10 um, rounded up to whole sites (0.054 um) and rows (0.27 um)
                    10.26
-Lane grid          291.92 x    two lanes and a channel each way
-                   194.40
+Lane grid          367.96 x    two lanes and a channel each way
+                   245.70
 West column        11.99       ingress distributor and the clock trunk
 East column        68.53       7.56 pin channel, two SRAMs back to back (16.72 each, 1.08 apart),
                                7.56 shared pin channel, one SRAM, 2.16 to the edge for the
@@ -31,18 +33,32 @@ East column        68.53       7.56 pin channel, two SRAMs back to back (16.72 e
 South strip        35.10       register port, scheduler, pilot generator, ``reg_clk`` tree
 North gap          1.08        one halo above the north lanes
 Core margin        1.08        on every side
-Die                374.60 x    1.61:1, 87,184 um2
-                   232.74
+Die                450.63 x    1.59:1, 127,997 um2
+                   284.04
 ================== =========== ==================================================================
+
+The lane's outline was chosen for this aspect: its core is 1.53 times as
+wide as it is tall, and with the columns and the strip above the die comes to
+1.59:1.
 
 The six SRAMs stand three across and two high. The south row holds symbol
 parity 0 (``u_sram0`` to ``u_sram2``, west to east) and the north row parity 1
 (``u_sram3`` to ``u_sram5``). An SRAM has all its pins on one edge, so the
-first and third of a row face west (R0) and the second faces east (MY): the
-first SRAM's pins face the channel beside the lanes, and the other two share
-the channel between them. The north row is mirrored top to bottom (MX and
-R180), so that the address and control pins of every SRAM, at the top of its
-pin edge, face the 26 um gap between the rows, beside the central channel.
+first and third of a row face west and the second faces east: the first
+SRAM's pins face the channel beside the lanes, and the other two share the
+channel between them. The rows stand at the ends of the column, flush with the
+lane grid, and leave a 77.7 um gap between them beside the central channel,
+where the reorder logic is placed.
+
+An upright SRAM has its read data pins at the low end of its pin edge and its
+address and control pins at the high end. The north row is upright (R0, MY,
+R0) and the south row is mirrored top to bottom (MX, R180, MX), so that the
+read data pins of every SRAM face the gap. The read path (the SRAM's 240 ps
+read at sign-off, then the six-way merge into the reader's word register) has
+one cycle, while address, control and write data leave registers with a whole
+cycle, so the read data get the short wires. In a placement with the address
+pins toward the gap, and without setup repair, the read paths from ``u_sram3``
+missed setup by up to 159 ps; with the read data pins toward the gap they met.
 
 Every lane and SRAM has a 1.08 um halo. Rows are cut under every macro and its
 halo, and taps stand every 25 um.
@@ -61,23 +77,38 @@ u_lane3  NE       MX               south edge, facing the central channel
 
 No lane is flipped left to right, so every lane has its ingress pins toward
 the west column and its egress pins toward the east column. The lanes use M1
-to M6, so the top crosses them only on M7.
+to M6, and their abstract blocks those layers over the whole lane, so the top
+crosses a lane only on M7, north and south. No buffer can stand on a lane, so
+a net that crosses one has buffers only at its edges.
 
 Pins
 ----
 
-============================================== ====== ===== ==================================
-Ports                                          Side   Layer Stretch (um)
-============================================== ====== ===== ==================================
-``clk``                                        south  M5    2.1 to 3.1, the southwest corner
-``rst_n``, ``reg_clk``, ``reg_rst_n``          south  M5    3.1 to 6.1
-``csr_*``                                      south  M5    13.1 to 154.0, under the SW lane
-``scan_*``                                     south  M5    164.1 to 248.6, under the SE lane
-``in_*``                                       west   M4    84.8 to 182.0, around the channel
-``out_*``                                      east   M4    84.8 to 182.0, around the channel
-============================================== ====== ===== ==================================
+================================================ ====== ===== ==================================
+Ports                                            Side   Layer Stretch (um)
+================================================ ====== ===== ==================================
+``clk``                                          south  M5    2.08 to 3.08, the southwest corner
+``rst_n``, ``reg_clk``, ``reg_rst_n``            south  M5    3.08 to 6.08
+``csr_*``                                        south  M5    13.07 to 104.46, under the SW lane
+``scan_in``, ``scan_out`` of the west lanes      south  M5    106.46 to 119.86
+(0 to 3, 8 to 11)
+``scan_en``, the top's ``scan_in`` and           south  M5    121.86 to 293.46
+``scan_out`` (16 to 19)
+``scan_in``, ``scan_out`` of the east lanes      south  M5    295.46 to 308.86
+(4 to 7, 12 to 15)
+``in_*``                                         west   M4    97.61 to 220.46, around the channel
+``out_*``                                        east   M4    97.61 to 220.46, around the channel
+================================================ ====== ===== ==================================
 
-Each group is spread evenly over its stretch, in name and bit order.
+Each group is spread evenly over its stretch, in name and bit order. The
+floorplan finds the scan ports of each lane column by the lane that their net
+reaches, and places them straight below the lanes' own scan pins, which lie
+between 95.4 and 104.8 um from the lane's west edge. A lane's scan chains end
+at its channel edge, so a scan output crosses a lane on its way south. With all
+scan ports in one stretch under the SE lane, the buffers of these nets went
+round the lanes, and ``scan_out[12]`` missed its 470 ps output budget by
+172 ps at placement. Below the lanes, the worst (``scan_out[8]``) missed by
+105 ps before setup repair was added to the placement, and meets after it.
 
 Power grid
 ----------
@@ -96,17 +127,19 @@ M9        1.6           10.8       straps across the die, the top's supply pins
 Pitches are per net, VDD and VSS side by side. Vias between M6 and M9 use a
 cut pitch of 0.078 um (0.114 um between M8 and M9), wider than the grid
 builder's own, because the rule deck's cut spacing above M6 is wider than the
-technology file's. Each lane gets 221 vias a net from the M7 straps to its
-M6 pins. Signals route on M2 to M7.
+technology file's. Each lane's M6 supply straps (22 of VDD, 23 of VSS) meet
+the M7 straps in 352 (east lanes) or 374 (west lanes) via arrays a net. The power grid
+check of the placement finds every shape of VDD and VSS connected. Signals
+route on M2 to M7.
 
 Clock trunk
 -----------
 
 The ``clk`` trunk runs from the pin at the southwest corner up the west column
 to the central channel, then east along the channel to the centre of the lane
-grid (159.0, 133.4). That is about 289 um of trunk. There it splits west and
+grid (197.05, 159.03). That is about 352 um of trunk. There it splits west and
 east to the four lane clock pins, which lie in the middle of each lane's
-channel edge, each 80.9 um from the split. Every flip-flop and SRAM clock pin
+channel edge, each 99.7 um from the split. Every flip-flop and SRAM clock pin
 of both levels must be reached within 595 ps and all within 100 ps of each
 other. The plan allows about 250 ps from the pin to a lane's clock port and
 230 ps inside the lane, a mean of 480 ps, and pads the top's own registers to
@@ -116,20 +149,36 @@ gets its own tree in the south strip.
 Placement
 ---------
 
-The top's cells and SRAMs fill 31.6% of the core outside the lanes after the
-scan swap (2,297 um2 of cells and 8,427 um2 of SRAMs in 33,971 um2), and the
-whole core is 72.9% full. After global placement and legalization, with the
-lanes as black boxes, the top's logic gathers where the lane pins are.
+After the scan swap the top's cells and SRAMs fill 25.5% of the core outside
+the lanes (2,305 um2 of cells and 8,427 um2 of SRAMs in 42,148 um2), and the
+whole core is 75.1% full. After placement, repair and legalization the cells
+take 2,616 um2, 26.2% of the core outside the lanes. The top has 17,181 cells,
+1.5% of them SLVT.
 
 =============== ================ ====== ======= ==============
 Region          Size (um)        Cells  Flops   Cell density
 =============== ================ ====== ======= ==============
-Central channel 291.9 x 10.3     6,971  1,658   36.2%
-East column     68.5 x 195.5     6,044  1,360   7.5%
-West column     12.0 x 195.5     820    246     6.2%
-South strip     372.4 x 35.1     1,041  220     1.1%
+Central channel 368.0 x 10.3     6,221  1,423   25.7%
+East column     68.5 x 246.8     9,707  1,981   8.6%
+West column     12.0 x 246.8     820    222     4.8%
+Lane channel    10.0 x 246.8     173    21      0.9%
+South strip     448.5 x 35.1     423    42      0.3%
 =============== ================ ====== ======= ==============
 
+The top's logic gathers where the lane pins and the SRAM pins are: in the
+central channel and in the gap between the SRAM rows. The south strip is
+almost empty, because the register file and the scheduler talk mostly to the
+lanes. The strip is kept at the planned 35 um because it sets the die's
+aspect with the present lane outline.
+
 The top's chains are stitched by location after the first global placement,
-three on ``clk`` (16 to 18, about 1,180 flip-flops each) and one on
+three on ``clk`` (16 to 18, 1,191 or 1,192 flip-flops each) and one on
 ``reg_clk`` (19, 93 flip-flops), with each synchronizer's stages kept together.
+Each chain runs south to north and back over four strips, so that it starts
+and ends near the south edge. The four stages of the reset synchronizers are
+asynchronous flip-flops without a scan twin and stay out of the chains.
+
+Placement timing is taken at the slow corner with the lane's slow timing
+view. Setup repair at placement leaves logic and pin order as synthesis made
+them. The worst setup slack is +39.4 ps (``scan_out[10]``, from ``u_lane2``
+across ``u_lane0``), with no failing endpoint.

@@ -32,6 +32,19 @@ def lef_pin_center(path, macro, pin):
     return (x0 + x1) / 2, (y0 + y1) / 2
 
 
+def lef_pin_span(path, macro, prefix):
+    text = open(path).read()
+    body = re.search(r'MACRO\s+%s\b(.*?)END\s+%s\b' % (re.escape(macro), re.escape(macro)), text, re.S).group(1)
+    centers = []
+    for name, pin in re.findall(r'PIN\s+(\S+)(.*?)END\s+\1\b', body, re.S):
+        match = re.search(r'RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)', pin)
+        if name.startswith(prefix) and match:
+            centers.append((float(match.group(1)) + float(match.group(2))) / 2)
+    if not centers:
+        sys.exit('floorplan.py: no pin %s* of %s in %s' % (prefix, macro, path))
+    return min(centers), max(centers)
+
+
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
@@ -82,19 +95,28 @@ def main():
         ('NE', margin + second_x, margin + second_y, 'MX'),
     ]
 
-    # Place the reorder macros: the south row upright, the north row mirrored, control pins toward the middle gap
+    # Place the reorder macros: the north row upright, the south row mirrored, read data pins toward the middle gap
+    # The read data pins lie at the low end of an upright macro's pin edge, and the read path (the macro's read,
+    # then the six-way merge into the reader) is the one that needs the short wires.
     column_x = margin + grid_right + pin_channel
     macro_x = [column_x, column_x + macro_width + back_gap, column_x + 2 * macro_width + back_gap + pin_channel]
     macro_x = [snap_up(x - margin, SITE_WIDTH) + margin for x in macro_x]
     south_y = margin + grid_y
     north_y = margin + snap(grid_top - macro_height, ROW_HEIGHT)
     macros = []
-    for x, orient in zip(macro_x, ['R0', 'MY', 'R0']):
-        macros.append((x, south_y, orient))
     for x, orient in zip(macro_x, ['MX', 'R180', 'MX']):
+        macros.append((x, south_y, orient))
+    for x, orient in zip(macro_x, ['R0', 'MY', 'R0']):
         macros.append((x, north_y, orient))
 
-    # Lay out the pins: ingress west and egress east around the channel, the rest south from the west end
+    # Put the lanes' scan ports straight below the lanes' own scan pins, one stretch for each column of lanes
+    # A lane's chains end at its channel edge, and the wire to the south edge crosses a lane, where no buffer stands.
+    scan_first, scan_last = lef_pin_span(arguments.lane_lef, 'pnc_lane', 'scan_')
+    scan_columns = []
+    for lane_x in [margin + grid_x, margin + second_x]:
+        scan_columns.append((lane_x, lane_x + scan_first - 2.0, lane_x + scan_last + 2.0))
+
+    # Lay out the other pins: ingress west and egress east around the channel, the rest south from the west end
     channel_y = margin + grid_y + lane_height + (second_y - grid_y - lane_height) / 2
     span = (grid_top - grid_y) / 4
     south_x = margin + grid_x
@@ -105,8 +127,8 @@ def main():
         ('rst_n', 'south', margin + 2.0, margin + 3.0),
         ('reg_clk', 'south', margin + 3.0, margin + 4.0),
         ('reg_rst_n', 'south', margin + 4.0, margin + 5.0),
-        ('csr_*', 'south', south_x, south_x + lane_width),
-        ('scan_*', 'south', margin + second_x, margin + second_x + lane_width * 0.6),
+        ('csr_*', 'south', south_x, scan_columns[0][1] - 2.0),
+        ('scan_*', 'south', scan_columns[0][2] + 2.0, scan_columns[1][1] - 2.0),
     ]
 
     # Mark the split of the clock trunk at the centre of the lane grid, and measure the branches to the lane clock pins
@@ -133,6 +155,10 @@ def main():
         out.write('set reorder_slots {\n')
         for slot in macros:
             out.write('  {%.3f %.3f %s}\n' % slot)
+        out.write('}\n')
+        out.write('set scan_columns {\n')
+        for column in scan_columns:
+            out.write('  {%.3f %.3f %.3f}\n' % column)
         out.write('}\n')
         out.write('set pin_groups {\n')
         for group in pins:

@@ -67,11 +67,16 @@ tapcell -distance $::env(PNC_TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_N
   -endcap_master $::env(TAP_CELL_NAME)
 
 # Put the pins on their sides, each group spread evenly over its stretch in name and bit order
-proc place_pin_group {pattern side from to} {
-  global die_area
+# A port that an earlier group placed stays where it is.
+set placed_ports {}
+proc place_pin_group {label ports side from to} {
+  global die_area placed_ports
   set names {}
-  foreach port [get_ports $pattern] {
+  foreach port $ports {
     set name [get_full_name $port]
+    if {[dict exists $placed_ports $name]} {
+      continue
+    }
     set base $name
     set bit 0
     regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
@@ -79,6 +84,9 @@ proc place_pin_group {pattern side from to} {
   }
   set names [lsort -index 0 [lsort -index 1 -integer $names]]
   set count [llength $names]
+  if {$count == 0} {
+    error "floorplan: no pins for $label"
+  }
   set step  [expr {($to - $from) / $count}]
   set place [expr {$from + $step / 2}]
   foreach entry $names {
@@ -88,12 +96,49 @@ proc place_pin_group {pattern side from to} {
       south { set location [list $place 0]; set layer $::env(PNC_PIN_LAYER_SOUTH) }
     }
     place_pin -pin_name [lindex $entry 2] -layer $layer -location $location -force_to_die_boundary
+    dict set placed_ports [lindex $entry 2] 1
     set place [expr {$place + $step}]
   }
-  puts [format "floorplan: %3d pins %-9s on the %-5s side from %.2f to %.2f um" $count $pattern $side $from $to]
+  puts [format "floorplan: %3d pins %-12s on the %-5s side from %.2f to %.2f um" $count $label $side $from $to]
 }
+
+# Find the x of the one lane that a port's net reaches, or nothing
+proc port_lane_x {port} {
+  global dbu
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set lanes {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq "pnc_lane"} {
+      lappend lanes [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    }
+  }
+  if {[llength $lanes] != 1} {
+    return ""
+  }
+  return [lindex $lanes 0]
+}
+
+# Place each lane column's scan ports first, below that column's own scan pins
+foreach column $scan_columns {
+  lassign $column lane_x from to
+  set ports {}
+  foreach port [get_ports scan_*] {
+    set x [port_lane_x $port]
+    if {$x ne "" && abs($x - $lane_x) < 1.0} {
+      lappend ports $port
+    }
+  }
+  place_pin_group "lane scan" $ports south $from $to
+}
+
+# Place the other groups
 foreach group $pin_groups {
-  place_pin_group {*}$group
+  lassign $group pattern side from to
+  place_pin_group $pattern [get_ports $pattern] $side $from $to
 }
 
 # Swap the flops for scan flops

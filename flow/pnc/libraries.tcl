@@ -9,13 +9,10 @@ foreach lef_file $::env(ADDITIONAL_LEFS) {
 read_lef $::env(PNC_MACRO_LEF)
 read_lef $::env(PNC_LANE_LEF)
 
-# Read the slow corner, and the lane's slow view once it has one
+# Read the slow corner, the reorder SRAMs and the lane's slow view
 foreach lib_file $::env(LIB_FILES) {
   read_liberty $lib_file
 }
 read_liberty $::env(PNC_MACRO_LIB)
-if {[file exists $::env(PNC_LANE_LIB)]} {
-  read_liberty $::env(PNC_LANE_LIB)
-} else {
-  puts "libraries: no timing view of the lane yet, its paths are not timed"
-}
+read_liberty $::env(PNC_LANE_LIB)
+puts "libraries: lane views $::env(PNC_LANE_LEF) and $::env(PNC_LANE_LIB)"

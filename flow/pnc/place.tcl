@@ -20,15 +20,15 @@ global_connect
 global_placement -incremental -timing_driven -density $::env(PNC_PLACE_DENSITY)
 puts "place: second global placement done"
 
-# Repair slew, capacitance and fanout, which also buffers scan_en
+# Repair slew, capacitance and fanout
+# The functional constraints hold scan_en at 0, and the repair leaves a port under case analysis alone unless told.
 estimate_parasitics -placement
-repair_design
-global_connect
+repair_design -case_ports
 
-# Report timing on estimated wires
-report_worst_slack -max
-report_tns
-puts "place: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+# Repair setup on the estimated wires
+# A net that crosses a lane can have buffers only at the lane's edges, which the repair of limits alone does not weigh.
+repair_timing -setup -skip_pin_swap
+global_connect
 
 # Legalize, then check the placement and the grid
 detailed_placement
@@ -37,6 +37,12 @@ puts "place: legal placement"
 foreach supply {VDD VSS} {
   check_power_grid -net $supply
 }
+
+# Report timing on estimated wires
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+puts "place: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
 
 # Save the stage
 write_db      $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb

@@ -74,7 +74,8 @@ proc order_chains {flops chain_count strips_per_chain} {
     puts "scan stitch: synchronizer $path kept together, [llength $ordered] stages"
   }
 
-  # Cut the west-to-east order into chains of equal length, then order each chain north to south and back
+  # Cut the west-to-east order into chains of equal length, then order each chain south to north and back
+  # An even number of strips starts and ends every chain at its south end, near the scan ports.
   set placed {}
   foreach unit $units {
     lappend placed [concat [unit_location $unit] [list $unit]]
@@ -89,7 +90,7 @@ proc order_chains {flops chain_count strips_per_chain} {
       set strip_first [expr {$strip * [llength $band] / $strips_per_chain}]
       set strip_last  [expr {($strip + 1) * [llength $band] / $strips_per_chain - 1}]
       set strip_units [lsort -real -index 1 [lrange $band $strip_first $strip_last]]
-      if {$strip % 2 == 0} {
+      if {$strip % 2 == 1} {
         set strip_units [lreverse $strip_units]
       }
       foreach entry $strip_units {

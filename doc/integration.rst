@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+These notes are for you if you place Soapstone-PNC in the baseband SoC, one
+instance per carrier. The ports, formats and registers are in the interface
+description, and the function in the specification.
+
+Views and files
+---------------
+
+=========================== ==================================================
+View                        Where it comes from
+=========================== ==================================================
+RTL                         ``rtl/common``, ``rtl/lane``, ``rtl/top``, listed in
+                            ``design.json`` in compile order
+Constraints                 ``constraints/pnc_func.sdc`` and
+                            ``constraints/pnc_shift.sdc``, in ps and fF
+Lane abstract and timing    ``make lane-abstract`` (LEF, and Liberty at the
+                            slow, typical and fast corners)
+Top layout and netlist      ``make pnc-place`` today; GDS, SPEF and the final
+                            netlist come with the routed flow
+=========================== ==================================================
+
+The SRAMs are the ASAP7 fakeram macros, whose Liberty views are typical only.
+Every timing figure that rests on them is an estimate, and the constraints
+derate them by 10%.
+
+Clocks and resets
+-----------------
+
+Drive ``clk`` from the clock generator beside the southwest corner, where its
+pin is. The design keeps every flip-flop and SRAM clock pin within 595 ps of
+that pin and within 100 ps of each other, so that neighbouring carriers share
+one clock plan. ``reg_clk`` is asynchronous to ``clk`` and may come from any
+source at up to 100 MHz. The reset synchronizer holds ``clk``'s reset for 64
+cycles, which assumes that ``reg_clk`` runs at 100 MHz while ``rst_n`` is
+released. You can assert either reset at any time and without a clock.
+
+After ``rst_n`` the lanes refill their twiddle tables, and ``in_ready`` stays
+low for about 600 cycles. Software should read ``STATUS`` for ``FILL_DONE`` and
+``CLK_RESET``, write the pilot seeds and ICI coefficients again when
+``CLK_RESET`` is set, and clear it.
+
+Port timing
+-----------
+
+The ingress and egress ports are timed against ``clk`` with 376 ps of input
+delay and 470 ps of output delay, counted from the mean clock arrival at the
+port registers. Every ingress and egress port is registered inside the design
+and no path runs from one port to another, so you can place pipeline
+registers on your side freely. The register port is timed against ``reg_clk``
+with 4 ns each way.
+
+Test
+----
+
+In ``shift`` mode hold ``scan_en`` at 1 and run both clocks at 100 MHz from
+their own pins. There are 20 chains: 0 to 15 in the lanes (chain ``4k + c`` is
+chain c of lane k), 16 to 18 on ``clk`` at the top and 19 on ``reg_clk``. ASAP7
+scan flip-flops have only an inverted output, so each chain inverts at every
+flip-flop. Hold ``scan_en`` at 0 in functional mode.
+
+Power
+-----
+
+The top's supply pins are on M9. The static drop is budgeted at 0.8% inside a
+lane and 1.2% in the top, with 5, 8 and 14 mW for each 256x32, 256x64 and
+256x128 SRAM. Feed the design from bumps over its M9 straps.
