@@ -55,6 +55,17 @@ for each run marked with a name in the last column.
      - not placed
      - 10,293 with SRAMs
      -
+   * - pnc-02
+     - b80920e
+     - pnc
+     - placement with the lane's views
+     - +39.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - die 127,997
+     - pnc-02.rst
    * - bench-01
      - 1ca25d4
      - both
