@@ -79,7 +79,8 @@
       "+test=backpressure +case=workload +seed=3",
       "+test=backpressure +case=slots +seed=4 +stalls=10",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=levels"
     ],
     "timescale": "1ns/1ps"
   },

@@ -189,6 +189,99 @@ def add_peak(case, table, M, slot, G, S, target, wanted):
     raise RuntimeError(f"no scale gives block shift {shift} at {key} for M={M}")
 
 
+def rotate_many(x, y, angles):
+    """The model's CORDIC rotation of (x << 4, y << 4) by 24-bit angles, over numpy arrays."""
+    x = np.asarray(x, dtype=np.int64) << 4
+    y = np.asarray(y, dtype=np.int64) << 4
+    angles = np.asarray(angles, dtype=np.int64) % model.ANGLE_TURN
+    turns = angles >> 22
+    for turn in range(1, 4):
+        x, y = np.where(turns >= turn, -y, x), np.where(turns >= turn, x, y)
+    z = angles & ((1 << 22) - 1)
+    for i, step in enumerate(model.ARCTANGENTS):
+        d = np.where(z >= 0, 1, -1)
+        x, y = x - d * (y >> i), y + d * (x >> i)
+        z = z - d * step
+    return x, y
+
+
+def on_rounding_tie(rotated):
+    """Rotated parts whose gain removal, (x * 19898 + 2**18) >>> 19, lands exactly on a half."""
+
+    # 19898 is twice an odd number, so a tie needs an odd multiple of 2**17
+    return (rotated & 0x3FFFF) == 0x20000
+
+
+def egress_after_derotation(derotated, exponent, w0, ici_coefficients, table):
+    """Passes 5 to 8 of the model on a derotated 768."""
+    Y, exponent = model.transform(derotated, exponent, False, table)
+    Z, exponent = model.ici_canceller(Y, exponent, w0, ici_coefficients)
+    y, exponent = model.transform(Z, exponent, True, table)
+    return model.lane_unload(y, exponent, 0, 3)
+
+
+def tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, t, part):
+    """Whether part 0 (I) or 1 (Q) of derotated sample t is a tie whose rounding shows at the egress."""
+    M = len(samples)
+    x, exponent = model.transform(samples, 0, True, table)
+    theta, theta_mean, w0 = model.phase_estimator(model.pilot_correlator(x, pilot_bits, G, S))
+    phi = model.phase_interpolator(theta, M)
+    v = model.shift_sample(x[t], model.block_count(x) - model.DEROTATION_GUARD)
+    rotated = model.cordic_rotate(v[0] << 4, v[1] << 4, ((theta_mean << 8) - phi[t]) % model.ANGLE_TURN)
+    if not on_rounding_tie(np.int64(rotated[part])):
+        return False
+
+    # Round the tie down instead of up and compare the egress
+    derotated, exponent = model.derotator(x, exponent, theta_mean, phi)
+    lowered = list(derotated)
+    lowered[t] = tuple(value - int(i == part) for i, value in enumerate(derotated[t]))
+    return (egress_after_derotation(derotated, exponent, w0, ici_coefficients, table)
+            != egress_after_derotation(lowered, exponent, w0, ici_coefficients, table))
+
+
+def add_derotation_ties(case, rng, table, slot):
+    """Append a 768 for each derotation product (I and Q of both rotators) that rounds a tie visibly."""
+    M, G, S = 768, 8, 2
+    pilot_bits = model.pilot_sequence(case.seed_of(slot), M)
+    ici_coefficients = dict(case.writes).get(model.ICI_COEF, 0)
+
+    # Take the sample angles of a constant
+    # A lone bin-0 value of lsc 3 leaves the inverse DFT doubled in every sample and is
+    # read doubled again by the derotation. With S = 2 the group correlations of such a
+    # constant never cancel, so the angles hardly depend on the value, and the model
+    # checks every tie that the search finds.
+    theta, theta_mean, _ = model.phase_estimator(model.pilot_correlator([(2048, 0)] * M, pilot_bits, G, S))
+    angles = np.array([((theta_mean << 8) - angle) % model.ANGLE_TURN
+                       for angle in model.phase_interpolator(theta, M)])
+
+    # Search values of lsc 3 and modulus below 4096
+    # The forward DFT then reads the derotated block with a right shift of 2, so only a
+    # tie that rounds up to 2 modulo 4 changes what it reads.
+    found = {}
+    for _ in range(100):
+        re = rng.integers(2049, 4096, 4096) * rng.choice([-1, 1], 4096)
+        im = rng.integers(-4095, 4096, 4096)
+        inside = re * re + im * im < 4096 * 4096
+        re, im = re[inside], im[inside]
+        rotated_re, rotated_im = rotate_many((4 * re)[:, None], (4 * im)[:, None], angles[None, :])
+        for part, rotated in enumerate((rotated_re, rotated_im)):
+            for k, t in zip(*np.nonzero(on_rounding_tie(rotated))):
+                product = 2 * int(t >= M // 2) + part
+                derotated = (int(rotated[k, t]) * model.CORDIC_SCALE + (1 << 18)) >> 19
+                if product in found or (derotated + 2) % 4 != 0:
+                    continue
+                samples = [(int(re[k]), int(im[k]))] + [(0, 0)] * (M - 1)
+                if tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, int(t), part):
+                    found[product] = samples
+        if len(found) == 4:
+            break
+    else:
+        raise RuntimeError(f"derotation ties found for products {sorted(found)} only")
+
+    for product in range(4):
+        case.add(found[product], make_header(M, slot, 0, G, S), eos=True, gains=random_gains(rng, M))
+
+
 # Cases
 
 def workload_case():
@@ -355,6 +448,30 @@ def growth_case():
     return case
 
 
+def levels_case():
+    """Every block count at the load, an all-zero 96 at the top EXP, and derotation rounding ties."""
+    case = Case("levels", writes=seed_writes(SEEDS))
+    rng = np.random.default_rng(19898)
+    patterns = iter(bank_schedule.PILOT_PATTERNS * 3)
+
+    # Send noise at each load block count, from full scale down to 0 and -1 alone
+    for count in range(16):
+        bound = 1 << (15 - count)
+        noise = rng.integers(-bound, bound, size=(96, 2))
+        noise[rng.integers(96)][0] = -bound
+        samples = [(int(re), int(im)) for re, im in noise]
+        assert model.block_count(samples) == count
+        case.add(samples, make_header(96, 0, 15 - 2 * count, *next(patterns)), eos=True,
+                 gains=random_gains(rng, 96))
+
+    # Send zeros at EXP 15, so that every pass counts 15 and the egress EXP is -257 before the clamp
+    case.add([(0, 0)] * 96, make_header(96, 0, 15, *next(patterns)), eos=True, gains=random_gains(rng, 96))
+
+    # Send a derotation tie for each product
+    add_derotation_ties(case, rng, model.twiddle_table(), 0)
+    return case
+
+
 def short_case():
     """A single 96-subcarrier allocation at the reset register values."""
     case = Case("short")
@@ -363,7 +480,8 @@ def short_case():
     return case
 
 
-CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case, slots_case)
+CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case, slots_case,
+         levels_case)
 
 
 # Cycle estimate

@@ -1082,6 +1082,7 @@ module pnc_tb;
       "malformed": test_case("malformed", 1'b0);
       "short": test_case("short", 1'b0);
       "slots": test_case("slots", 1'b0);
+      "levels": test_case("levels", 1'b0);
       "backpressure": test_case(case_override != "" ? case_override : "sizes", 1'b1);
       "registers": test_registers();
       "resets": test_resets();

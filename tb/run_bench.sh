@@ -27,6 +27,7 @@ runs=(
     "+test=backpressure +seed=4 +case=slots +stalls=10"
     "+test=registers"
     "+test=resets"
+    "+test=levels"
 )
 if [ $# -gt 0 ]; then
     runs=("$@")
