@@ -23,6 +23,9 @@ define run_synthesis
 	SYNTH_DIR=$(1) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(1)/synth.log | awk '/^synthesis:|FLOW-040|^cells|^worst slack/ {print; fflush()}'
 endef
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+
 # Layout script $(1) into folder $(2), from the previous stage's result $(3)
 define run_layout
 	@mkdir -p $(2)
