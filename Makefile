@@ -20,6 +20,7 @@ export VERILOG_FILES = $(LANE_VERILOG_FILES)
 export SDC_FILE      = $(LANE_SDC)
 
 include tools/flow.mk
+include tools/simulation.mk
 include flow/pnc/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
@@ -73,10 +74,73 @@ lane-check: $(LANE)/place/$(DESIGN_NAME).odb
 	  --floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --placed $(LANE)/place/$(DESIGN_NAME).def \
 	  --synchronizers $(LANE)/synth/synchronizers.txt $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
+# Clock tree, routing and the final layout
+.PHONY: lane-cts lane-route lane-final
+lane-cts:   $(LANE)/cts/$(DESIGN_NAME).odb
+lane-route: $(LANE)/route/$(DESIGN_NAME).odb
+lane-final: $(LANE)/final/$(DESIGN_NAME).gds
+
+LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl
+LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl
+LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
+                     flow/lane/stream_gds.py
+LANE_LAYOUT_TEXT  := --text "$(PNR_VERSION)" --text "$(SLOW_LIB_FILES) $(FAST_LIB_FILES)" --text "$(CTS_ARGS)"
+
+$(LANE)/cts/inputs.sha256: $(LANE)/place/$(DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(LANE_CTS_INPUTS) $(LANE_LAYOUT_TEXT)
+
+$(LANE)/route/inputs.sha256: $(LANE)/cts/$(DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(LANE_ROUTE_INPUTS) $(LANE_LAYOUT_TEXT)
+
+$(LANE)/final/inputs.sha256: $(LANE)/route/$(DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(LANE_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)"
+
+# Clock tree with the SRAMs on it, then timing repair at both corners
+$(LANE)/cts/$(DESIGN_NAME).odb: $(LANE)/cts/inputs.sha256
+	@echo "lane-cts: clock tree of $(DESIGN_NAME)"
+	$(call run_layout,flow/lane/cts.tcl,$(@D),$(LANE)/place/$(DESIGN_NAME).odb)
+
+# Global route, repair on its wires, detailed route
+$(LANE)/route/$(DESIGN_NAME).odb: $(LANE)/route/inputs.sha256
+	@echo "lane-route: routing $(DESIGN_NAME)"
+	$(call run_layout,flow/lane/route.tcl,$(@D),$(LANE)/cts/$(DESIGN_NAME).odb)
+
+# Fill, final database, DEF, netlist, then the GDS with the cells' layouts
+$(LANE)/final/$(DESIGN_NAME).gds: $(LANE)/final/inputs.sha256
+	@echo "lane-final: final layout of $(DESIGN_NAME)"
+	$(call run_layout,flow/lane/final.tcl,$(@D),$(LANE)/route/$(DESIGN_NAME).odb)
+	$(PYTHON_EXE) flow/lane/stream_gds.py --def $(@D)/$(DESIGN_NAME).def --out $@ \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
+
 # Picture of the placed lane
 lane-image: $(LANE)/place/$(DESIGN_NAME).odb
 	IMAGE_DEF=$(LANE)/place/$(DESIGN_NAME).def IMAGE_FILE=$(LANE)/place/$(DESIGN_NAME).png IMAGE_POWER=false \
 	  IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+# Netlist checks: a scan shift through every chain, and a four-state run from X through both resets
+# Each reads the newest netlist of its level unless it is given one.
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
+LANE_TEST_NETLIST ?= $(call newest,$(foreach stage,place cts route final,$(LANE)/$(stage)/$(DESIGN_NAME).v))
+PNC_TEST_NETLIST  ?= $(call newest,$(foreach stage,place cts route final,$(PNC)/$(stage)/$(PNC_DESIGN_NAME).v))
+NETLIST_CHECKS    ?= $(BUILD)/checks
+
+.PHONY: lane-scan-check pnc-scan-check lane-reset-check pnc-reset-check
+
+lane-scan-check:
+	python3 scripts/scan_shift.py --level lane --netlist "$(LANE_TEST_NETLIST)" --build $(NETLIST_CHECKS)/lane_scan
+
+pnc-scan-check:
+	python3 scripts/scan_shift.py --level pnc --netlist "$(PNC_TEST_NETLIST)" --lane-netlist "$(LANE_TEST_NETLIST)" \
+	  --build $(NETLIST_CHECKS)/pnc_scan
+
+lane-reset-check:
+	python3 scripts/reset_check.py --level lane --netlist "$(LANE_TEST_NETLIST)" --build $(NETLIST_CHECKS)/lane_reset \
+	  --simulator "$(FOUR_STATE_SIMULATE)"
+
+pnc-reset-check:
+	python3 scripts/reset_check.py --level pnc --netlist "$(PNC_TEST_NETLIST)" --lane-netlist "$(LANE_TEST_NETLIST)" \
+	  --build $(NETLIST_CHECKS)/pnc_reset --simulator "$(FOUR_STATE_SIMULATE)"
 
 clean-lane:
 	rm -rf $(LANE)

@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
+
+# Ingress marker bits that the lane does not need
+[[allow]]
+what = "unread_input"
+names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[53]", "in_data[54]", "in_data[63]"]
+reason = "the top frames every allocation by count and sends a lane only its own slot, so the lane reads neither FIRST, LAST, EOS, SLOT nor the reserved header bit (interface description, Lane ports)"

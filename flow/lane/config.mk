@@ -44,3 +44,21 @@ export PLACE_DENSITY        = 0.62
 export SPARE_UNIT           = u_phase_estimator
 export SPARE_CELLS          = NAND2x1 10 NOR2x1 10 INVx1 8 XOR2x1 6 FAx1 4 BUFx2 4
 export SPARE_CELLS_PER_ROW  = 7
+
+# Corners for the clock tree and later repairs, the SRAMs' typical view in both
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree: LVT buffers, clock wires priced on M5, SRAMs on buffers of their own
+export CLOCK_PORT           = clk
+export CTS_WIRE_LAYER       = M5
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
+export CTS_SRAM_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 30
+export CTS_MAX_SKEW         = 40
+
+# Timing repair, in ps
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 10
+export HOLD_MAX_BUFFER_PERCENT = 20

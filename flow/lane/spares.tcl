@@ -89,7 +89,7 @@ while {[llength $spares] > 0} {
   set group [lrange $spares 0 [expr {$per_row - 1}]]
   set spares [lrange $spares $per_row end]
   set tie [odb::dbInst_create $block $tie_master "spare_tie_$tie_count"]
-  set tie_net [odb::dbNet_create $block "spare_tie_$tie_count"]
+  set tie_net [odb::dbNet_create $block "spare_tie_${tie_count}_net"]
   [$tie findITerm $tie_pin] connect $tie_net
   incr tie_count
   set x [expr {$center_x - ($center_x - [$row_box xMin]) % $site_width}]
