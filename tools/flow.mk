@@ -26,6 +26,10 @@ endef
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Flat timing of both levels from their netlists and parasitics, in the layout tool, which
+# takes half a minute where OpenSTA alone takes several
+FLAT_TIMING = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES)
+
 # Layout script $(1) into folder $(2), from the previous stage's result $(3)
 define run_layout
 	@mkdir -p $(2)
