@@ -142,6 +142,34 @@ pnc-reset-check:
 	python3 scripts/reset_check.py --level pnc --netlist "$(PNC_TEST_NETLIST)" --lane-netlist "$(LANE_TEST_NETLIST)" \
 	  --build $(NETLIST_CHECKS)/pnc_reset --simulator "$(FOUR_STATE_SIMULATE)"
 
+# Flat timing of the top with four copies of the lane: setup at the slow corner, hold at the fast one
+# Before the top is extracted, name its stage (FLAT_TOP_STAGE=cts), and its wires are estimated from the placement.
+FLAT                 ?= $(BUILD)/flat
+FLAT_TOP_STAGE       ?= final
+FLAT_TOP_NETLIST     ?= $(PNC)/$(FLAT_TOP_STAGE)/$(PNC_DESIGN_NAME).v
+FLAT_LANE_NETLIST    ?= $(LANE)/final/$(DESIGN_NAME).v
+FLAT_LANE_PARASITICS ?= $(LANE)/final/$(DESIGN_NAME).spef
+FLAT_TOP_PARASITICS  ?= $(if $(filter final,$(FLAT_TOP_STAGE)),$(PNC)/final/$(PNC_DESIGN_NAME).spef,$(FLAT)/$(PNC_DESIGN_NAME)_$(FLAT_TOP_STAGE).spef)
+export FLAT_CONSTRAINTS ?= func $(PNC_SDC) shift constraints/pnc_shift.sdc
+export FLAT_LANE_COUNT  := 4
+export FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_PARASITICS FLAT_LANE_PARASITICS
+FLAT_MACRO_LIBS      := $(ADDITIONAL_LIBS) $(PNC_MACRO_LIB)
+
+# Both corners run, and the target fails unless both pass
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/flat_timing_slow.log $(FLAT)/flat_timing_fast.log
+	$(if $(filter final,$(FLAT_TOP_STAGE)),,$(call run_layout,flow/signoff/estimate_parasitics.tcl,$(FLAT),$(PNC)/$(FLAT_TOP_STAGE)/$(PNC_DESIGN_NAME).odb))
+	@echo "flat-timing: $(FLAT_TOP_NETLIST) and four copies of $(FLAT_LANE_NETLIST)"
+	@echo "flat-timing: setup at the slow corner, log in $(FLAT)/flat_timing_slow.log"
+	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=slow FLAT_LIB_FILES="$(WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
+	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_slow.log | grep --line-buffered '^flat: '
+	@echo "flat-timing: hold at the fast corner, log in $(FLAT)/flat_timing_fast.log"
+	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=fast FLAT_LIB_FILES="$(BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
+	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_fast.log | grep --line-buffered '^flat: '
+	@grep -q '^flat: PASS' $(FLAT)/flat_timing_slow.log && grep -q '^flat: PASS' $(FLAT)/flat_timing_fast.log
+
 clean-lane:
 	rm -rf $(LANE)
 

@@ -132,20 +132,91 @@ the M7 straps in 352 (east lanes) or 374 (west lanes) via arrays a net. The powe
 check of the placement finds every shape of VDD and VSS connected. Signals
 route on M2 to M7.
 
-Clock trunk
------------
+Clock tree
+----------
 
-The ``clk`` trunk runs from the pin at the southwest corner up the west column
-to the central channel, then east along the channel to the centre of the lane
-grid (197.05, 159.03). That is about 352 um of trunk. There it splits west and
-east to the four lane clock pins, which lie in the middle of each lane's
-channel edge, each 99.7 um from the split. Every flip-flop and SRAM clock pin
-of both levels must be reached within 595 ps and all within 100 ps of each
-other. The plan allows about 250 ps from the pin to a lane's clock port and
-230 ps inside the lane, a mean of 480 ps, and pads the top's own registers to
-the same arrival. The SRAM clock pins hang on the register tree. ``reg_clk``
-gets its own tree in the south strip.
+Every flip-flop and SRAM clock pin of both levels must be reached within
+595 ps of the ``clk`` pin and all of them within 100 ps of each other. Inside
+a lane the registers are clocked 197 to 230 ps after its clock pin and its
+SRAMs 165 to 172 ps after it, at the slow corner (``make lane-abstract`` reads
+these from the finished lane with its extracted wires). The lane alone thus
+takes 64 ps of the window, and the top has to clock all four lane pins alike
+and its own registers with the lanes' registers.
 
+``make pnc-cts`` builds the tree in ``flow/pnc/cts.tcl``. The trunk, its
+branches and the pads are placed by the script, and the tree builder builds
+only the trees of the top's own registers:
+
+================== ============================================= ========= ==========
+Chain              Path                                          Length    Buffers
+================== ============================================= ========= ==========
+trunk              ``clk`` pin, up the west column at x = 7 um,  352.1 um  5
+                   east along the central channel to the split
+                   (197.08, 159.03)
+west, east         split to the middle of each side's two lane   94.5 um   2 each
+                   clock pins (x = 102.59 and 291.56)
+top                split, root of the top's register tree        0         1
+gates              split to the four reorder clock gates         219.5 um  4
+                   (398.45, 140.94)
+SRAM rows          gates, along the pin channel beside the       118.0 and 3 each, and
+                   lanes, to each row of reorder SRAMs           154.2 um  one at each
+                                                                           SRAM pin
+================== ============================================= ========= ==========
+
+Chain buffers are BUFx16f (LVT), one every 100 um at most. The tree builder
+then builds one tree behind the top's tap (2,481 registers), one behind each
+clock gate (274 registers each) and one for ``reg_clk`` (95 registers). The
+gated trees are built as short as possible, because a gate is clocked from
+its own branch and padded later, not from a leaf of the top's tree. An SRAM
+clock pin loads as much as 40 register clock pins, so each SRAM has a buffer
+of its own beside its pin.
+
+The sinks are then balanced in groups, each with a point where a pad buffer
+(BUFx4) can delay it: the four lanes (both branch ends together), the top's
+registers, the registers behind each gate, and each SRAM row. A lane's
+arrival counts its pin plus the lanes' mean register arrival (211.0 ps), and
+an SRAM row counts 40 ps later than it is clocked, so that the SRAMs end up
+ahead of the registers around them for their 50 ps of input hold. Every group
+more than 20 ps ahead of the latest one gets a pad, until none is. The groups
+are timed on global routes, since estimates from the placement priced the
+branches as M5 and missed the routed lanes by about 30 ps against the top's
+registers. Both branches always take the same pads, so the four lanes stay
+equal. The trunk, the branches, the pads and the SRAM buffers are kept as
+placed through the later repairs.
+
+To check the result across both levels, ``scripts/clock_report.py`` adds the
+lane's own arrivals behind each lane pin to the top's arrivals, and fails when
+the latest sink is over 595 ps or the spread over 100 ps, at either corner.
+``make pnc-cts``, ``pnc-route`` and ``pnc-final`` run it on their stage as
+``clock_report.txt``. Fed an arrival file in which one reorder register was
+made 80 ps late, it reported a skew of 116.4 ps and exited with 1.
+
+Figures from run pnc-03 (the final top, extracted wires, the lane's final
+views), late arrivals of the rising edge from the ``clk`` pin, in ps:
+
+========================== ============== ============== ============== ==============
+Sinks                      Earliest, SS   Latest, SS     Earliest, FF   Latest, FF
+========================== ============== ============== ============== ==============
+lane clock pins            286.5          288.2          188.5          189.3
+lane registers             483.4          516.1          308.0          335.1
+lane SRAMs                 450.7          458.1          293.8          300.5
+top registers (3,577)      484.7          503.2          307.7          321.4
+top SRAMs (6)              439.1          450.6          288.4          298.4
+all sinks (37,207)         439.1          517.8          288.4          335.8
+========================== ============== ============== ============== ==============
+
+Insertion is therefore 517.8 ps against the specification's 595 ps, and the
+spread 78.7 ps against 100 ps (47.4 ps at the fast corner). The top's SRAMs
+are clocked 49 ps ahead of the mean of the top's registers at the slow corner.
+The sign-off command's clock checks on the same layout
+(``--only slack,electrical,clocks``) passed, with a mean latency of 477 ps and
+a skew of 17.3 ps over the top's own registers, which are all that it counts.
+The ``reg_clk`` tree latency is 180 to 184 ps. Of its 95 registers, about 40
+stand in the south strip; the rest were placed near the register file in the
+central channel, so the tree reaches up there.
+
+Placement
+---------
 Placement
 ---------
 

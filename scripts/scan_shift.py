@@ -190,7 +190,7 @@ class Netlist:
                 raise SystemExit(f"netlist: cannot read this statement of {path}: {statement[:120]}")
             cell = unescape(instance.group(1))
             name = unescape(instance.group(2))
-            ports, order = models.get(regular_twin(cell), ({}, []))
+            ports, _ = models.get(regular_twin(cell), ({}, []))
             connections = {}
             for pin, connection in read_connections(instance.group(3)).items():
                 bits = split_connection(connection)
@@ -267,7 +267,7 @@ def trace_chain(netlist, chain, lane_chains):
             buffers += 1
             inversions += 1
             net = connections["A"]
-        elif lane_chains is not None and pin.startswith("scan_out["):
+        elif lane_chains is not None and cell == "pnc_lane" and pin.startswith("scan_out["):
             lane_chain = int(pin[len("scan_out["):-1])
             length, lane_inversions = lane_chains[lane_chain]
             segments.append(f"{name} chain {lane_chain}")
@@ -278,6 +278,8 @@ def trace_chain(netlist, chain, lane_chains):
                 raise ChainError(f"{name} has no scan_in[{lane_chain}] connection")
         else:
             raise ChainError(f"net {net} is driven by {cell} {name} pin {pin}, after {len(flops)} flops from scan_out")
+    if not flops:
+        raise ChainError("no flops between scan_in and scan_out")
     return {"length": len(flops), "inversions": inversions, "buffers": buffers, "flops": flops,
             "segments": list(reversed(segments))}
 
@@ -320,23 +322,20 @@ def check_models(cell_types, models):
         raise SystemExit(f"cell models: no simulation model for {', '.join(missing)}")
 
 
-def report_trace(label, netlist, results, chain_offset=0):
+def report_trace(label, netlist, results):
     print(f"scan shift: {label}: {len(netlist.scan_flops())} scan flops in {netlist.path}")
     for chain, result in results.items():
         if "error" in result:
-            print(f"  chain {chain + chain_offset:2d}  BROKEN  {result['error']}")
+            print(f"  chain {chain:2d}  BROKEN  {result['error']}")
         else:
             through = f", through {', '.join(result['segments'])}" if result["segments"] else ""
-            print(f"  chain {chain + chain_offset:2d}  {result['length']:5d} flops, {result['inversions']:5d} inversions, "
+            print(f"  chain {chain:2d}  {result['length']:5d} flops, {result['inversions']:5d} inversions, "
                   f"{result['buffers']} buffers{through}")
 
 
 def check_coverage(netlist, results, label):
     """Every scan flop stands on exactly one chain."""
-    on_chains = []
-    for result in results.values():
-        on_chains.extend(flop for flop in result.get("flops", []) if "." not in flop or flop in netlist.instances)
-    local = [flop for flop in on_chains if flop in netlist.instances]
+    local = [flop for result in results.values() for flop in result.get("flops", []) if flop in netlist.instances]
     repeated = len(local) - len(set(local))
     missing = sorted(set(netlist.scan_flops()) - set(local))
     faults = []
@@ -351,8 +350,10 @@ def run(command, log_path, timeout):
     with open(log_path, "w") as log:
         try:
             completed = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except FileNotFoundError:
+            raise SystemExit(f"scan shift: FAIL, {command[0]} is not installed")
         except subprocess.TimeoutExpired:
-            raise SystemExit(f"scan shift: {command[0]} ran past {timeout} s, see {log_path}")
+            raise SystemExit(f"scan shift: FAIL, {command[0]} ran past {timeout} s, see {log_path}")
     return completed.returncode
 
 
@@ -371,7 +372,7 @@ def compare(chains, patterns, outputs, chain_count):
         result = {"checked": len(window), "unknown": unknown, "wrong": wrong, "arrival": None}
         if wrong:
             # Look for the delay and polarity at which the pattern does arrive
-            for delay in range(0, cycles - 16):
+            for delay in range(1, cycles - 16):
                 for polarity in (0, 1):
                     if all(received[0][cycle] == sent[cycle - delay] ^ polarity for cycle in range(delay, cycles + 1)):
                         result["arrival"] = (delay, polarity)

@@ -11,7 +11,7 @@ gds = "build/pnc/final/pnc_top.gds"
 [[macro]]
 name = "pnc_lane"
 lef = "build/lane/pnc_lane.lef"
-gds = "build/lane/pnc_lane.gds"
+gds = "build/lane/final/pnc_lane.gds"
 lib = { slow = "build/lane/pnc_lane_slow.lib", typical = "build/lane/pnc_lane_typical.lib", fast = "build/lane/pnc_lane_fast.lib" }
 
 # SRAMs of the reorder buffer, and those inside the lanes

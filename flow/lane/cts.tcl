@@ -26,6 +26,7 @@ puts "cts: [expr {[llength [get_cells *]] - $cells_before}] input ports buffered
 # Take the SRAM clock pins off the clock net
 # The tree builder would put the macros on a tree of their own, clocked well ahead of
 # the registers. They are hung on the register tree once it stands.
+set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

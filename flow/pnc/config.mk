@@ -11,6 +11,7 @@ export PNC_MACRO_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Routing layers: signals on M2 to M7, power up to M9
 export PNC_MIN_ROUTING_LAYER = M2
 export PNC_MAX_ROUTING_LAYER = M7
+export PNC_ROUTING_ADJUSTMENT = 0.15
 
 # Floorplan, in um: columns and strip around the 2x2 lane grid
 export PNC_CORE_MARGIN      = 1.08
@@ -42,3 +43,40 @@ export PNC_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
 export PNC_PLACE_DENSITY    = 0.55
+
+# Corners for the clock tree and later stages, each with the lane's view of that corner
+export PNC_LANE_FAST_LIB    ?= $(BUILD)/lane/pnc_lane_fast.lib
+export PNC_LANE_ARRIVALS    ?= $(BUILD)/lane/abstract/slow/clock_arrivals.tsv
+export PNC_LANE_FAST_ARRIVALS ?= $(BUILD)/lane/abstract/fast/clock_arrivals.tsv
+
+# Clock trunk, in um: up the west column, east along the central channel, split at the die center
+export PNC_CLOCK_PORT       = clk
+export PNC_TRUNK_X          = 7
+export PNC_TRUNK_STEP       = 100
+export PNC_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
+
+# Pads that balance the lanes, the top's registers, the gated registers and the SRAMs, in ps
+# A pad adds 25 to 30 ps at the slow corner, so a group within 20 ps of the latest is left as it is.
+export PNC_PAD_BUFFER       = BUFx4_ASAP7_75t_L
+export PNC_PAD_TOLERANCE    = 20
+export PNC_SRAM_LEAD        = 40
+
+# Trees of the top's own registers and of reg_clk, clock wires priced on M5
+export PNC_CTS_WIRE_LAYER   = M5
+export PNC_CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PNC_CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
+export PNC_CTS_CLUSTER_SIZE = 30
+export PNC_CTS_MAX_SKEW     = 40
+export PNC_MIN_CLOCK_LAYER  = M4
+
+# Clock limits of the specification, in ps, across both levels
+export PNC_MAX_INSERTION    = 595
+export PNC_MAX_SKEW         = 100
+
+# Timing repair, in ps
+export PNC_SETUP_SLACK_MARGIN = 10
+export PNC_HOLD_SLACK_MARGIN  = 10
+export PNC_HOLD_MAX_BUFFER_PERCENT = 30
+
+# Reorder SRAM layout, where the kit has one
+export PNC_MACRO_GDS        = $(wildcard $(PLATFORM_DIR)/gds/fakeram_256x128.gds)

@@ -20,6 +20,18 @@ global_connect
 global_placement -incremental -timing_driven -density $::env(PNC_PLACE_DENSITY)
 puts "place: second global placement done"
 
+# Buffer every input and output port, so that no port meets logic directly
+# Setup repair takes out a port buffer that costs time unless it is kept, and it took out four.
+buffer_ports -inputs -outputs
+set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
+set output_nets [get_nets -of_objects [all_outputs]]
+set port_buffers [get_cells -of_objects [concat \
+  [get_pins -of_objects $input_nets -filter "direction == input"] \
+  [get_pins -of_objects $output_nets -filter "direction == output"]]]
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept"
+global_connect
+
 # Repair slew, capacitance and fanout
 # The functional constraints hold scan_en at 0, and the repair leaves a port under case analysis alone unless told.
 estimate_parasitics -placement

@@ -13,17 +13,19 @@ export PNC_SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) DFFHQx4* DFFLQ* DHL* DLL*
 # Lane views for the top: abstract and timing views, each corner in a session of its own
 lane-abstract: $(LANE)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(LANE)/$(DESIGN_NAME)_$(corner).lib)
 
-# Take the views from the placed lane until the routed one exists
-LANE_VIEW_SOURCE     ?= $(LANE)/place/$(DESIGN_NAME).odb
-LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl
+# Take the views from the finished lane with its extracted wires, or from its clock tree until the lane is finished
+LANE_VIEW_SOURCE     ?= $(firstword $(wildcard $(LANE)/final/$(DESIGN_NAME).odb) $(LANE)/cts/$(DESIGN_NAME).odb)
+export LANE_VIEW_PARASITICS ?= $(wildcard $(basename $(LANE_VIEW_SOURCE)).spef)
+LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl
 
 $(LANE)/abstract/%/inputs.sha256: $(LANE_VIEW_SOURCE) FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
 
 # Slow corner, which also gives the abstract
-$(LANE)/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME)_slow.lib &: export ABSTRACT_CORNER = slow
-$(LANE)/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME)_slow.lib &: export ABSTRACT_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-$(LANE)/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME)_slow.lib &: $(LANE)/abstract/slow/inputs.sha256
+LANE_SLOW_VIEWS := $(LANE)/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME)_slow.lib $(LANE)/abstract/slow/clock_arrivals.tsv
+$(LANE_SLOW_VIEWS) &: export ABSTRACT_CORNER = slow
+$(LANE_SLOW_VIEWS) &: export ABSTRACT_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+$(LANE_SLOW_VIEWS) &: $(LANE)/abstract/slow/inputs.sha256
 	@echo "lane-abstract: slow views of $(DESIGN_NAME)"
 	$(call run_layout,flow/lane/abstract.tcl,$(LANE)/abstract/slow,$(LANE_VIEW_SOURCE))
 	cp $(LANE)/abstract/slow/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME).lef
@@ -38,12 +40,13 @@ $(LANE)/$(DESIGN_NAME)_typical.lib: $(LANE)/abstract/typical/inputs.sha256
 	cp $(LANE)/abstract/typical/$(DESIGN_NAME)_typical.lib $@
 
 # Fast corner
-$(LANE)/$(DESIGN_NAME)_fast.lib: export ABSTRACT_CORNER = fast
-$(LANE)/$(DESIGN_NAME)_fast.lib: export ABSTRACT_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-$(LANE)/$(DESIGN_NAME)_fast.lib: $(LANE)/abstract/fast/inputs.sha256
+LANE_FAST_VIEWS := $(LANE)/$(DESIGN_NAME)_fast.lib $(LANE)/abstract/fast/clock_arrivals.tsv
+$(LANE_FAST_VIEWS) &: export ABSTRACT_CORNER = fast
+$(LANE_FAST_VIEWS) &: export ABSTRACT_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+$(LANE_FAST_VIEWS) &: $(LANE)/abstract/fast/inputs.sha256
 	@echo "lane-abstract: fast view of $(DESIGN_NAME)"
 	$(call run_layout,flow/lane/abstract.tcl,$(LANE)/abstract/fast,$(LANE_VIEW_SOURCE))
-	cp $(LANE)/abstract/fast/$(DESIGN_NAME)_fast.lib $@
+	cp $(LANE)/abstract/fast/$(DESIGN_NAME)_fast.lib $(LANE)/$(DESIGN_NAME)_fast.lib
 
 pnc-synth:     $(PNC)/synth/$(PNC_DESIGN_NAME).v
 pnc-floorplan: $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb
@@ -86,6 +89,62 @@ $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb: $(PNC)/floorplan/inputs.sha256
 $(PNC)/place/$(PNC_DESIGN_NAME).odb: $(PNC)/place/inputs.sha256
 	@echo "pnc-place: global placement of $(PNC_DESIGN_NAME)"
 	$(call run_layout,flow/pnc/place.tcl,$(@D),$(PNC)/floorplan/$(PNC_DESIGN_NAME).odb)
+
+# Clock tree, routing and the final layout
+.PHONY: pnc-cts pnc-route pnc-final
+pnc-cts:   $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC)/cts/clock_report.txt
+pnc-route: $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/clock_report.txt
+pnc-final: $(PNC)/final/$(PNC_DESIGN_NAME).gds $(PNC)/final/clock_report.txt $(LANE)/$(DESIGN_NAME)_typical.lib
+
+# The lane's layout is hashed but not made here, since its stages are built on their own
+PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pnc/reports.tcl \
+                      $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB)
+PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
+PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
+PNC_FINAL_INPUTS   := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
+PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/pnc/stream_gds.py
+PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
+
+$(PNC)/cts/inputs.sha256: $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LANE_FAST_LIB) $(PNC_LANE_ARRIVALS) FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_CTS_INPUTS) $(PNC_LAYOUT_TEXT)
+
+$(PNC)/route/inputs.sha256: $(PNC)/cts/$(PNC_DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_ROUTE_INPUTS) $(PNC_LAYOUT_TEXT)
+
+$(PNC)/final/inputs.sha256: $(PNC)/route/$(PNC_DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_FINAL_INPUTS) $(PNC_LAYOUT_TEXT)
+
+$(PNC)/final/gds.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_GDS_INPUTS) --text "$(GDS_FILES)" --text "$(PNC_MACRO_GDS)"
+
+# Trunk from the clock pin to the lanes, trees of the top's registers and reg_clk, SRAMs hung early, then repair
+$(PNC)/cts/$(PNC_DESIGN_NAME).odb: $(PNC)/cts/inputs.sha256
+	@echo "pnc-cts: clock tree of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/cts.tcl,$(@D),$(PNC)/place/$(PNC_DESIGN_NAME).odb)
+
+# Global route, repair on its wires, detailed route, extraction
+$(PNC)/route/$(PNC_DESIGN_NAME).odb: $(PNC)/route/inputs.sha256
+	@echo "pnc-route: routing $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/route.tcl,$(@D),$(PNC)/cts/$(PNC_DESIGN_NAME).odb)
+
+# Fill, final database, DEF and netlist, timed on extracted wires
+$(PNC)/final/$(PNC_DESIGN_NAME).odb: $(PNC)/final/inputs.sha256
+	@echo "pnc-final: final layout of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/final.tcl,$(@D),$(PNC)/route/$(PNC_DESIGN_NAME).odb)
+
+# GDS with the cells' layouts, the reorder SRAMs' where the kit has them, and the finished lane's
+$(PNC)/final/$(PNC_DESIGN_NAME).gds: $(PNC)/final/gds.sha256
+	@echo "pnc-final: streaming $(PNC_DESIGN_NAME) with $(LANE)/final/$(DESIGN_NAME).gds"
+	$(PYTHON_EXE) flow/pnc/stream_gds.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --out $@ \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef)) \
+	  $(foreach gds,$(GDS_FILES) $(PNC_MACRO_GDS) $(LANE)/final/$(DESIGN_NAME).gds,--gds $(gds)) \
+	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
+
+# Insertion delay and skew over every flip-flop and SRAM of both levels, against the specification's limits
+$(PNC)/%/clock_report.txt: $(PNC)/%/$(PNC_DESIGN_NAME).odb $(PNC_LANE_ARRIVALS) $(PNC_LANE_FAST_ARRIVALS) scripts/clock_report.py
+	python3 scripts/clock_report.py --max-insertion $(PNC_MAX_INSERTION) --max-skew $(PNC_MAX_SKEW) \
+	  --corner slow $(@D)/clock_arrivals_slow.tsv $(PNC_LANE_ARRIVALS) \
+	  --corner fast $(@D)/clock_arrivals_fast.tsv $(PNC_LANE_FAST_ARRIVALS) | tee $@
 
 clean-pnc:
 	rm -rf $(PNC)

@@ -1,0 +1,42 @@
+# Top final layout
+
+source flow/pnc/corners.tcl
+source flow/pnc/reports.tcl
+read_db $::env(INPUT_DESIGN)
+set ::clock_tree_built 1
+read_sdc $::env(PNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+
+# Fill every gap in the rows with plain filler cells
+# Decap cells are left out, because added after routing they can break spacing to wires.
+set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+filler_placement $fillers
+global_connect
+check_placement -verbose -report_file_name $::env(RESULTS_DIR)/placement.rpt
+puts "final: rows filled with [llength [get_cells -filter "ref_name =~ FILLER*"]] filler cells"
+
+# Check the wires once more
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
+puts "final: $antennas antenna violations"
+
+# Save the final database, DEF and netlists before extraction
+write_db      $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
+write_def     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+write_verilog -remove_cells $fillers $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).v
+write_verilog -include_pwr_gnd -remove_cells $fillers $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).power.v
+write_sdc     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).sdc
+puts "final: database, DEF, netlists and constraints written"
+
+# Time the final top on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+}
+report_corners "final"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+write_clock_arrivals "final"
+puts "final: [llength [get_cells -filter "ref_name !~ FILLER* && ref_name !~ TAPCELL*"]] cells without fillers and taps"

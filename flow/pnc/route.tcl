@@ -1,0 +1,94 @@
+# Top routing
+
+source flow/pnc/corners.tcl
+source flow/pnc/reports.tcl
+read_db $::env(INPUT_DESIGN)
+set ::clock_tree_built 1
+read_sdc $::env(PNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(PNC_CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set cells_before [llength [get_cells *]]
+
+# Return the overflowing gcell edges that the last global route marked, and clear the marks
+proc take_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  set overflow [$category getMarkerCount]
+  odb::dbMarkerCategory_destroy $category
+  return $overflow
+}
+
+# Return the count of markers in a report of the router
+proc count_markers {file_name} {
+  if {![file exists $file_name]} {
+    return 0
+  }
+  set stream [open $file_name]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $markers
+}
+
+# Route globally on M2 to M7, clocks from M4
+# The lanes block M1 to M6 in their abstract, so nets cross them only on M7.
+set_routing_layers -signal $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) \
+  -clock $::env(PNC_MIN_CLOCK_LAYER)-$::env(PNC_MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) $::env(PNC_ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: global route with [take_overflow] overflowing gcell edges"
+report_corners "route: global"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair timing on the global routes, then legalize and route the changes again
+# Slew, capacitance and fanout meet their limits here, so they are not repaired again: that
+# repair would buffer some 4,500 nets over the lanes that break no limit and crowd the channels.
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin $::env(PNC_SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+set overflow [take_overflow]
+report_corners "route: repaired"
+puts "route: [expr {[llength [get_cells *]] - $cells_before}] cells added by repair on the global routes"
+write_db $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).global.odb
+
+# Stop before detailed routing on any overflow
+puts "route: global route after repair with $overflow overflowing gcell edges"
+if {$overflow > 0} {
+  error "route: global route overflows on $overflow gcell edges, see $::env(RESULTS_DIR)/congestion_repaired.rpt"
+}
+
+# Check antennas on the global routes
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing to repair.
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna_global.rpt]
+puts "route: $antennas antenna violations on the global routes"
+
+# Route in detail
+set drc_file $::env(RESULTS_DIR)/drc.rpt
+detailed_route -output_drc $drc_file \
+  -bottom_routing_layer $::env(PNC_MIN_ROUTING_LAYER) -top_routing_layer $::env(PNC_MAX_ROUTING_LAYER) -verbose 1
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
+puts "route: detailed route done, [count_markers $drc_file] router violations, $antennas antenna violations"
+
+# Save the stage before extraction
+write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+
+# Time the routed top on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+}
+report_corners "route: extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+write_clock_arrivals "route: extracted"

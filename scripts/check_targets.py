@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Floorplan and cell targets of both levels."""
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Checker, Def, cell_area, read_lef_sizes, read_settings  # noqa: E402
+
+# Targets of the specification
+SLVT_MAX_PERCENT = 32.0
+TARGET_UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 0.5
+CHANNEL_MAX = 12.0
+TARGET_ASPECT = 1.6
+LANES = 4
+
+# The specification asks for about 1.6:1, taken here as within 5%
+ASPECT_TOLERANCE = 0.05
+
+# The clock generator sits beside the southwest corner, so clk must be the pin nearest that corner,
+# and within 2% of the die's width of it
+CLOCK_CORNER_SHARE = 0.02
+
+STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(SL|L|R|SRAM)$")
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+TOP_SIDES = (("in_", "west"), ("out_", "east"), ("csr_", "south"), ("scan_", "south"))
+
+# Edge of a cell's north side after placement in each DEF orientation
+NORTH_EDGE_AFTER = {"N": "north", "FN": "north", "S": "south", "FS": "south"}
+
+
+class Layout(Def):
+    """A DEF without its nets, which the targets do not need."""
+
+    def record(self, section, words):
+        if section in ("COMPONENTS", "PINS"):
+            super().record(section, words)
+
+
+def count_cells(design):
+    """Standard cells and SLVT cells, taps and fill left out, and the other masters with their counts."""
+    cells = slvt = 0
+    others = collections.Counter()
+    for component in design.components.values():
+        match = STANDARD_CELL.match(component["master"])
+        if not match:
+            others[component["master"]] += 1
+        elif not match.group(1).startswith(PHYSICAL_CELLS):
+            cells += 1
+            slvt += match.group(2) == "SL"
+    return cells, slvt, others
+
+
+def pin_side(pin, die):
+    """The die edge that a pin touches, or None."""
+    x0, y0, x1, y1 = die
+    left = min(pin["location"][0] + rect[0] for rect in pin["rects"])
+    right = max(pin["location"][0] + rect[2] for rect in pin["rects"])
+    bottom = min(pin["location"][1] + rect[1] for rect in pin["rects"])
+    top = max(pin["location"][1] + rect[3] for rect in pin["rects"])
+    for side, touches in (("west", left <= x0 + 0.01), ("east", right >= x1 - 0.01),
+                          ("south", bottom <= y0 + 0.01), ("north", top >= y1 - 0.01)):
+        if touches:
+            return side
+    return None
+
+
+def signal_pins(design):
+    return {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def check_slvt(checker, top, lane, lane_count):
+    """SLVT share of each level and of all levels together."""
+    top_cells, top_slvt, _ = count_cells(top)
+    lane_cells, lane_slvt, _ = count_cells(lane)
+    all_cells = top_cells + lane_count * lane_cells
+    all_slvt = top_slvt + lane_count * lane_slvt
+    for level, cells, slvt in (("top", top_cells, top_slvt), ("lane", lane_cells, lane_slvt),
+                               (f"all levels (top and {lane_count} lanes)", all_cells, all_slvt)):
+        if not cells:
+            checker.check(False, f"slvt: {level} has no standard cells")
+            continue
+        share = 100.0 * slvt / cells
+        checker.check(share <= SLVT_MAX_PERCENT, f"slvt: {level} {slvt} of {cells} cells, {share:.1f}% (at most {SLVT_MAX_PERCENT:g}%)")
+
+
+def check_utilization(checker, floorplan, final, sizes, margin):
+    """Lane utilization after the scan swap against the target, and in the final layout."""
+    figures = []
+    for design in (floorplan, final):
+        die = design.die
+        core_area = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
+        cells, macros = cell_area(design, sizes)
+        figures.append(100.0 * (cells + macros) / core_area)
+    checker.check(abs(figures[0] - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"utilization: lane {figures[0]:.2f}% after the scan swap (target {TARGET_UTILIZATION:g}%)")
+    print(f"utilization: lane {figures[1]:.2f}% in the final layout, fill and taps left out")
+    checker.check(floorplan.die == final.die, "utilization: lane outline the same in the floorplan and the final layout")
+
+
+def lane_boxes(top, lane_master, lane_size):
+    """Outline and orientation of each lane in the top, by instance."""
+    boxes = {}
+    for name, component in top.components.items():
+        if component["master"] != lane_master:
+            continue
+        x, y = component["location"]
+        width, height = lane_size if component["orient"] in ("N", "S", "FN", "FS") else lane_size[::-1]
+        boxes[name] = ((x, y, x + width, y + height), component["orient"])
+    return boxes
+
+
+def check_channels(checker, boxes):
+    """Channels between the lanes of the 2x2 grid."""
+    if len(boxes) != LANES:
+        checker.check(False, f"channels: {len(boxes)} lanes found, {LANES} expected")
+        return None
+    by_y = sorted(boxes, key=lambda name: boxes[name][0][1])
+    south, north = sorted(by_y[:2], key=lambda name: boxes[name][0][0]), sorted(by_y[2:], key=lambda name: boxes[name][0][0])
+    for west, east in (south, north):
+        gap = boxes[east][0][0] - boxes[west][0][2]
+        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {west} and {east} (at most {CHANNEL_MAX:g} um)")
+    for lower, upper in zip(south, north):
+        gap = boxes[upper][0][1] - boxes[lower][0][3]
+        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {lower} and {upper} (at most {CHANNEL_MAX:g} um)")
+    return set(south), set(north)
+
+
+def check_top_pins(checker, top):
+    """Sides of the top's pins, and clk at the southwest corner."""
+    pins = signal_pins(top)
+    die = top.die
+    misplaced = collections.defaultdict(list)
+    counts = collections.Counter()
+    for prefix, side in TOP_SIDES:
+        for name, pin in pins.items():
+            if name.startswith(prefix):
+                counts[prefix] += 1
+                if pin_side(pin, die) != side:
+                    misplaced[prefix].append(f"{name} on the {pin_side(pin, die)} edge")
+    for prefix, side in TOP_SIDES:
+        wrong = misplaced[prefix]
+        checker.check(counts[prefix] > 0 and not wrong,
+                      f"pins: {counts[prefix]} {prefix}* pins on the {side} edge" + (f", not {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
+    others = sorted(name for name in pins if not name.startswith(tuple(prefix for prefix, _ in TOP_SIDES)))
+    print("pins: " + ", ".join(f"{name} on the {pin_side(pins[name], die)} edge" for name in others))
+
+    # Clock pin nearest the southwest corner
+    if "clk" not in pins:
+        checker.check(False, "pins: clk exists")
+        return
+    distance = {name: (pin["location"][0] - die[0]) + (pin["location"][1] - die[1]) for name, pin in pins.items()}
+    nearest = min(distance, key=distance.get)
+    limit = CLOCK_CORNER_SHARE * (die[2] - die[0])
+    checker.check(nearest == "clk" and distance["clk"] <= limit and pin_side(pins["clk"], die) in ("south", "west"),
+                  f"pins: clk {distance['clk']:.2f} um from the southwest corner on the {pin_side(pins['clk'], die)} edge, "
+                  f"nearest pin {nearest} (within {limit:.2f} um)")
+
+
+def check_lane_pins(checker, lane, boxes, rows):
+    """Every signal pin of the lane on one edge, which faces the central channel in every placement."""
+    pins = signal_pins(lane)
+    sides = collections.Counter(pin_side(pin, lane.die) for pin in pins.values())
+    checker.check(set(sides) == {"north"}, f"pins: lane pins by edge {dict(sides)}, all on the north edge")
+    if rows is None:
+        return
+    south, north = rows
+    for name, (_, orient) in sorted(boxes.items()):
+        facing = NORTH_EDGE_AFTER.get(orient)
+        wanted = "north" if name in south else "south"
+        checker.check(facing == wanted, f"pins: {name} ({orient}) has its pins on its {facing} edge, facing the central channel")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold both levels' final layouts to the specification's targets that the sign-off command does not measure.")
+    parser.add_argument("--top", required=True, help="the top's final DEF")
+    parser.add_argument("--lane", required=True, help="the lane's final DEF")
+    parser.add_argument("--lane-floorplan", required=True, help="the lane's DEF after the floorplan and the scan swap")
+    parser.add_argument("--lane-config", required=True, help="the lane's flow settings (make include)")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    args = parser.parse_args()
+
+    checker = Checker()
+    settings = read_settings(args.lane_config)
+    sizes = read_lef_sizes(args.lef)
+    print(f"check_targets: reading {args.top}, {args.lane} and {args.lane_floorplan}")
+    top = Layout(args.top)
+    lane = Layout(args.lane)
+    floorplan = Layout(args.lane_floorplan)
+    lane_master = settings["DESIGN_NAME"]
+    if lane_master not in sizes:
+        sys.exit(f"check_targets: no LEF for {lane_master}")
+    lane_size = sizes[lane_master]["size"]
+    boxes = lane_boxes(top, lane_master, lane_size)
+
+    # Cells
+    check_slvt(checker, top, lane, len(boxes))
+
+    # Lane utilization
+    check_utilization(checker, floorplan, lane, sizes, float(settings["CORE_MARGIN"]))
+
+    # Channels between the lanes
+    rows = check_channels(checker, boxes)
+
+    # Pin sides
+    check_top_pins(checker, top)
+    check_lane_pins(checker, lane, boxes, rows)
+
+    # Die aspect
+    width, height = top.die[2] - top.die[0], top.die[3] - top.die[1]
+    aspect = width / height
+    checker.check(abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
+                  f"aspect: die {width:.3f} x {height:.3f} um, {aspect:.2f}:1 (about {TARGET_ASPECT:g}:1, within {100 * ASPECT_TOLERANCE:g}%)")
+
+    print(f"check_targets: {checker.failures} failed")
+    sys.exit(1 if checker.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
