@@ -66,6 +66,28 @@ for each run marked with a name in the last column.
      - not routed
      - die 127,997
      - pnc-02.rst
+   * - lane-03
+     - 890ad81
+     - lane
+     - whole sign-off (lane_full_2), FAIL on structure and record
+     - +36.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - die 21,067
+     - lane-03.rst
+   * - pnc-03
+     - 8449f65
+     - pnc
+     - GDS, sign-off slack, electrical, clocks (pnc_timing_3)
+     - +52.7
+     - 0
+     - +10.8 (FF)
+     - 0
+     - not run
+     - die 127,997
+     - pnc-03.rst
    * - bench-01
      - 1ca25d4
      - both
