@@ -170,6 +170,60 @@ flat-timing:
 	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_fast.log | grep --line-buffered '^flat: '
 	@grep -q '^flat: PASS' $(FLAT)/flat_timing_slow.log && grep -q '^flat: PASS' $(FLAT)/flat_timing_fast.log
 
+# Targets of both final layouts that the sign-off command does not measure
+TARGETS_TOP_DEF  ?= $(PNC)/final/$(PNC_DESIGN_NAME).def
+TARGETS_LANE_DEF ?= $(LANE)/final/$(DESIGN_NAME).def
+
+.PHONY: targets-check
+targets-check:
+	python3 scripts/check_targets.py --top $(TARGETS_TOP_DEF) --lane $(TARGETS_LANE_DEF) \
+	  --lane-floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --lane-config flow/lane/config.mk \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef))
+
+# Sign-off: every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
+# Each step is a make of its own, run one at a time, so that the lane's views come from the finished lane.
+# A step that fails or cannot run, a missing script or target among them, fails the summary.
+SIGNOFF_LOGS    ?= $(BUILD)/signoff/make
+SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_FINAL   := LANE_TEST_NETLIST=$(LANE)/final/$(DESIGN_NAME).v PNC_TEST_NETLIST=$(PNC)/final/$(PNC_DESIGN_NAME).v
+
+# Run step $(1), the command $(2), into a log, and add its result to the summary; a dry run only lists it
+define signoff_step
+	$(if $(SIGNOFF_DRY_RUN),@echo "signoff: $(1): $(2)",@echo "signoff: $(1)"; \
+	  if $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $(1) $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_SUMMARY))
+endef
+
+# Run the sign-off command on level $(1), and add its verdict to the summary: only SIGNOFF PASS passes
+define signoff_level
+	$(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1))
+	$(if $(SIGNOFF_DRY_RUN),,@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$(1).log); \
+	  if [ "$$verdict" != "SIGNOFF PASS" ]; then sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY); fi; \
+	  sed -i "s|^\([A-Z]*\) signoff-$(1) .*|& ($$verdict)|" $(SIGNOFF_SUMMARY))
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final)
+	$(call signoff_step,lane-abstract,$(MAKE) --no-print-directory lane-abstract LANE_VIEW_SOURCE=$(LANE)/final/$(DESIGN_NAME).odb)
+	$(call signoff_step,pnc-final,$(MAKE) --no-print-directory pnc-final)
+	$(call signoff_level,lane)
+	$(call signoff_level,pnc)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,clock-report,$(MAKE) --no-print-directory $(PNC)/final/clock_report.txt)
+	$(call signoff_step,lane-scan-check,$(MAKE) --no-print-directory lane-scan-check $(SIGNOFF_FINAL))
+	$(call signoff_step,pnc-scan-check,$(MAKE) --no-print-directory pnc-scan-check $(SIGNOFF_FINAL))
+	$(call signoff_step,lane-reset-check,$(MAKE) --no-print-directory lane-reset-check $(SIGNOFF_FINAL))
+	$(call signoff_step,pnc-reset-check,$(MAKE) --no-print-directory pnc-reset-check $(SIGNOFF_FINAL))
+	$(call signoff_step,lane-check,$(MAKE) --no-print-directory lane-check)
+	$(call signoff_step,targets-check,$(MAKE) --no-print-directory targets-check)
+	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -qv '^PASS ' $(SIGNOFF_SUMMARY)
+
 clean-lane:
 	rm -rf $(LANE)
 

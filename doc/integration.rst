@@ -51,6 +51,44 @@ and no path runs from one port to another, so you can place pipeline
 registers on your side freely. The register port is timed against ``reg_clk``
 with 4 ns each way.
 
+Flat timing
+-----------
+
+The sign-off command times the top with the lane's Liberty view, which
+leaves out the paths inside the lanes and the lanes' own clock tree. ``make
+flat-timing`` times the whole design flat instead. It links the top's final
+netlist with one definition of the lane and its four instances, reads the
+top's extracted parasitics and the lane's once for each instance, and reads
+both modes' constraints with propagated clocks. Setup is timed at the slow
+corner and hold at the fast one, each corner in a session of its own, as the
+sign-off command times them. The top's
+constraints cannot name the lanes' SRAMs, so the script derates those by 10%
+itself.
+
+The target fails on any negative slack, and also when a lane is not linked,
+a cell has no timing view, a driver with loads has no parasitics, or no path
+is timed. You find the worst paths of each mode in
+``build/flat/setup_slow_func.rpt`` and its like, and the paths into and out
+of each lane in the files that end in ``_lanes.rpt``.
+
+Before the top is extracted, ``make flat-timing FLAT_TOP_STAGE=cts`` times
+the top's clock tree stage with its wires estimated from the placement.
+
+=================== ============== ============== ===========================
+Check               Worst          Lane edges     Worst crossing path
+=================== ============== ============== ===========================
+Setup, SS, func     +36.7 ps       +87.2 ps       ``scan_out[15]`` from
+                                                  ``u_lane3``
+Setup, SS, shift    +164.6 ps      above 9 ns
+Hold, FF, func      +8.6 ps        +48.6 ps       ``scan_in`` into ``u_lane1``
+Hold, FF, shift     +8.6 ps        +48.6 ps       ``scan_in`` into ``u_lane1``
+=================== ============== ============== ===========================
+
+The worst paths at both corners lie inside the lanes. The worst functional
+path across a lane's edge has +183.6 ps of setup slack (``u_lane2`` to its
+egress register at the top). These figures rest on the SRAMs' typical views
+and are estimates.
+
 Test
 ----
 

@@ -65,8 +65,10 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pin [get_pins $name]
-  if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  } elseif {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
