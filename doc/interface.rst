@@ -103,7 +103,7 @@ Header fields on a ``FIRST`` beat:
 Bits      Field     Meaning
 ========= ========= ================================================================
 52:51     SIZE      allocation size M: 0 = 96, 1 = 192, 2 = 384, 3 = 768
-54:53     SLOT      allocation index within the symbol, which is also the lane
+54:53     SLOT      allocation slot within the symbol, which selects the pilot seed
 59:55     EXP       block exponent of the allocation, two's complement (-16 to 15)
 61:60     GROUPS    pilot groups G: 0 = 2, 1 = 4, 2 = 8, 3 = reserved
 62        GSIZE     samples per pilot group S: 0 = 2, 1 = 4
@@ -114,6 +114,8 @@ An allocation is exactly M beats long, counted from its ``FIRST`` beat. The
 distributor frames by count: the M-th beat ends the allocation whatever its
 ``LAST`` bit says, and ``EOS`` is taken from that beat. The allocations of a
 symbol come in rising ``SLOT`` order, so a symbol holds one to four of them.
+A symbol may leave slots out (slot 3 alone, for example). The lanes are taken
+in arrival order, lane 0 first, whatever the slots.
 
 Malformed input is handled as follows. Each case increments the ``ERRORS``
 counter named in the register map.

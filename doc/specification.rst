@@ -11,7 +11,9 @@ Four identical lanes (``pnc_lane``, hardened once and placed four times as
 ``u_lane0`` to ``u_lane3``) do the signal processing, one allocation each. The
 top (``pnc_top``) distributes the ingress stream, generates the pilot sequence,
 holds the register port and returns the lane outputs in allocation order.
-Allocation ``k`` of a symbol (its ``SLOT``) goes to lane ``k``. The ports,
+The allocations of a symbol go to the lanes in arrival order: the first to
+lane 0, the second to lane 1, and so on, whatever ``SLOT`` the first one
+carries. ``SLOT`` selects the pilot seed and is returned on the egress. The ports,
 formats and registers are given in the interface description. This document
 gives the function, bit for bit, and the structure that implements it.
 
@@ -357,3 +359,13 @@ cycles into the first symbol, and its next allocation arrives 288 cycles into
 the second, 7,464 cycles later. The lane's load-to-load time is therefore held
 under 7,464 cycles. The model reports it for every size, and the testbench
 runs this sequence with ``in_ready`` required high.
+
+The bound holds only because lanes are taken in arrival order. Lane ``k``
+takes the ``k``-th allocation of a symbol, which starts at least ``96 k``
+cycles into its symbol, and its previous one started at most ``768 k``
+cycles into the previous symbol, so the two starts are at least
+``9,480 - 672 k`` cycles apart, 7,464 at ``k`` = 3. Had ``SLOT`` chosen the
+lane, a symbol with a single allocation in slot 3 after four 768s would reach
+lane 3 only 9,480 - 2,304 = 7,176 cycles after its last load, and
+``in_ready`` would fall for about 114 cycles. The testbench runs that
+sequence too, with ``in_ready`` required high.

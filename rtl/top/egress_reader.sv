@@ -10,6 +10,7 @@ module egress_reader (
   input  logic                  head_closed,
   input  logic [3:0]            head_mask,
   input  logic [3:0][1:0]       head_sizes,
+  input  logic [3:0][1:0]       head_slots,
   output logic                  head_pop,
 
   // Regions by lane and symbol parity
@@ -44,7 +45,7 @@ module egress_reader (
   } word_tag;
 
   logic             parity;
-  logic [1:0]       slot;
+  logic [1:0]       lane;
   logic             region_active;
   logic             region_eos;
   logic [7:0]       word;
@@ -52,7 +53,6 @@ module egress_reader (
   logic [3:0]       above;
   logic             higher;
   logic             start_region;
-  logic             skip_slot;
   logic             final_word;
   logic [10:0]      region_base;
   logic [10:0]      next_address;
@@ -81,17 +81,16 @@ module egress_reader (
   logic             word_done;
   logic [63:0]      beat;
 
-  // Find the next region of the oldest symbol
+  // Find the next region of the oldest symbol, whose lanes run from 0 without a gap
   assign parity = head_parity;
-  assign above  = head_mask & ~((4'b0010 << slot) - 4'b0001);
+  assign above  = head_mask & ~((4'b0010 << lane) - 4'b0001);
   assign higher = above != 4'd0;
 
-  // Start a slot only once the symbol's end is known, so EOS is right on its last beat
-  assign start_region = !region_active && head_valid && head_mask[slot] && (head_closed || higher) && region_full[slot][parity];
-  assign skip_slot    = !region_active && head_valid && !head_mask[slot] && higher;
+  // Start a lane's region only once the symbol's end is known, so EOS is right on its last beat
+  assign start_region = !region_active && head_valid && head_mask[lane] && (head_closed || higher) && region_full[lane][parity];
 
   always_comb begin
-    case (head_sizes[slot])
+    case (head_sizes[lane])
       2'd0:    last_word = 8'd23;
       2'd1:    last_word = 8'd47;
       2'd2:    last_word = 8'd95;
@@ -99,7 +98,7 @@ module egress_reader (
     endcase
   end
 
-  assign region_base = 11'({parity, slot}) * 11'd192;
+  assign region_base = 11'({parity, lane}) * 11'd192;
 
   // Read one word ahead of the output
   assign read_request = region_active && (outstanding != 2'd2);
@@ -108,7 +107,7 @@ module egress_reader (
 
   always_comb begin
     region_release = '0;
-    region_release[slot][parity] = read_request && final_word;
+    region_release[lane][parity] = read_request && final_word;
   end
 
   assign next_address = start_region ? region_base : read_address + 1'b1;
@@ -116,7 +115,7 @@ module egress_reader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot          <= '0;
+      lane          <= '0;
       region_active <= 1'b0;
       region_eos    <= 1'b0;
       word          <= '0;
@@ -124,13 +123,11 @@ module egress_reader (
       region_active <= 1'b1;
       region_eos    <= !higher;
       word          <= '0;
-    end else if (skip_slot) begin
-      slot <= slot + 1'b1;
     end else if (read_request) begin
       word <= word + 1'b1;
       if (final_word) begin
         region_active <= 1'b0;
-        slot          <= region_eos ? 2'd0 : slot + 1'b1;
+        lane          <= region_eos ? 2'd0 : lane + 1'b1;
       end
     end
   end
@@ -144,10 +141,10 @@ module egress_reader (
   end
 
   // Tag each word as it is read
-  assign issue_tag.exponent = region_exp[slot][parity];
-  assign issue_tag.gain     = region_gain[slot][parity];
-  assign issue_tag.size     = head_sizes[slot];
-  assign issue_tag.slot     = slot;
+  assign issue_tag.exponent = region_exp[lane][parity];
+  assign issue_tag.gain     = region_gain[lane][parity];
+  assign issue_tag.size     = head_sizes[lane];
+  assign issue_tag.slot     = head_slots[lane];
   assign issue_tag.eos      = region_eos && final_word;
   assign issue_tag.last     = final_word;
   assign issue_tag.first    = word == 8'd0;

@@ -19,6 +19,7 @@ module ingress_distributor (
   output logic [1:0]       start_size,
   input  logic             start_ready,
   input  logic             order_break,
+  input  logic [1:0]       start_lane,
   output logic             close,
 
   // Beats towards the lanes, with the pilot bit above the beat
@@ -44,7 +45,7 @@ module ingress_distributor (
   logic        dropping;
   logic [9:0]  beat_count;
   logic [1:0]  size_code;
-  logic [1:0]  slot;
+  logic [1:0]  lane;
 
   logic        first;
   logic        last;
@@ -65,7 +66,7 @@ module ingress_distributor (
   logic        stream_valid;
   logic        stream_ready;
   logic        take;
-  logic [1:0]  lane_slot;
+  logic [1:0]  beat_lane;
   logic        pilot;
   logic [63:0] beat;
 
@@ -125,14 +126,15 @@ module ingress_distributor (
   assign start_size = header_size;
   assign close      = take && final_beat && !dropping && eos;
 
-  // Generate pilot bits
-  assign lane_slot = starting ? header_slot : slot;
+  // Send the beat to its allocation's lane, which the scheduler gives in arrival order at the header
+  assign beat_lane = starting ? start_lane : lane;
 
+  // Generate pilot bits from the seed of the header's slot
   pilot_generator u_pilot (
     .clk     (clk),
     .rst_n   (rst_n),
     .seeds   (seeds),
-    .slot    (lane_slot),
+    .slot    (header_slot),
     .first   (starting),
     .advance (take && routing),
     .pilot   (pilot)
@@ -149,7 +151,7 @@ module ingress_distributor (
     .accept    (1'b1),
     .in_valid  (stream_valid),
     .in_ready  (stream_ready),
-    .in_data   ({4'b0001 << lane_slot, pilot, beat}),
+    .in_data   ({4'b0001 << beat_lane, pilot, beat}),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  ({out_lane, out_data})
@@ -162,14 +164,14 @@ module ingress_distributor (
       dropping      <= 1'b0;
       beat_count    <= '0;
       size_code     <= '0;
-      slot          <= '0;
+      lane          <= '0;
     end else if (take) begin
       if (start_route || start_drop) begin
         in_allocation <= 1'b1;
         dropping      <= start_drop;
         beat_count    <= 10'd1;
         size_code     <= header_size;
-        slot          <= header_slot;
+        lane          <= start_lane;
       end else if (in_allocation) begin
         beat_count <= beat_count + 1'b1;
         if (final_beat) begin

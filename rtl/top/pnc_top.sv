@@ -63,12 +63,14 @@ module pnc_top (
   logic [1:0]            start_size;
   logic                  start_ready;
   logic                  order_break;
+  logic [1:0]            start_lane;
   logic                  close;
   logic                  head_valid;
   logic                  head_parity;
   logic                  head_closed;
   logic [3:0]            head_mask;
   logic [3:0][1:0]       head_sizes;
+  logic [3:0][1:0]       head_slots;
   logic                  head_pop;
   logic [3:0]            alloc_valid;
   logic [3:0]            alloc_parity;
@@ -161,6 +163,7 @@ module pnc_top (
     .start_size       (start_size),
     .start_ready      (start_ready),
     .order_break      (order_break),
+    .start_lane       (start_lane),
     .close            (close),
     .out_valid        (stream_valid),
     .out_ready        (stream_ready),
@@ -369,12 +372,14 @@ module pnc_top (
     .start_size  (start_size),
     .start_ready (start_ready),
     .order_break (order_break),
+    .start_lane  (start_lane),
     .close       (close),
     .head_valid  (head_valid),
     .head_parity (head_parity),
     .head_closed (head_closed),
     .head_mask   (head_mask),
     .head_sizes  (head_sizes),
+    .head_slots  (head_slots),
     .head_pop    (head_pop),
     .lane_valid  (alloc_valid),
     .lane_parity (alloc_parity),
@@ -400,6 +405,7 @@ module pnc_top (
     .head_closed  (head_closed),
     .head_mask    (head_mask),
     .head_sizes   (head_sizes),
+    .head_slots   (head_slots),
     .head_pop     (head_pop),
     .out_valid    (out_valid),
     .out_ready    (out_ready),

@@ -22,6 +22,7 @@ module reorder_buffer (
   input  logic                  head_closed,
   input  logic [3:0]            head_mask,
   input  logic [3:0][1:0]       head_sizes,
+  input  logic [3:0][1:0]       head_slots,
   output logic                  head_pop,
 
   // Egress port
@@ -177,6 +178,7 @@ module reorder_buffer (
     .head_closed    (head_closed),
     .head_mask      (head_mask),
     .head_sizes     (head_sizes),
+    .head_slots     (head_slots),
     .head_pop       (head_pop),
     .region_full    (region_full),
     .region_gain    (region_gain),

@@ -10,6 +10,7 @@ module symbol_scheduler (
   input  logic [1:0]           start_size,
   output logic                 start_ready,
   output logic                 order_break,
+  output logic [1:0]           start_lane,
   input  logic                 close,
 
   // Oldest symbol, for the egress
@@ -18,6 +19,7 @@ module symbol_scheduler (
   output logic                 head_closed,
   output logic [3:0]           head_mask,
   output logic [3:0][1:0]      head_sizes,
+  output logic [3:0][1:0]      head_slots,
   input  logic                 head_pop,
 
   // Next allocation of each lane, for the reorder writers
@@ -32,12 +34,14 @@ module symbol_scheduler (
   logic [3:0]           entry_closed;
   logic [3:0][3:0]      entry_mask;
   logic [3:0][3:0][1:0] entry_size;
+  logic [3:0][3:0][1:0] entry_slot;
   logic [1:0]           head;
   logic [1:0]           tail;
   logic [2:0]           count;
   logic                 symbol_open;
   logic [1:0]           open_index;
   logic [1:0]           last_slot;
+  logic [1:0]           next_lane;
   logic                 new_symbol;
   logic [1:0]           start_index;
 
@@ -52,6 +56,9 @@ module symbol_scheduler (
   assign new_symbol  = !symbol_open || order_break;
   assign start_index = new_symbol ? tail : open_index;
 
+  // Give a symbol's allocations to the lanes in arrival order
+  assign start_lane = order_break ? 2'd0 : next_lane;
+
   // Take a new allocation only while the table has room, whether or not it opens a symbol, so that the ingress ready does not wait on the header decode
   assign start_ready = !count[2];
 
@@ -61,6 +68,7 @@ module symbol_scheduler (
   assign head_closed = entry_closed[head];
   assign head_mask   = entry_mask[head];
   assign head_sizes  = entry_size[head];
+  assign head_slots  = entry_slot[head];
   assign busy        = head_valid;
 
   // Track open symbols
@@ -72,27 +80,30 @@ module symbol_scheduler (
       symbol_open  <= 1'b0;
       open_index   <= '0;
       last_slot    <= '0;
+      next_lane    <= '0;
       entry_closed <= '0;
       entry_mask   <= '0;
     end else begin
       if (start) begin
         if (new_symbol) begin
           entry_closed[tail] <= 1'b0;
-          entry_mask[tail]   <= 4'b0001 << start_slot;
+          entry_mask[tail]   <= 4'b0001;
           open_index         <= tail;
           tail               <= tail + 1'b1;
           if (order_break) begin
             entry_closed[open_index] <= 1'b1;
           end
         end else begin
-          entry_mask[open_index][start_slot] <= 1'b1;
+          entry_mask[open_index][next_lane] <= 1'b1;
         end
         symbol_open <= 1'b1;
         last_slot   <= start_slot;
+        next_lane   <= start_lane + 1'b1;  // wraps after lane 3, when only an order break can follow
       end
       if (close) begin
         entry_closed[open_index] <= 1'b1;
         symbol_open              <= 1'b0;
+        next_lane                <= '0;
       end
       if (head_pop) begin
         head <= head + 1'b1;
@@ -101,10 +112,11 @@ module symbol_scheduler (
     end
   end
 
-  // Record sizes
+  // Record sizes and slots by lane
   always_ff @(posedge clk) begin
     if (start) begin
-      entry_size[start_index][start_slot] <= start_size;
+      entry_size[start_index][start_lane] <= start_size;
+      entry_slot[start_index][start_lane] <= start_slot;
     end
   end
 
@@ -116,20 +128,20 @@ module symbol_scheduler (
         queue_read[lane]  <= '0;
         queue_count[lane] <= '0;
       end else begin
-        if (start && (start_slot == 2'(lane))) begin
+        if (start && (start_lane == 2'(lane))) begin
           queue_write[lane] <= queue_write[lane] + 1'b1;
         end
         if (lane_pop[lane]) begin
           queue_read[lane] <= queue_read[lane] + 1'b1;
         end
-        queue_count[lane] <= queue_count[lane] + {2'b00, start && (start_slot == 2'(lane))} - {2'b00, lane_pop[lane]};
+        queue_count[lane] <= queue_count[lane] + {2'b00, start && (start_lane == 2'(lane))} - {2'b00, lane_pop[lane]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (start && (start_slot == 2'(lane))) begin
+      if (start && (start_lane == 2'(lane))) begin
         queue_entry[lane][queue_write[lane]] <= start_index;
       end
     end
