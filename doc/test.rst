@@ -1,5 +1,12 @@
+Tests
+=====
+
+The design is tested by the self-checking testbench on the RTL and, through the
+sign-off command, on the netlists, and by two netlist checks of the project's
+own.
+
 Netlist checks
-==============
+--------------
 
 Two checks of the project's own run on the netlists of both levels, beside the
 sign-off command: a scan shift through every chain, and a four-state simulation
@@ -15,7 +22,7 @@ and point them at other netlists with ``LANE_TEST_NETLIST`` and
 instance. Results go to ``build/checks/``.
 
 Scan shift
-----------
+~~~~~~~~~~
 
 ``scripts/scan_shift.py`` first traces every chain in the netlist, from each
 ``scan_out`` back through buffers, inverters and scan flip-flops (QN to SI) to
@@ -43,7 +50,7 @@ pattern after 1,050 to 1,078 cycles instead of 2,099). Low and super-low
 threshold cells are aliases of their regular twins.
 
 Reset
------
+~~~~~
 
 ``scripts/reset_check.py`` runs the netlist in the four-state simulator named in
 ``tools/README.rst``, from X, with the kit's cell models and their timing off.
@@ -71,7 +78,7 @@ top     ``in_ready``, ``out_valid``, ``csr_ack``, ``csr_rdata``
 ======= ===================================================
 
 Results
--------
+~~~~~~~
 
 The runs below read the placed and clock-tree netlists of both levels and the
 final netlist of the top, on four threads.
@@ -121,3 +128,65 @@ SE of one flip-flop on chain 3 tied to 0         chain 3 fails, 118 wrong and 10
 reset input of the ``out_valid`` flag's          ``out_valid`` unknown at the end of the reset and
 next-state gate tied inactive                    at every cycle after it
 ================================================ ==================================================
+
+Testbench
+---------
+
+You run the self-checking testbench on the RTL with ``tb/run_bench.sh``. It
+builds the bench once in Verilator and runs every line of plusargs in its list,
+or only the lines that you give it, and prints one line per run. On the RTL the
+script also binds ``tb/register_bridge_check.sv`` into the register bridge and
+requires it to be present. The sign-off bench may not reach inside ``dut``, so
+it leaves that file out and checks returned register values only.
+
+The ``single_slot`` run checks that the lanes are taken in arrival order. It
+sends one symbol every 9,480 cycles and requires ``in_ready`` high whenever a
+beat waits, as the ``late_early`` run does. The symbols hold four 768s in slots
+0 to 3, one 768 in slot 3 alone, 768s in slots 1 and 3, and four 768s again.
+Taken in arrival order, the slot 3 allocation goes to lane 0, which began its
+last load 9,480 cycles earlier. Had it gone to lane 3, that lane would get it
+7,176 cycles after its last load (Soapstone-PNC specification, Throughput). A
+stall is reported with its length, the first waiting ingress beat and its
+cycles. The sign-off bench takes twelve runs at most, so its ``late_early``
+run sends the ``single_slot`` case after its own, from a second power-up. You
+can run it alone with ``+test=single_slot``.
+
+The bound check in ``tb/register_bridge_check.sv`` covers the read data
+crossing of the register bridge. The read data is held in the ``clk`` domain
+and captured on the ``reg_clk`` edge at which the synchronized acknowledge
+arrives, with no synchronizer of its own. The capture is correct only if the
+data has been stable for the constraints' bound of 0.941 ns before that edge.
+The check fails any run in which the data changes less than 0.941 ns before a
+capture.
+
+The ``resets`` run drives that case with a sweep. ``ICI_COEF`` is written to a
+value other than its reset value of 0 and read back, and a 0.05 ns ``rst_n``
+pulse is placed 1.5 to 31 ns into the read in 0.5 ns steps, counted from the
+second ``reg_clk`` edge after ``csr_req`` rises. This spans the acknowledge of
+the ``clk`` side, about three ``clk`` cycles after that edge, and the three
+``reg_clk`` edges that bring it back. Each offset is repeated at eight phases of
+``reg_clk`` against ``clk``, 480 reads in all, and every read must return the
+written value or 0.
+
+================= ============================ ================================================
+Run               Design                       Result
+================= ============================ ================================================
+``single_slot``   RTL                          Passes, with ``in_ready`` high for every beat.
+``single_slot``   RTL that sends ``SLOT`` k to Fails. ``in_ready`` is low for 104 cycles, 9,487
+                  lane k                       to 9,590 cycles after the traffic starts, from
+                                               ingress beat 3,078 (the slot 3 allocation of the
+                                               second symbol). Every egress beat matches.
+``resets``        RTL                          Passes, with 1,078 captures and the closest change
+                                               20.09 ns before one. Pulses up to 8.0 ns return
+                                               0, from 9.0 ns the written value, at 8.5 ns either.
+``resets``        copy with the ``clk`` reset  Fails. The bound check fires at 8.5 and 9.0 ns, at
+                  hold cut to 16 cycles        phases 0 and 7, with changes 0.010 to 0.174 ns
+                                               before the capture. ``csr_ack`` also rises without
+                                               a request at 19.5 and 20.0 ns.
+================= ============================ ================================================
+
+The 64-cycle hold of the ``clk`` reset keeps the repeated read at least 65 ns
+after the pulse, later than the capture. With 16 cycles the repeated read
+reloads the data within a ``clk`` period of the capture, but only at phases
+where the ``reg_clk`` edge falls just before a ``clk`` edge, which is why the
+sweep runs at eight phases.

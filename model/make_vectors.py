@@ -325,6 +325,16 @@ def late_early_case():
     return case
 
 
+def single_slot_case():
+    """Four 768s, then a 768 in slot 3 alone, slots 1 and 3, and four 768s, paced at one symbol a period."""
+    case = Case("single_slot", writes=seed_writes(SEEDS), paced=True)
+    rng = np.random.default_rng(7176)
+    for slots in ((0, 1, 2, 3), (3,), (1, 3), (0, 1, 2, 3)):
+        for position, slot in enumerate(slots):
+            add_modulated(case, rng, 768, slot, 8, 4, eos=position == len(slots) - 1)
+    return case
+
+
 def add_plain(case, rng, slot, eos, size=96, groups_code=None, reserved=0):
     """Append one QPSK allocation (G = 4, S = 2, peak 1500) and return the index of its first beat."""
     header = make_header(size, slot, -4, 4, 2)
@@ -382,7 +392,7 @@ def malformed_case():
 
 
 def slots_case():
-    """The malformed input, dropped allocations of every size, symbols that skip lanes, full symbols."""
+    """The malformed input, dropped allocations of every size, symbols that leave slots out, full symbols."""
     case = Case("slots", register_reads=True)
     rng = np.random.default_rng(4)
     add_malformed(case, rng)
@@ -395,9 +405,9 @@ def slots_case():
     add_plain(case, rng, 2, eos=True, size=768, groups_code=3, reserved=1)
     add_plain(case, rng, 3, eos=True)
 
-    # Send symbols that skip lanes
-    # Lane 3 has a 96 in the first entry of the four-symbol table and then
-    # a 192 in the third entry, the fifth of its allocations.
+    # Send symbols that leave slots out
+    # The lanes are taken in arrival order, so lane 0 has an allocation in every entry of the
+    # four-symbol table and lane 1 in the first and third entries only.
     for symbol in ([(1, 96), (3, 192)], [(3, 96)], [(0, 96), (1, 96), (2, 192)], [(2, 96)], [(3, 192)]):
         for position, (slot, size) in enumerate(symbol):
             add_plain(case, rng, slot, eos=position == len(symbol) - 1, size=size)
@@ -480,8 +490,8 @@ def short_case():
     return case
 
 
-CASES = (workload_case, sizes_case, late_early_case, malformed_case, growth_case, short_case, slots_case,
-         levels_case)
+CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed_case, growth_case, short_case,
+         slots_case, levels_case)
 
 
 # Cycle estimate
@@ -493,17 +503,25 @@ def estimated_cycles(case, result):
     ingress_cycle = 0
     symbol_start = 0
     finish = 0
+    lane = 0
+    last_slot = None
     for allocation in result.allocations:
         header = allocation.header
-        M = header.size
-        if case.paced and header.slot == 0:
+
+        # Take the lanes in arrival order within each symbol
+        if last_slot is not None and header.slot <= last_slot:
+            lane = 0
+        if lane == 0 and case.paced:
             ingress_cycle = max(ingress_cycle, symbol_start)
             symbol_start = ingress_cycle + SYMBOL_PERIOD
-        start = max(ingress_cycle, lane_free[header.slot])
+        M = header.size
+        start = max(ingress_cycle, lane_free[lane])
         busy = pipeline.load_to_load(M, header.groups, header.group_size)
-        lane_free[header.slot] = start + busy
+        lane_free[lane] = start + busy
         ingress_cycle = start + M
         finish = max(finish, start + busy + M)
+        lane = 0 if allocation.closes_symbol else lane + 1
+        last_slot = None if allocation.closes_symbol else header.slot
     return len(case.ingress) - sum(len(a.beats) for a in result.allocations) + finish
 
 

@@ -32,6 +32,17 @@ module pnc_tb;
   localparam real REG_HALF_PERIOD = 5.0;
   localparam real REG_PHASE = 3.217;
 
+  // Read sweep across a short clk reset
+  // The bridge's read data crosses into reg_clk without a synchronizer, under
+  // the constraints' 0.941 ns bound, so it must be stable that long before the
+  // reg_clk edge that captures it.
+  localparam real CROSSING_BOUND = 0.941;
+  localparam int SWEEP_OFFSETS = 60;
+  localparam real SWEEP_START = 1.5;
+  localparam real SWEEP_STEP = 0.5;
+  localparam int SWEEP_PHASES = 8;
+  localparam int PHASE_SEARCH_LIMIT = 64;
+
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -358,6 +369,24 @@ module pnc_tb;
     csr_req_before = csr_req;
   end
 
+  // Register bridge read crossing
+  // tb/register_bridge_check.sv is bound into the RTL bridge by tb/run_bench.sh
+  // and calls this at every reg_clk edge that captures the read data.
+  bit bridge_check_bound = 1'b0;
+  int bridge_captures = 0;
+  real bridge_closest = 1.0e6;
+
+  task automatic check_bridge_capture(input real margin);
+    bridge_captures++;
+    if (margin < bridge_closest) begin
+      bridge_closest = margin;
+    end
+    if (margin < CROSSING_BOUND) begin
+      error($sformatf("bridge read data changed %.3f ns before the reg_clk edge that captures it, bound %.3f ns",
+                      margin, CROSSING_BOUND));
+    end
+  endtask
+
   // Egress ready
   int egress_mode = EGRESS_READY;
   logic random_ready = 1'b1;
@@ -392,6 +421,10 @@ module pnc_tb;
   logic [63:0] hold_data = '0;
   bit stall_check = 1'b0;
   int stall_cycles = 0;
+  longint first_stall_edge = 0;
+  longint last_stall_edge = 0;
+  int first_stall_beat = 0;
+  longint traffic_start_edge = 0;
 
   always @(posedge clk) begin
     bit entry;
@@ -427,6 +460,11 @@ module pnc_tb;
 
     // Check a stalled ingress beat
     if (stall_check && in_valid && !in_ready) begin
+      if (stall_cycles == 0) begin
+        first_stall_edge = clk_edges;
+        first_stall_beat = in_index;
+      end
+      last_stall_edge = clk_edges;
       stall_cycles++;
     end
 
@@ -530,6 +568,7 @@ module pnc_tb;
   task automatic start_traffic(input int symbol_period, input bit random_gaps);
     ingress_generation++;
     ingress_done = 1'b0;
+    traffic_start_edge = clk_edges;
     in_index = 0;
     out_index = 0;
     expect_traffic = 1'b1;
@@ -710,6 +749,7 @@ module pnc_tb;
     load_case(name);
     configure();
     $display("sending case %s, one symbol every %0d clk cycles", name, SYMBOL_PERIOD);
+    stall_cycles = 0;
     stall_check = 1'b1;
     start_traffic(SYMBOL_PERIOD, 1'b0);
     wait_egress_done();
@@ -718,7 +758,10 @@ module pnc_tb;
       report_symbol_cycles();
     end
     if (stall_cycles > 0) begin
-      error($sformatf("in_ready was low for %0d cycles while a beat waited at the nominal rate", stall_cycles));
+      error({$sformatf("in_ready was low for %0d cycles while a beat waited at the nominal rate, ", stall_cycles),
+             $sformatf("first at ingress beat %0d, from clk cycle %0d to %0d (%0d to %0d after the traffic started)",
+                       first_stall_beat, first_stall_edge, last_stall_edge, first_stall_edge - traffic_start_edge,
+                       last_stall_edge - traffic_start_edge)});
     end else begin
       $display("in_ready stayed high for every beat");
     end
@@ -925,6 +968,101 @@ module pnc_tb;
     $display("rst_n %.2f ns into a %s, %.2f ns wide: ICI_COEF holds %s", delay, access, width, outcome);
   endtask
 
+  // Track the last clk edge
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // Wait for a reg_clk edge in the given eighth of a clk period
+  // The two clocks drift by 0.59 ns a reg_clk cycle at the nominal period, so a
+  // few edges reach every eighth. A period that divides 10 ns never drifts.
+  task automatic wait_reg_phase(input int phase);
+    int bin;
+    for (int edges = 0; edges < PHASE_SEARCH_LIMIT; edges++) begin
+      @(posedge reg_clk);
+      bin = int'($floor(($realtime - clk_rise_time) / clk_period * real'(SWEEP_PHASES)));
+      if (bin == phase) begin
+        return;
+      end
+    end
+    fail($sformatf("no reg_clk edge in eighth %0d of the clk period within %0d edges, the sweep cannot place its resets",
+                   phase, PHASE_SEARCH_LIMIT));
+  endtask
+
+  // Assert the shortest rst_n pulse at one offset into a read, at one clock phase
+  // The offset counts from the second reg_clk edge after csr_req rises, where
+  // the bridge raises its request to clk. The clk side acknowledges about
+  // three clk cycles later, and the acknowledge returns over three reg_clk edges.
+  task automatic clk_reset_after_read(input int step, input int phase, output bit reset_value, output bit fired);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit completed;
+    real offset;
+    int errors_before;
+    old_value = 32'hB4D2_0000 | 32'(step << 4) | 32'(phase);
+    offset = SWEEP_START + SWEEP_STEP * real'(step);
+    csr_write_register(ADDR_ICI_COEF, old_value);
+    errors_before = error_count;
+    wait_reg_phase(phase);
+    fork
+      csr_access(1'b0, ADDR_ICI_COEF, '0, data, completed);
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        #(offset);
+        rst_n = 1'b0;
+        #(0.05);
+        rst_n = 1'b1;
+      end
+    join
+    if (!completed) begin
+      error($sformatf("read with rst_n %.2f ns in, phase %0d, not completed", offset, phase));
+    end else if (data !== old_value && data !== 32'h0) begin
+      error($sformatf("read with rst_n %.2f ns in, phase %0d, returned 0x%08h, neither 0x%08h nor the reset value",
+                      offset, phase, data, old_value));
+    end
+    reset_value = (data == 32'h0);
+    fired = (error_count != errors_before);
+  endtask
+
+  // Sweep the shortest rst_n pulse across a read's acknowledge
+  task automatic sweep_clk_reset_across_read();
+    int reset_values;
+    bit reset_value;
+    bit fired;
+    string fired_phases;
+    real offset;
+    $display("resets: shortest rst_n pulse %.2f to %.2f ns into a read, %0d clk phases each", SWEEP_START,
+             SWEEP_START + SWEEP_STEP * real'(SWEEP_OFFSETS - 1), SWEEP_PHASES);
+    for (int step = 0; step < SWEEP_OFFSETS; step++) begin
+      reset_values = 0;
+      fired_phases = "";
+      offset = SWEEP_START + SWEEP_STEP * real'(step);
+      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+        clk_reset_after_read(step, phase, reset_value, fired);
+        reset_values += int'(reset_value);
+        if (fired) begin
+          fired_phases = {fired_phases, $sformatf(" %0d", phase)};
+        end
+      end
+      $display("rst_n %.2f ns into a read: the old value at %0d phases, the reset value at %0d%s", offset,
+               SWEEP_PHASES - reset_values, reset_values,
+               fired_phases == "" ? "" : {", errors at phases", fired_phases});
+    end
+
+    // Report the crossing check
+    if (bridge_check_bound) begin
+      $display("read crossing: %0d captures checked, closest change of the read data %.3f ns before a capture",
+               bridge_captures, bridge_closest);
+    end else if ($test$plusargs("require_bridge_check")) begin
+      error("the read crossing check is required but not bound into the bridge");
+    end else begin
+      $display("read crossing check not in this build, returned values checked only");
+    end
+  endtask
+
   // Assert reg_rst_n at one phase of a register access
   task automatic reg_reset_during_access(input int step, input bit write);
     logic [31:0] old_value;
@@ -998,6 +1136,7 @@ module pnc_tb;
       clk_reset_during_access(step, step[0]);
     end
     csr_expect(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after the rst_n sweep");
+    sweep_clk_reset_across_read();
 
     // Assert reg_rst_n at each phase of a register access
     $display("resets: reg_rst_n at each phase of a register read and write");
@@ -1076,7 +1215,11 @@ module pnc_tb;
 
     case (test_name)
       "workload": test_paced("workload");
-      "late_early": test_paced("late_early");
+      "late_early": begin
+        test_paced("late_early");
+        test_paced("single_slot");
+      end
+      "single_slot": test_paced("single_slot");
       "sizes": test_case("sizes", 1'b0);
       "growth": test_case("growth", 1'b0);
       "malformed": test_case("malformed", 1'b0);

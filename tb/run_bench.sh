@@ -14,6 +14,12 @@ else
     design=(rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv tests/models/*.sv)
 fi
 
+# Require the bridge's bound read check on the RTL, the only design that has the bridge module
+checks=""
+if [ -z "${BENCH_DESIGN:-}" ]; then
+    checks="+require_bridge_check"
+fi
+
 # Runs, one line of plusargs each
 runs=(
     "+test=workload"
@@ -51,7 +57,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
     log="$build/$name.log"
     start=$(date +%s.%N)
-    "$build/obj/pnc_tb" $run +period_ns="$period" > "$log" 2>&1
+    "$build/obj/pnc_tb" $run $checks +period_ns="$period" > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)
