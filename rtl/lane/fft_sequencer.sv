@@ -349,14 +349,25 @@ module fft_sequencer (
     end
   end
 
+  // Arm the checks below after four cycles of reset
+  // Registers start at random values in a gate-level run, so a check before the first reset would judge noise.
+  // Only the checks read this counter, so synthesis keeps none of it.
+  logic [2:0] reset_cycles = 3'd0;
+
   always_ff @(posedge clk) begin
-    if (!reset && valid_delay[6]) begin
+    if (reset && !reset_cycles[2]) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[2] && !reset && valid_delay[6]) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert (bank_claims[bank] <= 3'd1)
           else $error("two transform results claim local bank %0d", bank);
       end
     end
-    if (!reset && valid_delay[2]) begin
+    if (reset_cycles[2] && !reset && valid_delay[2]) begin
       assert (operand_select[0] != operand_select[1] && operand_select[0] != operand_select[2]
               && operand_select[1] != operand_select[2]
               && (radix3 || (operand_select[3] != operand_select[0] && operand_select[3] != operand_select[1]
@@ -369,7 +380,7 @@ module fft_sequencer (
   // Both requests pass one bank input register, so the banks see the same distance. The check
   // waits out a reset that falls inside the window.
   always_ff @(posedge clk) begin
-    if (!reset && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
+    if (reset_cycles[2] && !reset && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
         && !$past(reset, 5) && !$past(reset, 6) && !$past(reset, READ_TO_WRITE_EDGES)) begin
       assert ((write_enable_q != 4'b0000) == $past(issue_valid, READ_TO_WRITE_EDGES))
         else $error("transform write not %0d edges after its read", READ_TO_WRITE_EDGES);

@@ -672,6 +672,17 @@ module pnc_lane #(
     .block_count   (ici_block_count)
   );
 
+  // Arm the checks below after four cycles of reset
+  // Registers start at random values in a gate-level run, so a check before the first reset would judge noise.
+  // Only the checks read this counter, so synthesis keeps none of it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset && !reset_cycles[2]) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // Check the product latency that the ICI canceller relies on
   function automatic logic [63:0] exact_product(input logic [31:0] operand_b, input logic [31:0] twiddle);
     logic signed [31:0] real_part;
@@ -682,7 +693,7 @@ module pnc_lane #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!reset && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
+    if (reset_cycles[2] && !reset && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
         && $past(ici_active, 1) && $past(ici_active, 2) && $past(ici_active, 3) && $past(ici_active, 4)
         && $past(ici_pass, 4)) begin
       assert (product[0] == exact_product($past(ici_multiply_b[0], BUTTERFLY_PRODUCT_LATENCY), w0)
@@ -693,7 +704,7 @@ module pnc_lane #(
 
   // Check that only the selected units use the banks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_cycles[2] && !reset) begin
       assert (unload_read_enable == 4'b0000 || pass == PASS_LOAD)
         else $error("unload read outside its pass");
       assert (load_write_enable == 4'b0000 || pass == PASS_LOAD)

@@ -118,9 +118,20 @@ module twiddle_store (
     .read_data  (read_data)
   );
 
+  // Arm the checks below after four cycles of reset
+  // Registers start at random values in a gate-level run, so a check before the first reset would judge noise.
+  // Only the checks read this counter, so synthesis keeps none of it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset && !reset_cycles[2]) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // Check that no read meets the fill
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_cycles[2] && !reset) begin
       assert (!(read_enable && !fill_done_q))
         else $error("twiddle read before the fill is done");
     end
