@@ -83,7 +83,7 @@ lane-final: $(LANE)/final/$(DESIGN_NAME).gds
 LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl
 LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl
 LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
-                     flow/lane/stream_gds.py
+                     flow/common/stream_gds.py
 LANE_LAYOUT_TEXT  := --text "$(PNR_VERSION)" --text "$(SLOW_LIB_FILES) $(FAST_LIB_FILES)" --text "$(CTS_ARGS)"
 
 $(LANE)/cts/inputs.sha256: $(LANE)/place/$(DESIGN_NAME).odb FORCE
@@ -109,7 +109,7 @@ $(LANE)/route/$(DESIGN_NAME).odb: $(LANE)/route/inputs.sha256
 $(LANE)/final/$(DESIGN_NAME).gds: $(LANE)/final/inputs.sha256
 	@echo "lane-final: final layout of $(DESIGN_NAME)"
 	$(call run_layout,flow/lane/final.tcl,$(@D),$(LANE)/route/$(DESIGN_NAME).odb)
-	$(PYTHON_EXE) flow/lane/stream_gds.py --def $(@D)/$(DESIGN_NAME).def --out $@ \
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(@D)/$(DESIGN_NAME).def --out $@ \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
 

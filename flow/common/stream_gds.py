@@ -1,33 +1,73 @@
 #!/usr/bin/env python3
-"""Top GDS stream"""
+"""GDS stream"""
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 
 
+def lef_outlines(paths):
+    """Width and height of every LEF macro, in um."""
+    outlines = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    outlines[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return outlines
+
+
+def def_masters(path):
+    """Names of the cells that the DEF places."""
+    masters = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                words = line.split()
+                if len(words) >= 3 and words[0] == "-":
+                    masters.add(words[2])
+    return masters
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Stream the routed top to GDS with the layouts of its cells and lanes.")
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells and blocks.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file, for its layer map")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--gds", action="append", default=[], help="cell layouts, the kit's before the lane's")
+    parser.add_argument("--gds", action="append", default=[], help="cell layouts, the kit's before a block's")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
     args = parser.parse_args()
 
     # Read the DEF by the technology's layer map, with empty cells for the LEF macros
-    # The LEF files are named in full, because the technology file counts its own from the DEF's folder.
+    # The LEF files are named in full, because the reader counts a relative path from the DEF's folder.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.macro_resolution_mode = 2
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
     print(f"stream_gds: read {args.def_file}, top cell {top.name}")
+
+    # Fail on a placed cell that no LEF describes
+    # The reader would flip such a cell about its own origin instead of its outline, and only warn.
+    outlines = lef_outlines(args.lef)
+    unknown = sorted(def_masters(args.def_file) - set(outlines))
+    if unknown:
+        sys.exit(f"stream_gds: no LEF macro for {len(unknown)} cells: {', '.join(unknown[:20])}")
 
     # Fill the empty cells from each GDS in turn
     # The lane's GDS holds the kit's cells too. A cell that is already filled keeps its layout,

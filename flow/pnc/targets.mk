@@ -102,7 +102,7 @@ PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pn
 PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
 PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
 PNC_FINAL_INPUTS   := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
-PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/pnc/stream_gds.py
+PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/common/stream_gds.py
 PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
 
 $(PNC)/cts/inputs.sha256: $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LANE_FAST_LIB) $(PNC_LANE_ARRIVALS) FORCE
@@ -135,7 +135,7 @@ $(PNC)/final/$(PNC_DESIGN_NAME).odb: $(PNC)/final/inputs.sha256
 # GDS with the cells' layouts, the reorder SRAMs' where the kit has them, and the finished lane's
 $(PNC)/final/$(PNC_DESIGN_NAME).gds: $(PNC)/final/gds.sha256
 	@echo "pnc-final: streaming $(PNC_DESIGN_NAME) with $(LANE)/final/$(DESIGN_NAME).gds"
-	$(PYTHON_EXE) flow/pnc/stream_gds.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --out $@ \
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --out $@ \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef)) \
 	  $(foreach gds,$(GDS_FILES) $(PNC_MACRO_GDS) $(LANE)/final/$(DESIGN_NAME).gds,--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
