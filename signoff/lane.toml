@@ -49,4 +49,4 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 [[allow]]
 what = "unread_input"
 names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[53]", "in_data[54]", "in_data[63]"]
-reason = "the top frames every allocation by count and sends a lane only its own slot, so the lane reads neither FIRST, LAST, EOS, SLOT nor the reserved header bit (interface description, Lane ports)"
+reason = "the top frames every allocation by count and sends a lane only the allocations it takes, so the lane reads neither FIRST, LAST, EOS, SLOT nor the reserved header bit (interface description, Lane ports)"

@@ -79,6 +79,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Register addresses are byte addresses of 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "every register is a 32-bit word, so the two low byte-address bits select nothing and are ignored (interface description, Register port)"
+
 # Longest bound on a crossing or an asynchronous input: one clk period
 [timing]
 max_delay_ns = 0.941
