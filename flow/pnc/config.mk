@@ -22,7 +22,9 @@ export PNC_NORTH_GAP        = 1.08
 export PNC_LANE_HALO        = 1.08
 
 # East column: three reorder macros across, two high, around two pin channels
-export PNC_MACRO_PIN_CHANNEL = 7.56
+# The shared channel holds the hold buffers of two macros' inputs under M7 straps 5.4 um apart.
+# At 7.56 um it overflowed by one track at the south macros' inner corner.
+export PNC_MACRO_PIN_CHANNEL = 8.64
 export PNC_MACRO_BACK_GAP   = 1.08
 export PNC_EAST_GAP         = 2.16
 export PNC_MACRO_HALO       = 1.08

@@ -15,9 +15,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add M7 straps over the whole die, which reach the lanes' M6 supply pins, and M8 and M9 across it
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+# Each lane draws about 125 mA through its M6 pins, which lie 5.4 um apart. The upper straps keep that
+# pitch, so that the west and east lanes, 35 pitches apart, meet the grid at the same places, and each
+# net's straps stand 2.7 um from the other's.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 # Connect the layers
 # Vias above M6 need a wider cut pitch than the grid builder's own, or the rule deck's cut spacing fails.
