@@ -210,6 +210,7 @@ signoff:
 	$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final)
 	$(call signoff_step,lane-abstract,$(MAKE) --no-print-directory lane-abstract LANE_VIEW_SOURCE=$(LANE)/final/$(DESIGN_NAME).odb)
 	$(call signoff_step,pnc-final,$(MAKE) --no-print-directory pnc-final)
+	$(call signoff_step,pnc-abstract,$(MAKE) --no-print-directory pnc-abstract)
 	$(call signoff_level,lane)
 	$(call signoff_level,pnc)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)

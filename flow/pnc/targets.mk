@@ -146,6 +146,43 @@ $(PNC)/%/clock_report.txt: $(PNC)/%/$(PNC_DESIGN_NAME).odb $(PNC_LANE_ARRIVALS) 
 	  --corner slow $(@D)/clock_arrivals_slow.tsv $(PNC_LANE_ARRIVALS) \
 	  --corner fast $(@D)/clock_arrivals_fast.tsv $(PNC_LANE_FAST_ARRIVALS) | tee $@
 
+# Hand-off views of the finished top: abstract and timing views, each corner in a session of its own
+.PHONY: pnc-abstract
+pnc-abstract: $(PNC)/$(PNC_DESIGN_NAME).lef $(foreach corner,slow typical fast,$(PNC)/$(PNC_DESIGN_NAME)_$(corner).lib)
+
+export PNC_VIEW_PARASITICS = $(PNC)/final/$(PNC_DESIGN_NAME).spef
+PNC_ABSTRACT_INPUTS := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC_VIEW_PARASITICS) $(PNC_SDC) flow/pnc/config.mk \
+                       flow/pnc/abstract.tcl $(PNC_LANE_LEF)
+
+$(PNC)/abstract/%/inputs.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
+
+# Slow corner, which also gives the abstract
+PNC_SLOW_VIEWS := $(PNC)/$(PNC_DESIGN_NAME).lef $(PNC)/$(PNC_DESIGN_NAME)_slow.lib
+$(PNC_SLOW_VIEWS) &: export ABSTRACT_CORNER = slow
+$(PNC_SLOW_VIEWS) &: export ABSTRACT_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PNC_MACRO_LIB) $(PNC_LANE_LIB)
+$(PNC_SLOW_VIEWS) &: $(PNC)/abstract/slow/inputs.sha256 $(PNC_LANE_LIB)
+	@echo "pnc-abstract: slow views of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/abstract.tcl,$(PNC)/abstract/slow,$(PNC)/final/$(PNC_DESIGN_NAME).odb)
+	cp $(PNC)/abstract/slow/$(PNC_DESIGN_NAME).lef $(PNC)/$(PNC_DESIGN_NAME).lef
+	cp $(PNC)/abstract/slow/$(PNC_DESIGN_NAME)_slow.lib $(PNC)/$(PNC_DESIGN_NAME)_slow.lib
+
+# Typical corner
+$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: export ABSTRACT_CORNER = typical
+$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: export ABSTRACT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PNC_MACRO_LIB) $(LANE)/$(DESIGN_NAME)_typical.lib
+$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: $(PNC)/abstract/typical/inputs.sha256 $(LANE)/$(DESIGN_NAME)_typical.lib
+	@echo "pnc-abstract: typical view of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/abstract.tcl,$(PNC)/abstract/typical,$(PNC)/final/$(PNC_DESIGN_NAME).odb)
+	cp $(PNC)/abstract/typical/$(PNC_DESIGN_NAME)_typical.lib $@
+
+# Fast corner
+$(PNC)/$(PNC_DESIGN_NAME)_fast.lib: export ABSTRACT_CORNER = fast
+$(PNC)/$(PNC_DESIGN_NAME)_fast.lib: export ABSTRACT_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PNC_MACRO_LIB) $(PNC_LANE_FAST_LIB)
+$(PNC)/$(PNC_DESIGN_NAME)_fast.lib: $(PNC)/abstract/fast/inputs.sha256 $(PNC_LANE_FAST_LIB)
+	@echo "pnc-abstract: fast view of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/abstract.tcl,$(PNC)/abstract/fast,$(PNC)/final/$(PNC_DESIGN_NAME).odb)
+	cp $(PNC)/abstract/fast/$(PNC_DESIGN_NAME)_fast.lib $@
+
 clean-pnc:
 	rm -rf $(PNC)
 
