@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each row is a fault they
 showed with a concrete case, the fix taken into the plan, and the test or run
-that covers it. The last column says where the coverage stands today.
+that covers it. The last column gives the result of that test or run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ that covers it. The last column says where the coverage stands today.
        banks.
      - Bank schedule proof of the model for 96, 192, 384 and 768, in CI;
        RTL assertion that no bank sees two accesses in a cycle.
-     - proof written
+     - passes: proof in CI, no bank assertion fired
    * - R2
      - The block shift of a stage used a leading-sign count that is complete
        only after the stage's last write, so a block that used its guard bit
@@ -38,7 +38,7 @@ that covers it. The last column says where the coverage stands today.
        A drain of 8 cycles ends each stage.
      - ``growth`` case (tone and impulse near full scale at each size),
        compared bit for bit with the model.
-     - open
+     - passes: ``growth`` bit for bit
    * - R3
      - A die sized from 54% utilization of lanes and top left 45 to 52 um for
        both side columns, where the six 84 um reorder macros need 68 um.
@@ -46,14 +46,14 @@ that covers it. The last column says where the coverage stands today.
      - The die is built from its contents: lane grid, east column of about
        68 um, west column of about 12 um, south strip of about 35 um.
      - Top floorplan run with every macro legal; floorplan check script.
-     - open
+     - passes: targets check (pnc-05)
    * - R4
      - A synchronous reset behind a closed clock gate left gated valid bits
        and counters at power-up values, so twiddles landed at wrong addresses.
      - serious
      - Every clock gate ORs its domain's reset into the enable.
      - Four-state reset simulation; ``resets`` run of the testbench.
-     - open
+     - passes: reset checks on the final netlists
    * - R5
      - Fakeram inputs need 50 ps of hold at every corner, which a scan
        flop's clock-to-output at FF does not give.
@@ -61,7 +61,7 @@ that covers it. The last column says where the coverage stands today.
      - SRAM clock pins tapped early in the tree, hold buffers for the rest,
        two buffers an SRAM input in the area plan.
      - Hold at FF in the routed sign-off run of each level.
-     - open
+     - passes: hold +7.9 ps (lane-04)
    * - R6
      - The lane's M2 rails and M6 straps both run horizontally, and M5 ran
        only over the SRAMs, so the rails never reached the supply pins.
@@ -69,7 +69,7 @@ that covers it. The last column says where the coverage stands today.
      - M5 straps across the whole lane join M2 to M6.
      - Grid check of the lane placement run in CI; ``grid`` and ``ir`` in
        sign-off.
-     - open
+     - passes: 0.798% (lane-04)
    * - R7
      - Derotation and ICI on their own full multipliers made ten complex
        multipliers a lane, 30,000 to 50,000 cells.
@@ -78,7 +78,7 @@ that covers it. The last column says where the coverage stands today.
        center tap, two shift-and-add CORDICs derotate, four 16x8 multipliers
        take the side taps.
      - First synthesis cell count per unit in the runs table.
-     - open
+     - closed: 48,398 cells a lane
    * - R8
      - A registered SRAM output plus the crossbar made the read-to-write loop
        nine edges, over the limit of eight.
@@ -87,7 +87,7 @@ that covers it. The last column says where the coverage stands today.
        for both stage kinds.
      - RTL assertion on the loop depth; placed lane timing within 5% of the
        period.
-     - open
+     - passes: assertion, setup +36.0 ps (lane-04)
    * - R9
      - Four 768s then 96, 96, 96, 768 at the nominal rate: lane 3 was busy
        586 cycles past the arrival of its next allocation, so ``in_ready``
@@ -97,7 +97,7 @@ that covers it. The last column says where the coverage stands today.
        7,290 cycles from load to load against 7,464.
      - ``late_early`` run with ``in_ready`` required high; the model's
        load-to-load report.
-     - open
+     - passes: ``late_early``
    * - R10
      - ``rst_n`` cleared the read data while the ``reg_clk`` side was still
        capturing it, returning a reset value or a metastable word.
@@ -106,22 +106,23 @@ that covers it. The last column says where the coverage stands today.
        has, so a read across the reset returns the old value or, repeated,
        the reset value.
      - ``resets`` run: ``rst_n`` at each phase of a register read.
-     - open
+     - passes: ``resets`` with the bound check
    * - R11
      - The top left reset four cycles before the lanes and lost the first
        beat after a short ``rst_n`` pulse.
      - serious
-     - Reset stretched to 16 cycles; the top's reset delayed to release with
-       the lanes; ``in_ready`` low until every twiddle fill is done.
+     - Reset held for 64 ``clk`` or 16 ``reg_clk`` cycles, the top's reset
+       delayed to release with the lanes, and ``in_ready`` low until every
+       twiddle fill is done.
      - ``resets`` run with the shortest pulse; four-state reset simulation.
-     - open
+     - passes: ``resets``, reset checks
    * - R12
      - Configuration went back to defaults on ``rst_n`` alone and software
        was not told.
      - minor
      - Sticky ``CLK_RESET`` bit in the ``reg_clk`` domain.
      - ``resets`` run: read of the sticky bit and reprogramming, then traffic.
-     - open
+     - passes: ``resets``
    * - R13
      - Stitching by location could end a chain on a synchronizer's first
        stage, which fails the crossings check after layout.
@@ -129,9 +130,74 @@ that covers it. The last column says where the coverage stands today.
      - The stitching keeps synchronizer stages together and never ends a chain
        on a first stage.
      - Floorplan and scan check in CI; ``crossings`` in sign-off.
-     - open
+     - passes: ``crossings`` (lane-04)
 
 The review also recomputed and found consistent the macro count (42 at two
 butterflies), the transform cycle count (1,864 at M = 768), the reorder buffer
 capacity and bandwidth, twiddle coverage, the central channel's tracks, the pin
 counts per edge, the clock insertion budget and the SRAM read path.
+
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone,
+worked four more cases through it. Each held for the plan as it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The top's drop analysis took only the six reorder SRAMs (84 mW). The
+       lanes draw all their current through the top's M7 to M9 grid, 4 x 88
+       mW with their SRAMs and logic, so a top grid sized without them would
+       drop far more in silicon than the 1.2% that it met.
+     - serious
+     - The sign-off command counts each lane at the power of its own
+       workload run, drawn at its M6 pins. The first whole run of the top
+       found 3.65% on ``VDD`` (pnc-04). The top's M7, M8 and M9 straps now keep
+       the lane's 5.4 um pin pitch, so both lane columns meet the grid alike.
+     - ``ir`` in the top's sign-off run, with the lanes' power in its
+       ``power`` notes.
+     - fixed, 0.70% (pnc-05)
+   * - S2
+     - Output delay 470 ps and uncertainty 28 ps leave 443 ps after the
+       ``clk`` pin's edge, but the top's registers are clocked about 470 ps
+       after it. Sign-off passes only because the port budgets count from the
+       mean clock arrival, which nothing told the SoC to match.
+     - serious
+     - The integration notes state that the equalizer's and demapper's port
+       registers must be clocked at this design's mean arrival at each
+       corner, and give the figures. The constraints already time the ports
+       against that arrival, corner by corner.
+     - ``slack`` and ``clocks`` in the top's sign-off run; the clock report
+       of the final top.
+     - fixed in the integration notes
+   * - S3
+     - A short ``rst_n`` pulse just after the ``reg_clk`` side captured a
+       read's acknowledge could let the ``clk`` side repeat the read and
+       reload the held data as it is captured, a mixture of old and reset
+       bits, if the ``clk`` reset lasted only 16 cycles as planned.
+     - serious
+     - None in the design, which holds the ``clk`` reset for 64 cycles,
+       longer than the acknowledge takes to return, as the interface
+       description states.
+     - ``resets`` run: sweep of the shortest pulse over a read, with a bound
+       check on the held data (fires on a copy held 16 cycles).
+     - already handled
+   * - S4
+     - A symbol with one allocation, in slot 3, after four 768s reached
+       lane 3 only 7,176 cycles after its last load, below the 7,290 it
+       needs, because the plan tied slot k to lane k.
+     - serious
+     - Lanes are taken in arrival order within each symbol, so lane k
+       always has 9,480 - 672 k cycles or more between loads.
+     - ``late_early`` run with the ``single_slot`` case and ``in_ready``
+       required high (104 low cycles before the fix).
+     - fixed

@@ -17,8 +17,8 @@ Constraints                 ``constraints/pnc_func.sdc`` and
                             ``constraints/pnc_shift.sdc``, in ps and fF
 Lane abstract and timing    ``make lane-abstract`` (LEF, and Liberty at the
                             slow, typical and fast corners)
-Top layout and netlist      ``make pnc-place`` today; GDS, SPEF and the final
-                            netlist come with the routed flow
+Top layout and netlist      ``make pnc-final`` (GDS, DEF, netlist, SPEF and SDC
+                            in ``build/pnc/final``)
 =========================== ==================================================
 
 The SRAMs are the ASAP7 fakeram macros, whose Liberty views are typical only.
@@ -46,10 +46,19 @@ Port timing
 
 The ingress and egress ports are timed against ``clk`` with 376 ps of input
 delay and 470 ps of output delay, counted from the mean clock arrival at the
-port registers. Every ingress and egress port is registered inside the design
-and no path runs from one port to another, so you can place pipeline
-registers on your side freely. The register port is timed against ``reg_clk``
-with 4 ns each way.
+design's registers at each corner. That arrival is 468 ps after the ``clk``
+pin at SS and 304 ps at FF (the sign-off command's figures, run pnc-05). You must
+clock the equalizer's output registers and the demapper's input registers at
+the same arrival, within the 100 ps skew of the clock plan, as the
+neighbouring carriers are clocked. Registers clocked at the pin's own time do
+not work. An output must then be stable 443 ps after the pin's edge (941 ps
+less 470 ps and 28 ps of uncertainty), and the design's port registers are
+clocked 25 ps later than that, before any clock-to-output delay.
+
+Every ingress and egress port is registered inside the design and no path
+runs from one port to another, so you can place pipeline registers on your
+side freely. The register port is timed against ``reg_clk`` with 4 ns each
+way.
 
 Flat timing
 -----------
@@ -74,20 +83,18 @@ of each lane in the files that end in ``_lanes.rpt``.
 Before the top is extracted, ``make flat-timing FLAT_TOP_STAGE=cts`` times
 the top's clock tree stage with its wires estimated from the placement.
 
-=================== ============== ============== ===========================
-Check               Worst          Lane edges     Worst crossing path
-=================== ============== ============== ===========================
-Setup, SS, func     +36.7 ps       +87.2 ps       ``scan_out[15]`` from
-                                                  ``u_lane3``
-Setup, SS, shift    +164.6 ps      above 9 ns
-Hold, FF, func      +8.6 ps        +48.6 ps       ``scan_in`` into ``u_lane1``
-Hold, FF, shift     +8.6 ps        +48.6 ps       ``scan_in`` into ``u_lane1``
-=================== ============== ============== ===========================
+=================== ============== ==============================
+Check               Worst          Worst path across a lane edge
+=================== ============== ==============================
+Setup, SS, func     +36.1 ps       +96.5 ps, out of ``u_lane3``
+Setup, SS, shift    +214.2 ps      above 9 ns
+Hold, FF, func      +8.6 ps        +46.5 ps, out of ``u_lane1``
+Hold, FF, shift     +8.6 ps        +46.5 ps, out of ``u_lane1``
+=================== ============== ==============================
 
-The worst paths at both corners lie inside the lanes. The worst functional
-path across a lane's edge has +183.6 ps of setup slack (``u_lane2`` to its
-egress register at the top). These figures rest on the SRAMs' typical views
-and are estimates.
+The worst paths at both corners lie inside the lanes. These figures come from
+the final databases of commit 7147c0c (run pnc-05), rest on the SRAMs'
+typical views and are estimates.
 
 Test
 ----
@@ -101,6 +108,10 @@ flip-flop. Hold ``scan_en`` at 0 in functional mode.
 Power
 -----
 
-The top's supply pins are on M9. The static drop is budgeted at 0.8% inside a
-lane and 1.2% in the top, with 5, 8 and 14 mW for each 256x32, 256x64 and
-256x128 SRAM. Feed the design from bumps over its M9 straps.
+The top's supply pins are its M9 straps, 5.4 um apart for each net. Connect
+every one of them, because the drop analysis feeds the design over all of
+them. The static drop is budgeted at 0.8% inside a lane and 1.2% in the top,
+with 5, 8 and 14 mW for each 256x32, 256x64 and 256x128 SRAM. Each lane draws
+its whole power through its M6 pins and the top's M7 to M9 grid, about 88 mW
+in the sustained workload (48 mW of it in its SRAMs), so the top's grid
+carries the four lanes as well as its own logic and the six reorder SRAMs.

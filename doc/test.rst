@@ -80,20 +80,17 @@ top     ``in_ready``, ``out_valid``, ``csr_ack``, ``csr_rdata``
 Results
 ~~~~~~~
 
-The runs below read the placed and clock-tree netlists of both levels and the
-final netlist of the top, on four threads.
+The runs below read the final netlists of both levels (commit 7147c0c), on
+four threads. Earlier runs on the placed and clock-tree netlists passed in the
+same way.
 
 ========================== ======================= =========================== =========
 Check                      Netlist                 Result                      Time
 ========================== ======================= =========================== =========
-lane scan shift            placed                  pass, 4 chains              80 s
-lane scan shift            clock tree              pass, 4 chains              84 s
-top scan shift             placed                  pass, 20 chains             255 s
-top scan shift             clock tree              pass, 20 chains             274 s
-top scan shift             final                   pass, 20 chains             236 s
-lane reset                 placed, clock tree      pass, ready after 534       10 s
-top reset                  placed, clock tree,     pass, ready after 603       16 s
-                           final
+lane scan shift            final                   pass, 4 chains              65 s
+top scan shift             final, with the lane's  pass, 20 chains             193 s
+lane reset                 final                   pass, ready after 534       2 s
+top reset                  final, with the lane's  pass, ready after 603       5 s
 ========================== ======================= =========================== =========
 
 ============ ======== ========= ==========================================
@@ -103,14 +100,12 @@ Chain        Length   Inverted  Flip-flops
 4k + 1       2,099    yes       chain 1 of ``u_lane<k>``
 4k + 2       2,099    yes       chain 2 of ``u_lane<k>``
 4k + 3       2,100    no        chain 3 of ``u_lane<k>``
-16, 18       1,192    no        top, ``clk``
-17           1,191    yes       top, ``clk``
+16 to 18     1,203    yes       top, ``clk``
 19           93       yes       top, ``reg_clk``
 ============ ======== ========= ==========================================
 
-The lane holds 8,397 scan flip-flops and the top 3,668 of its own, 37,256 in
-all. The lane's chain 0 passes 82 inverters of the hold repair on the placed
-netlist and 118 on the clock-tree netlist. Every control output is known within
+The lane holds 8,397 scan flip-flops and the top 3,702 of its own, 37,290 in
+all. Every control output is known within
 three ``clk`` cycles of the start of the reset, ``in_ready`` rises 534 ``clk`` cycles
 after the release in the lane and 603 at the top, and ``STATUS`` then reads
 0x00000001.
@@ -190,3 +185,78 @@ after the pulse, later than the capture. With 16 cycles the repeated read
 reloads the data within a ``clk`` period of the capture, but only at phases
 where the ``reg_clk`` edge falls just before a ``clk`` edge, which is why the
 sweep runs at eight phases.
+
+Mutants
+-------
+
+The sign-off command's mutation check draws 30 mutants over all modules and 20
+in control logic at each level, and counts one as caught when a bench run fails
+or hangs. At commit 7147c0c the top catches 25 of its 30 (the bar is 26) and
+the lane passes both of its bars. Each of the ten survivors below was traced
+through the RTL to the ports by reasoning, not by a formal proof. By that
+argument none of them can change an output under any input sequence, so no
+test can catch it, and no run or case was added for them. The
+top therefore stays one catch short of its bar with this draw. The top's one
+survivor in control logic (102) is listed too, although that bar is met.
+
+The survivors were also run in the mutated bench against further backpressure
+runs (seeds 5 to 7, long stalls in 10% of bursts), 21 at the top over seven
+cases and 18 at the lane over six. Every one of these runs passed, as the
+arguments predict.
+
+===== ======================================= ================================================
+Level Mutant                                  Why no output changes
+===== ======================================= ================================================
+top   3, ``pass_q[1]`` stuck at 0 in the      The angle changes only in the inverse transform
+      ``PASS_FILL`` match of CORDIC 0's       pass, when CORDIC 0 has no valid input. It reaches
+      angle (``pnc_lane.sv`` line 590)        only stages whose valid bit is 0, and every user
+                                              of CORDIC 0's results qualifies them with its
+                                              valid and the pass.
+top   18, bit 6 of -32768 inverted in the     The low bound moves to -32,704. The radix-3 guard
+      ``y0`` saturation of lane 2's radix-3   of 3 keeps every operand within 4,096 in
+      core (``radix3_core.sv`` line 37)       magnitude, so ``y0`` stays within 12,288
+                                              (Soapstone-PNC specification, Block floating
+                                              point).
+top   23, ``skid_valid`` stuck at 1 in        The skid fills with a stale word only when the
+      ``skid_next`` of lane 2's egress skid   writer holds a beat and no next beat arrives. The
+      buffer (``skid_buffer.sv`` line 25)     writer holds lane 2 only at an allocation's first
+                                              beat, while its region drains, and the lane sends
+                                              the second beat in the next cycle. Holding a later
+                                              beat needs a word write denied three cycles
+                                              running. The egress reader reads at most two
+                                              cycles running, and while lane 2 writes a macro,
+                                              the reader and lane 1 never both use it.
+top   25, ``size_code[1]`` inverted on the    Every beat taken after the header flips bit 1 of
+      hold path (``ingress_distributor.sv``   the code. At odd beat counts the code is the
+      line 169)                               header's, and every last index (95, 191, 383,
+                                              767) is odd, so ``final_beat``, the code's only
+                                              user, never changes.
+top   28, write enable of ``u_sram3`` in the  An egress read of the macro also writes the word
+      reorder buffer stuck at 1               that it reads, and the read returns the old word.
+                                              The reader reads each word once, and the lane's
+                                              writer rewrites the region before it is read
+                                              again.
+top   102, lane 2's exponent not updated      The unload takes its exponent from the transform
+      at the end of the despreading pass      directly, and the next load sets the exponent
+      (``lane_control.sv`` line 174)          again before any pass reads it.
+lane  0, ``subsequence_high[1]`` stuck at 0   The change acts only while ``partial_valid`` is
+      on the hold path (``derotator.sv``      low with the high half past subsequence 1.
+      line 266)                               Derotation reads without a stall, so this happens
+                                              only after the pass's last write, and ``start``
+                                              sets the counters again before the next pass.
+lane  3, enable of the radix-3 core's clock   The core then also clocks while the sequencer is
+      gate stuck at 1                         idle or in a radix-2 stage. Its results are used
+                                              only in the radix-3 stage, whose writes and block
+                                              count end within the stage's eight drain cycles,
+                                              and the gate is open for the whole stage.
+lane  6, ``rounded_imag[9]`` stuck at 0 in    Bit 9 cannot change the comparison. An 18-bit
+      ``value > 32767`` (``butterfly.sv``     value exceeds 32,767 exactly when bit 17 is 0 and
+      line 64)                                bit 16 or bit 15 is 1.
+lane  104, write address and data of the ICI  The registers load on every clock of the gated
+      canceller loaded without ``side_valid`` pipeline. The banks and the block count use them
+      (``ici_canceller.sv`` line 338)         only in the cycle after ``side_valid``, when they
+                                              hold the same values as without the mutant.
+lane  107, ``group_position >= pilot_start``  The pilot start is at most 191, so a position
+      stuck at 1 in the pilot beat            below it gives a 9-bit offset of at least 321,
+      (``lane_load.sv`` line 174)             and the offset check against 2 or 4 still fails.
+===== ======================================= ================================================

@@ -99,3 +99,36 @@ for each run marked with a name in the last column.
      - 
      - 
      - bench-01.rst
+   * - lane-04
+     - cc93ee0
+     - lane
+     - whole sign-off (lane), SIGNOFF PASS
+     - +36.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - die 21,067
+     - lane-04.rst
+   * - pnc-04
+     - b21bb46
+     - pnc
+     - whole sign-off (pnc_try1), FAIL on structure, gatesim, mutants, lvs, drc, ir
+     - +52.7
+     - 0
+     - +10.8 (FF)
+     - 0
+     - lanes overlapped in the GDS
+     - die 127,997
+     - pnc-04.rst
+   * - pnc-05
+     - ddc7614
+     - pnc
+     - whole sign-off (pnc), FAIL on ir 1.62%, mutants open
+     - +51.5
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-05.rst
