@@ -13,6 +13,10 @@ export PNC_MIN_ROUTING_LAYER = M2
 export PNC_MAX_ROUTING_LAYER = M7
 export PNC_ROUTING_ADJUSTMENT = 0.15
 
+# M7 carries only the nets that cross the lanes, under 4% of its tracks, beside its power straps.
+# Its pairs of straps took the last track of a gcell in the east column, so M7 keeps a smaller reserve.
+export PNC_M7_ROUTING_ADJUSTMENT = 0.05
+
 # Floorplan, in um: columns and strip around the 2x2 lane grid
 export PNC_CORE_MARGIN      = 1.08
 export PNC_WEST_COLUMN      = 12

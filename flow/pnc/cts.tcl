@@ -256,6 +256,7 @@ proc group_arrival {group} {
 # Estimates from the placement price every clock wire as M5, and the routed branches, partly on
 # lower layers, came out some 30 ps slower than that against the top's own tree.
 set_global_routing_layer_adjustment $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) $::env(PNC_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M7 $::env(PNC_M7_ROUTING_ADJUSTMENT)
 global_route
 estimate_parasitics -global_routing
 

@@ -38,6 +38,7 @@ proc count_markers {file_name} {
 set_routing_layers -signal $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) \
   -clock $::env(PNC_MIN_CLOCK_LAYER)-$::env(PNC_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) $::env(PNC_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M7 $::env(PNC_M7_ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "route: global route with [take_overflow] overflowing gcell edges"

@@ -8,7 +8,7 @@ include flow/pnc/config.mk
 export PNC_VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/pnc_lane.sv
 export PNC_SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) DFFHQx4* DFFLQ* DHL* DLL*
 
-.PHONY: lane-abstract pnc-synth pnc-floorplan pnc-place pnc-image clean-pnc
+.PHONY: lane-abstract pnc-synth pnc-floorplan pnc-place pnc-image pnc-final-image clean-pnc
 
 # Lane views for the top: abstract and timing views, each corner in a session of its own
 lane-abstract: $(LANE)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(LANE)/$(DESIGN_NAME)_$(corner).lib)
@@ -191,3 +191,9 @@ pnc-image: $(PNC)/place/$(PNC_DESIGN_NAME).odb
 	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF)" \
 	  IMAGE_DEF=$(PNC)/place/$(PNC_DESIGN_NAME).def IMAGE_FILE=$(PNC)/place/$(PNC_DESIGN_NAME).png IMAGE_POWER=false \
 	  IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+# Picture of the routed top, for the README
+pnc-final-image: $(PNC)/final/$(PNC_DESIGN_NAME).odb
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF)" \
+	  IMAGE_DEF=$(PNC)/final/$(PNC_DESIGN_NAME).def IMAGE_FILE=$(PNC)/final/$(PNC_DESIGN_NAME).png IMAGE_POWER=false \
+	  IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
