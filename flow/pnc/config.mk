@@ -17,6 +17,11 @@ export PNC_ROUTING_ADJUSTMENT = 0.15
 # Its pairs of straps took the last track of a gcell in the east column, so M7 keeps a smaller reserve.
 export PNC_M7_ROUTING_ADJUSTMENT = 0.05
 
+# Slew ECO on the routed top: nets with a pin above the guard get a buffer halfway along
+# The sign-off timer read slews on long nets up to 24% above the flow's, so the guard is 78% of the 320 ps limit.
+export PNC_ECO_SLEW_GUARD = 250
+export PNC_ECO_BUFFER     = BUFx4_ASAP7_75t_R
+
 # Floorplan, in um: columns and strip around the 2x2 lane grid
 export PNC_CORE_MARGIN      = 1.08
 export PNC_WEST_COLUMN      = 12

@@ -101,7 +101,8 @@ PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pn
                       $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB)
 PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
 PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
-PNC_FINAL_INPUTS   := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
+PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl
+PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
 PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/common/stream_gds.py
 PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
 
@@ -111,7 +112,10 @@ $(PNC)/cts/inputs.sha256: $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LANE_FAST_LI
 $(PNC)/route/inputs.sha256: $(PNC)/cts/$(PNC_DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_ROUTE_INPUTS) $(PNC_LAYOUT_TEXT)
 
-$(PNC)/final/inputs.sha256: $(PNC)/route/$(PNC_DESIGN_NAME).odb FORCE
+$(PNC)/eco/inputs.sha256: $(PNC)/route/$(PNC_DESIGN_NAME).odb FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_ECO_INPUTS) $(PNC_LAYOUT_TEXT)
+
+$(PNC)/final/inputs.sha256: $(PNC)/eco/$(PNC_DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_FINAL_INPUTS) $(PNC_LAYOUT_TEXT)
 
 $(PNC)/final/gds.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb FORCE
@@ -127,10 +131,16 @@ $(PNC)/route/$(PNC_DESIGN_NAME).odb: $(PNC)/route/inputs.sha256
 	@echo "pnc-route: routing $(PNC_DESIGN_NAME)"
 	$(call run_layout,flow/pnc/route.tcl,$(@D),$(PNC)/cts/$(PNC_DESIGN_NAME).odb)
 
+# Buffer the nets whose slew the sign-off timer reads near its limit, and route them again
+$(PNC)/eco/$(PNC_DESIGN_NAME).odb: export PNC_ECO_PARASITICS = $(PNC)/route/$(PNC_DESIGN_NAME).spef
+$(PNC)/eco/$(PNC_DESIGN_NAME).odb: $(PNC)/eco/inputs.sha256
+	@echo "pnc-eco: slew ECO of $(PNC_DESIGN_NAME)"
+	$(call run_layout,flow/pnc/eco.tcl,$(@D),$(PNC)/route/$(PNC_DESIGN_NAME).odb)
+
 # Fill, final database, DEF and netlist, timed on extracted wires
 $(PNC)/final/$(PNC_DESIGN_NAME).odb: $(PNC)/final/inputs.sha256
 	@echo "pnc-final: final layout of $(PNC_DESIGN_NAME)"
-	$(call run_layout,flow/pnc/final.tcl,$(@D),$(PNC)/route/$(PNC_DESIGN_NAME).odb)
+	$(call run_layout,flow/pnc/final.tcl,$(@D),$(PNC)/eco/$(PNC_DESIGN_NAME).odb)
 
 # GDS with the cells' layouts, the reorder SRAMs' where the kit has them, and the finished lane's
 $(PNC)/final/$(PNC_DESIGN_NAME).gds: $(PNC)/final/gds.sha256

@@ -1,0 +1,98 @@
+# Top slew ECO on the routed database
+
+source flow/pnc/corners.tcl
+source flow/pnc/reports.tcl
+read_db $::env(INPUT_DESIGN)
+set ::clock_tree_built 1
+read_sdc $::env(PNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the routed top's extracted wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PNC_ECO_PARASITICS)
+}
+
+# Find the nets with a pin above the slew guard
+# The sign-off timer read 320 ps at the far end of a 200 um net where this session reads 259 ps, so a pin
+# above the guard here counts as a miss. The guard stays in this session and is not written out.
+set_max_transition $::env(PNC_ECO_SLEW_GUARD) [current_design]
+sta::with_output_to_variable report { report_check_types -max_slew -violators }
+set nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin slew]} {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    puts "eco: $pin at $slew ps on net $net"
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+puts "eco: [llength $nets] nets above the guard of $::env(PNC_ECO_SLEW_GUARD) ps"
+
+# Buffer each such net halfway from its driver to its farthest load
+global_route -start_incremental
+set block [ord::get_db_block]
+foreach name $nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: net $name has no driving cell pin"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0
+  set target [list $driver_x $driver_y]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set target [list $x $y]
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set middle_x [expr {($driver_x + [lindex $target 0]) / 2.0 / $units}]
+  set middle_y [expr {($driver_y + [lindex $target 1]) / 2.0 / $units}]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set buffer [insert_buffer -net [get_nets $name] -buffer_cell $::env(PNC_ECO_BUFFER) -location [list $middle_x $middle_y] \
+    -buffer_name eco_slew -net_name eco_slew]
+  puts [format "eco: %s buffered at (%.2f, %.2f) um, %.1f um from its driver to its farthest load" \
+    $name $middle_x $middle_y [expr {$farthest / double($units)}]]
+}
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+
+# Route the changed nets in detail
+set drc_file $::env(RESULTS_DIR)/drc.rpt
+detailed_route -output_drc $drc_file \
+  -bottom_routing_layer $::env(PNC_MIN_ROUTING_LAYER) -top_routing_layer $::env(PNC_MAX_ROUTING_LAYER) -verbose 1
+set markers 0
+if {[file exists $drc_file]} {
+  set stream [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+puts "eco: detailed route done, $markers router violations"
+if {$markers > 0} {
+  error "eco: $markers router violations, see $drc_file"
+}
+
+# Save the stage before extraction
+write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+
+# Time the changed top on extracted wires, with the guard still set
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+}
+report_corners "eco: extracted"
+puts "eco: [sta::max_slew_violation_count] pins above the guard after the change"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
