@@ -86,15 +86,18 @@ the top's clock tree stage with its wires estimated from the placement.
 =================== ============== ==============================
 Check               Worst          Worst path across a lane edge
 =================== ============== ==============================
-Setup, SS, func     +36.1 ps       +96.5 ps, out of ``u_lane3``
-Setup, SS, shift    +214.2 ps      above 9 ns
-Hold, FF, func      +8.6 ps        +46.5 ps, out of ``u_lane1``
-Hold, FF, shift     +8.6 ps        +46.5 ps, out of ``u_lane1``
+Setup, SS, func     +11.7 ps       +82.4 ps, out of ``u_lane2``
+Setup, SS, shift    +232.6 ps      above 9 ns
+Hold, FF, func      +3.4 ps        +39.5 ps, into ``u_lane3``
+Hold, FF, shift     +3.4 ps        +39.5 ps, into ``u_lane3``
 =================== ============== ==============================
 
-The worst paths at both corners lie inside the lanes. These figures come from
-the final databases of commit 7147c0c (run pnc-05), rest on the SRAMs'
-typical views and are estimates.
+The worst setup path is the release of ``rst_n`` into the ``clk`` reset
+synchronizer, under its one-period bound. The worst hold path lies inside
+``u_lane1``, 4.5 ps below the +7.9 ps that the lane's own sign-off measures
+from its clock pin driven by the specification's clock driver. These figures
+come from the final databases of commit c2699d7 (run pnc-07), rest on the
+SRAMs' typical views and are estimates.
 
 Test
 ----

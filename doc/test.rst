@@ -146,6 +146,16 @@ cycles. The sign-off bench takes twelve runs at most, so its ``late_early``
 run sends the ``single_slot`` case after its own, from a second power-up. You
 can run it alone with ``+test=single_slot``.
 
+The ``backpressure`` runs hold ``out_ready`` low for 500 to 3,000 cycles in
+the share of its bursts that ``+stalls`` gives (1% by default, 10% in one run).
+The bench's limits (no egress beat for 40,000 cycles, or 400,000 cycles in all)
+fit that range. With long stalls in 20% of bursts or more, the egress gets so
+few ready cycles that some cases outrun those limits. Such runs were traced
+once, at 20 to 55% over five cases and five seeds: every one passed with the
+limits raised, the design used every ready cycle it was given, and the longest
+gap between egress beats equalled the longest spell of ``out_ready`` low. They
+are not among the runs of the bench.
+
 The bound check in ``tb/register_bridge_check.sv`` covers the read data
 crossing of the register bridge. The read data is held in the ``clk`` domain
 and captured on the ``reg_clk`` edge at which the synchronized acknowledge
