@@ -46,14 +46,14 @@ Port timing
 
 The ingress and egress ports are timed against ``clk`` with 376 ps of input
 delay and 470 ps of output delay, counted from the mean clock arrival at the
-design's registers at each corner. That arrival is 468 ps after the ``clk``
-pin at SS and 304 ps at FF (the sign-off command's figures, run pnc-05). You must
+design's registers at each corner. That arrival is 476 ps after the ``clk``
+pin at SS and 306 ps at FF (the sign-off command's figures, run pnc-07). You must
 clock the equalizer's output registers and the demapper's input registers at
 the same arrival, within the 100 ps skew of the clock plan, as the
 neighbouring carriers are clocked. Registers clocked at the pin's own time do
 not work. An output must then be stable 443 ps after the pin's edge (941 ps
 less 470 ps and 28 ps of uncertainty), and the design's port registers are
-clocked 25 ps later than that, before any clock-to-output delay.
+clocked 33 ps later than that, before any clock-to-output delay.
 
 Every ingress and egress port is registered inside the design and no path
 runs from one port to another, so you can place pipeline registers on your

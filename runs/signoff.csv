@@ -12,3 +12,17 @@ lane,setup_slack_ns,0.035969
 lane,synth_cells,48398
 lane,timed_endpoints,34554
 lane,wire_length_um,298005
+pnc,bench_symbol_cycles,9480
+pnc,cell_area_um2,2811.13
+pnc,core_area_um2,127024
+pnc,die_area_um2,128610
+pnc,excepted_endpoints,652
+pnc,exceptions,14
+pnc,hold_slack_ns,0.003211
+pnc,max_delays_ns,0.941
+pnc,period_ns,0.941
+pnc,power_mw,459.386
+pnc,setup_slack_ns,0.048987
+pnc,synth_cells,13976
+pnc,timed_endpoints,17506
+pnc,wire_length_um,321108
