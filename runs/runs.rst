@@ -132,3 +132,25 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - pnc-05.rst
+   * - pnc-06
+     - e59711c
+     - pnc
+     - whole sign-off (pnc), FAIL on electrical (two slews 0.3 ps over), mutants open
+     - +49.0
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-06.rst
+   * - pnc-07
+     - c2699d7
+     - pnc
+     - slew ECO, whole sign-off (pnc), SIGNOFF OPEN on mutants alone
+     - +49.0
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-07.rst
