@@ -195,11 +195,11 @@ define signoff_step
 	  echo "$$result $(1) $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_SUMMARY))
 endef
 
-# Run the sign-off command on level $(1), and add its verdict to the summary: only SIGNOFF PASS passes
+# Run the sign-off command on level $(1), and add its verdict to the summary: only a last line that begins SIGNOFF PASS passes
 define signoff_level
 	$(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1))
 	$(if $(SIGNOFF_DRY_RUN),,@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$(1).log); \
-	  if [ "$$verdict" != "SIGNOFF PASS" ]; then sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY); fi; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY);; esac; \
 	  sed -i "s|^\([A-Z]*\) signoff-$(1) .*|& ($$verdict)|" $(SIGNOFF_SUMMARY))
 endef
 
