@@ -154,3 +154,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - pnc-07.rst
+   * - signoff-01
+     - 5f93684
+     - both
+     - make signoff from a clean checkout: lane PASS (mislabelled), top OPEN on mutants, own checks pass
+     - +36.0, +49.0
+     - 0
+     - +7.9, +3.2 (FF)
+     - 0
+     - 0
+     - 
+     - signoff-01.rst
