@@ -199,7 +199,7 @@ endef
 define signoff_level
 	$(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1))
 	$(if $(SIGNOFF_DRY_RUN),,@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$(1).log); \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY);; esac; \
+	  if [ "$${verdict#SIGNOFF PASS }" = "$$verdict" ]; then sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY); fi; \
 	  sed -i "s|^\([A-Z]*\) signoff-$(1) .*|& ($$verdict)|" $(SIGNOFF_SUMMARY))
 endef
 
