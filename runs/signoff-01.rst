@@ -27,8 +27,11 @@ passed on the same GDS and RTL.
 
 The lane's line is wrong. The summary compared the whole last line of the
 command with ``SIGNOFF PASS``, and that line goes on with the counts of the
-checks, so a pass was marked as a failure. Commit 115dfa6 compares the
-start of the line instead. The top's line is right: its mutation check is
+checks, so a pass was marked as a failure. Commit 115dfa6 tested the start
+of the line with a shell case pattern, whose closing parenthesis ended the
+make call around it: the second run stopped with a shell syntax error right
+after the lane's SIGNOFF PASS. Commit 444c752 strips the prefix instead, and
+a copy of the macro marked a PASS line pass and an OPEN line fail. The top's line is right: its mutation check is
 open on its pending row, and only SIGNOFF PASS counts.
 
 The whole run took about 45 minutes on four threads a step.
