@@ -35,3 +35,12 @@ a copy of the macro marked a PASS line pass and an OPEN line fail. The top's lin
 open on its pending row, and only SIGNOFF PASS counts.
 
 The whole run took about 45 minutes on four threads a step.
+
+A third run in the same clone at commit 444c752, with the builds already
+made and unchanged, then gave the summary as intended::
+
+    PASS signoff-lane (SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults)
+    FAIL signoff-pnc (SIGNOFF OPEN pnc (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults)
+
+Every other step passed again, and make exited with an error because the
+top is not signed off.
