@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21068

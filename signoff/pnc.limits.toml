@@ -63,3 +63,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 9480
+
+# outline at RTL freeze: 452.79 x 284.04 um, from the lanes at 54% utilization, 10 um channels and the columns
+[[goal]]
+figure = "die_area_um2"
+max = 128612
