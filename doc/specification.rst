@@ -182,6 +182,75 @@ modulo 2**16, where 0x2000 removes the pilots' pi/4. The common phase is::
 modulo 2**16, and ``w0 = rot(-theta_mean << 8)``, with the same rounding as
 the twiddles, is the common phase correction.
 
+Weighted pilot correlation (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO changes one step of pass 3. The frozen design takes the angle of each
+correlation ``corr[g]`` itself, as given above. The ECO first replaces it by
+the 1-2-1 weighted sum of the group and its two neighbors in the same
+allocation, per part (I and Q), exactly and without rounding::
+
+    w[g]    = corr[g-1] + 2*corr[g] + corr[g+1]
+    corr[-1] = corr[0]
+    corr[G]  = corr[G-1]
+
+The edge groups are therefore ``w[0] = 3*corr[0] + corr[1]`` and
+``w[G-1] = corr[G-2] + 3*corr[G-1]``. With G = 2 the two sums are
+``3*corr[0] + corr[1]`` and ``corr[0] + 3*corr[1]``.
+
+An edge group stands in for its missing neighbor, so every sum has a total
+weight of four and all sums have the same scale and width. The angle of an
+edge group also stays weighted toward its own pilots instead of being pulled
+toward the interior, which is what you expect of a phase tracker at the band
+edges. Beyond the outer group centers the interpolation already holds
+``theta[0]`` and ``theta[G-1]`` constant.
+
+The angle is taken as before, with the sum in place of the correlation::
+
+    theta[g] = ((vec(w[g] << 2) + 128) >> 8) - 0x2000
+
+modulo 2**16. The CORDIC is the same, and ``theta_mean``, ``w0``, the
+interpolation and the derotation are unchanged. The angle of a vector does
+not depend on its length, so the common factor of four carries no information
+and the weighting acts only through the neighbors' contributions. Note that
+the CORDIC truncates its shifted terms. When both neighbors equal the group,
+so that the sum is four times the correlation, the angle can still differ from
+the frozen design's in its least significant bits.
+
+=============================== ========== ====================================
+Value                           Width      Largest magnitude, pilots at
+                                           full scale and S = 4
+=============================== ========== ====================================
+``corr[g]``, per part           19 bits    131,072
+``w[g]``, per part              21 bits    524,288
+CORDIC input ``sext(w) << 2``   26 bits    2,097,152
+CORDIC ``x`` and ``y``, any     26 bits    4,883,996
+iteration
+=============================== ========== ====================================
+
+The sum needs 21 bits because a weight of four adds two bits to the 19-bit
+correlation. Over the whole 19-bit range the sums run from -1,048,576 to
+1,048,572, which 21 bits hold exactly, and the reachable sum of 524,288 is
+already one above the 20-bit range. The CORDIC figure is the largest ``x`` or
+``y`` that the model's own CORDIC reaches in
+``test_full_scale_pilots_stay_in_cordic_range`` of
+``python3 -m pytest model/test_model.py``. The test takes every sign of I and
+Q, with all groups equal and with signs alternating by group, at G = 2, 4 and
+8. It stays below 2**25 (33,554,432), and so does 9,767,992, the largest value
+at the extremes of the 19-bit format. With alternating signs the interior sums
+are zero, and their angle is the CORDIC's angle of (0, 0), as for a zero
+correlation in the frozen design.
+
+The pass takes the same number of cycles. The phase estimator still reads one
+group a cycle, and the read port of the group register file gives the sum of
+the group at the read index and its two neighbors in the same cycle, with the
+neighbor indices clamped at 0 and G-1. The phase estimator's input widens from
+19 to 21 bits and places the sum, sign-extended and shifted left by 2, into the
+CORDIC's 26-bit ``x`` and ``y``. No register is added.
+
+The reference model applies the ECO when you set its ``weighted_pilots``
+option, and the ECO's test cases are in ``tests/cases/eco``.
+
 Interpolation and derotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,7 +11,9 @@ import bank_schedule
 import pnc_model as model
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+ECO_DIRECTORY = CASES_DIRECTORY / "eco"
 COMMAND = "python3 model/make_vectors.py"
+ECO_COMMAND = f"{COMMAND} --eco"
 SYMBOL_PERIOD = 9480
 CYCLE_BUDGET = 60000
 
@@ -160,7 +162,7 @@ def lane_shifts(record):
     return shifts
 
 
-def add_peak(case, table, M, slot, G, S, target, wanted):
+def add_peak(case, table, M, slot, G, S, target, wanted, weighted_pilots=False):
     """Append the allocation, among scales of one octave, that gives the wanted block shift."""
     key, shift = wanted
     if target == "forward stage 0":
@@ -182,7 +184,7 @@ def add_peak(case, table, M, slot, G, S, target, wanted):
         beats = [model.ingress_beat(re, im, 0x8000, first=int(t == 0), header=header if t == 0 else None)
                  for t, (re, im) in enumerate(samples)]
         record = []
-        model.pnc_lane(beats, model.pilot_sequence(case.seed_of(slot), M), 0, table, record)
+        model.pnc_lane(beats, model.pilot_sequence(case.seed_of(slot), M), 0, table, record, weighted_pilots)
         if lane_shifts(record).get(key) == shift:
             case.add(samples, header, eos=False, gains=[0x8000] * M)
             return
@@ -220,11 +222,11 @@ def egress_after_derotation(derotated, exponent, w0, ici_coefficients, table):
     return model.lane_unload(y, exponent, 0, 3)
 
 
-def tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, t, part):
+def tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, t, part, weighted_pilots=False):
     """Whether part 0 (I) or 1 (Q) of derotated sample t is a tie whose rounding shows at the egress."""
     M = len(samples)
     x, exponent = model.transform(samples, 0, True, table)
-    theta, theta_mean, w0 = model.phase_estimator(model.pilot_correlator(x, pilot_bits, G, S))
+    theta, theta_mean, w0 = model.phase_estimator(model.pilot_correlator(x, pilot_bits, G, S), weighted_pilots)
     phi = model.phase_interpolator(theta, M)
     v = model.shift_sample(x[t], model.block_count(x) - model.DEROTATION_GUARD)
     rotated = model.cordic_rotate(v[0] << 4, v[1] << 4, ((theta_mean << 8) - phi[t]) % model.ANGLE_TURN)
@@ -239,7 +241,7 @@ def tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, t, pa
             != egress_after_derotation(lowered, exponent, w0, ici_coefficients, table))
 
 
-def add_derotation_ties(case, rng, table, slot):
+def add_derotation_ties(case, rng, table, slot, weighted_pilots=False):
     """Append a 768 for each derotation product (I and Q of both rotators) that rounds a tie visibly."""
     M, G, S = 768, 8, 2
     pilot_bits = model.pilot_sequence(case.seed_of(slot), M)
@@ -250,7 +252,8 @@ def add_derotation_ties(case, rng, table, slot):
     # read doubled again by the derotation. With S = 2 the group correlations of such a
     # constant never cancel, so the angles hardly depend on the value, and the model
     # checks every tie that the search finds.
-    theta, theta_mean, _ = model.phase_estimator(model.pilot_correlator([(2048, 0)] * M, pilot_bits, G, S))
+    correlations = model.pilot_correlator([(2048, 0)] * M, pilot_bits, G, S)
+    theta, theta_mean, _ = model.phase_estimator(correlations, weighted_pilots)
     angles = np.array([((theta_mean << 8) - angle) % model.ANGLE_TURN
                        for angle in model.phase_interpolator(theta, M)])
 
@@ -271,7 +274,8 @@ def add_derotation_ties(case, rng, table, slot):
                 if product in found or (derotated + 2) % 4 != 0:
                     continue
                 samples = [(int(re[k]), int(im[k]))] + [(0, 0)] * (M - 1)
-                if tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, int(t), part):
+                if tie_reaches_egress(samples, pilot_bits, G, S, ici_coefficients, table, int(t), part,
+                                      weighted_pilots):
                     found[product] = samples
         if len(found) == 4:
             break
@@ -419,7 +423,7 @@ def slots_case():
     return case
 
 
-def growth_case():
+def growth_case(weighted_pilots=False):
     """Full-scale tones and impulses at every size, edge values and peaks of every guard."""
     case = Case("growth", writes=seed_writes(SEEDS))
     rng = np.random.default_rng(32767)
@@ -451,14 +455,14 @@ def growth_case():
 
     # Peaks that take the right shift of radix-2, derotation and ICI to their largest
     table = model.twiddle_table()
-    add_peak(case, table, 96, 0, 4, 2, "inverse stage 1", ((1, "radix2 s=0"), -2))
-    add_peak(case, table, 192, 1, 4, 4, "inverse stage 0", ("derotation", -1))
-    add_peak(case, table, 384, 2, 2, 2, "forward stage 0", ("ici", -3))
+    add_peak(case, table, 96, 0, 4, 2, "inverse stage 1", ((1, "radix2 s=0"), -2), weighted_pilots)
+    add_peak(case, table, 192, 1, 4, 4, "inverse stage 0", ("derotation", -1), weighted_pilots)
+    add_peak(case, table, 384, 2, 2, 2, "forward stage 0", ("ici", -3), weighted_pilots)
     case.ingress[-1] |= 1 << 50
     return case
 
 
-def levels_case():
+def levels_case(weighted_pilots=False):
     """Every block count at the load, an all-zero 96 at the top EXP, and derotation rounding ties."""
     case = Case("levels", writes=seed_writes(SEEDS))
     rng = np.random.default_rng(19898)
@@ -478,7 +482,7 @@ def levels_case():
     case.add([(0, 0)] * 96, make_header(96, 0, 15, *next(patterns)), eos=True, gains=random_gains(rng, 96))
 
     # Send a derotation tie for each product
-    add_derotation_ties(case, rng, model.twiddle_table(), 0)
+    add_derotation_ties(case, rng, model.twiddle_table(), 0, weighted_pilots)
     return case
 
 
@@ -492,6 +496,9 @@ def short_case():
 
 CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed_case, growth_case, short_case,
          slots_case, levels_case)
+
+# Cases whose stimulus is searched with the lane model, and so with the pilot option
+SEARCHED_CASES = (growth_case, levels_case)
 
 
 # Cycle estimate
@@ -527,21 +534,21 @@ def estimated_cycles(case, result):
 
 # Files
 
-def header_line(case, kind):
-    return f"// Generated by {COMMAND}; do not edit. Case {case.name}, {kind}.\n"
+def header_line(command, case, kind):
+    return f"// Generated by {command}; do not edit. Case {case.name}, {kind}.\n"
 
 
-def write_beats(path, case, kind, beats):
+def write_beats(path, command, case, kind, beats):
     with open(path, "w") as file:
-        file.write(header_line(case, kind))
+        file.write(header_line(command, case, kind))
         file.write(f"{len(beats):016x}\n")
         for beat in beats:
             file.write(f"{beat:016x}\n")
 
 
-def write_registers(path, case, kind, pairs):
+def write_registers(path, command, case, kind, pairs):
     with open(path, "w") as file:
-        file.write(header_line(case, kind))
+        file.write(header_line(command, case, kind))
         file.write(f"{len(pairs):08x}\n")
         for address, data in pairs:
             file.write(f"{address:04x} {data:08x}\n")
@@ -549,21 +556,26 @@ def write_registers(path, case, kind, pairs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--output", type=pathlib.Path, default=CASES_DIRECTORY)
+    parser.add_argument("--output", type=pathlib.Path,
+                        help=f"folder of the files, {CASES_DIRECTORY.name} or with --eco {ECO_DIRECTORY.name} by default")
+    parser.add_argument("--eco", action="store_true",
+                        help="weight each pilot correlation 1-2-1 with its neighbors, as the ECO does")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
-    arguments.output.mkdir(parents=True, exist_ok=True)
+    output = arguments.output or (ECO_DIRECTORY if arguments.eco else CASES_DIRECTORY)
+    output.mkdir(parents=True, exist_ok=True)
+    command = ECO_COMMAND if arguments.eco else COMMAND
     table = model.twiddle_table()
     failed = False
 
     for build in CASES:
-        case = build()
-        if arguments.cases and case.name not in arguments.cases:
+        if arguments.cases and build.__name__.removesuffix("_case") not in arguments.cases:
             continue
+        case = build(weighted_pilots=arguments.eco) if build in SEARCHED_CASES else build()
 
         # Run the model on the case
         model.saturations.clear()
-        result = model.pnc_top(case.ingress, case.writes, table)
+        result = model.pnc_top(case.ingress, case.writes, table, arguments.eco)
         cycles = estimated_cycles(case, result)
         errors = result.read(model.ERRORS)
         print(f"{case.name}: {len(case.ingress)} beats in, {len(result.egress)} out, "
@@ -575,14 +587,14 @@ def main():
             failed = True
 
         # Write its files
-        base = arguments.output / case.name
-        write_beats(f"{base}.in.hex", case, "ingress beats", case.ingress)
-        write_beats(f"{base}.out.hex", case, "expected egress beats", result.egress)
-        write_registers(f"{base}.cfg.hex", case, "register writes before traffic", case.writes)
+        base = output / case.name
+        write_beats(f"{base}.in.hex", command, case, "ingress beats", case.ingress)
+        write_beats(f"{base}.out.hex", command, case, "expected egress beats", result.egress)
+        write_registers(f"{base}.cfg.hex", command, case, "register writes before traffic", case.writes)
         if case.register_reads:
             addresses = (model.ID, *model.PILOT_SEED, model.ICI_COEF,
                          model.ALLOCATIONS, model.SYMBOLS, model.ERRORS)
-            write_registers(f"{base}.csr.hex", case, "expected register reads after traffic",
+            write_registers(f"{base}.csr.hex", command, case, "expected register reads after traffic",
                             [(address, result.read(address)) for address in addresses])
     return 1 if failed else 0
 

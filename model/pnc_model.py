@@ -381,8 +381,23 @@ def pilot_correlator(x, pilot_bits, G, S):
     return correlations
 
 
-def phase_estimator(correlations):
+def weighted_correlations(correlations):
+    """1-2-1 sum of each group with its neighbors, an edge group standing in for a missing one."""
+    G = len(correlations)
+    sums = []
+    for g in range(G):
+        before = correlations[max(g - 1, 0)]
+        after = correlations[min(g + 1, G - 1)]
+        sums.append(tuple(before[i] + 2 * correlations[g][i] + after[i] for i in range(2)))
+    return sums
+
+
+def phase_estimator(correlations, weighted_pilots=False):
     """Angles of the pilot groups, common phase and its correction w0."""
+
+    # Weight the correlations in the ECO
+    if weighted_pilots:
+        correlations = weighted_correlations(correlations)
 
     # Take each angle and remove the pilots' pi/4
     theta = []
@@ -465,7 +480,7 @@ def lane_unload(y, exponent, gain, size_code):
             for t, (re, im) in enumerate(y)]
 
 
-def pnc_lane(beats, pilot_bits, ici_coefficients, table, record=None):
+def pnc_lane(beats, pilot_bits, ici_coefficients, table, record=None, weighted_pilots=False):
     """One allocation through every pass of a lane: M ingress beats in, M egress beats out."""
 
     # Pass 1: load
@@ -478,7 +493,7 @@ def pnc_lane(beats, pilot_bits, ici_coefficients, table, record=None):
 
     # Pass 3: pilots and angles
     correlations = pilot_correlator(x, pilot_bits, header.groups, header.group_size)
-    theta, theta_mean, w0 = phase_estimator(correlations)
+    theta, theta_mean, w0 = phase_estimator(correlations, weighted_pilots)
     if record is not None:
         record.append(("estimate", theta, theta_mean, w0))
 
@@ -553,7 +568,7 @@ def register_file(writes):
     return registers
 
 
-def pnc_top(ingress, writes=(), table=None):
+def pnc_top(ingress, writes=(), table=None, weighted_pilots=False):
     """Egress beats, in order, and final registers for a list of ingress beats."""
     table = table or twiddle_table()
     registers = register_file(writes)
@@ -617,7 +632,8 @@ def pnc_top(ingress, writes=(), table=None):
     for allocation in accepted:
         header = allocation.header
         bits = pilot_sequence(allocation.seed, header.size)
-        beats = pnc_lane(allocation.beats, bits, allocation.ici_coefficients, table)
+        beats = pnc_lane(allocation.beats, bits, allocation.ici_coefficients, table,
+                         weighted_pilots=weighted_pilots)
         beats = [beat | header.slot << 53 for beat in beats]
         if allocation.closes_symbol:
             beats[-1] |= 1 << 50
@@ -652,12 +668,14 @@ def read_hex(path):
 def main():
     parser = argparse.ArgumentParser(description="Print the passes of every allocation of a test case.")
     parser.add_argument("case", help="case path without suffix, for example tests/cases/short")
+    parser.add_argument("--weighted-pilots", action="store_true",
+                        help="weight each pilot correlation 1-2-1 with its neighbors (the ECO)")
     arguments = parser.parse_args()
     ingress = read_hex(f"{arguments.case}.in.hex")
     pairs = read_hex(f"{arguments.case}.cfg.hex")
     writes = list(zip(pairs[0::2], pairs[1::2]))
     table = twiddle_table()
-    result = pnc_top(ingress, writes, table)
+    result = pnc_top(ingress, writes, table, arguments.weighted_pilots)
 
     # Print the shift and exponent after every pass
     for index, allocation in enumerate(result.allocations):
@@ -667,7 +685,7 @@ def main():
               f"ICI_COEF {allocation.ici_coefficients:08x}")
         record = []
         beats = pnc_lane(allocation.beats, pilot_sequence(allocation.seed, header.size),
-                         allocation.ici_coefficients, table, record)
+                         allocation.ici_coefficients, table, record, arguments.weighted_pilots)
         for entry in record:
             if entry[0] == "estimate":
                 theta, theta_mean, w0 = entry[1:]

@@ -173,6 +173,113 @@ def test_guards_keep_saturation_from_acting():
 
 # Whole chain
 
+# Weighted pilot correlation (ECO)
+
+HAND_WORKED = {
+    2: ([(1, -2), (10, 20)],
+        [(13, 14), (31, 58)]),
+    4: ([(1, 100), (2, -200), (4, 300), (8, -400)],
+        [(5, 100), (9, 0), (18, 0), (28, -900)]),
+    8: ([(1, -131072), (2, 131072), (4, 0), (8, 0), (16, 0), (32, 0), (64, 131072), (128, -131072)],
+        [(5, -262144), (9, 131072), (18, 131072), (36, 0), (72, 0), (144, 131072), (288, 131072),
+         (448, -262144)]),
+}
+
+
+@pytest.mark.parametrize("G", [2, 4, 8])
+def test_weighted_sum_with_edge_rule(G):
+    correlations, expected = HAND_WORKED[G]
+    assert model.weighted_correlations(correlations) == expected
+
+    # Take the angles of the sums with the option on
+    assert model.phase_estimator(correlations, weighted_pilots=True) == model.phase_estimator(expected)
+
+
+def full_scale_patterns(G, positive, negative):
+    """Correlations at the given extremes, every sign of I and Q, all equal and alternating by group."""
+    for signs in ((1, 1), (1, -1), (-1, 1), (-1, -1)):
+        corner = tuple(positive if sign > 0 else negative for sign in signs)
+        opposite = tuple(negative if sign > 0 else positive for sign in signs)
+        yield [corner] * G
+        yield [corner if g % 2 == 0 else opposite for g in range(G)]
+
+
+@pytest.mark.parametrize("positive, negative", [(4 * 32768, -4 * 32768), ((1 << 18) - 1, -(1 << 18))])
+def test_full_scale_pilots_stay_in_cordic_range(monkeypatch, positive, negative):
+    peak = {"sum": 0, "cordic": 0}
+    check = model.check_cordic_range
+
+    # Record every CORDIC value on its way through the range check
+    def recording_check(x, y):
+        peak["cordic"] = max(peak["cordic"], abs(x), abs(y))
+        check(x, y)
+
+    monkeypatch.setattr(model, "check_cordic_range", recording_check)
+    for G in (2, 4, 8):
+        for correlations in full_scale_patterns(G, positive, negative):
+            sums = model.weighted_correlations(correlations)
+            for sum_ in sums:
+                assert all(-(1 << 20) <= part < (1 << 20) for part in sum_), f"{sum_} is wider than 21 bits"
+                peak["sum"] = max(peak["sum"], abs(sum_[0]), abs(sum_[1]))
+            model.phase_estimator(correlations, weighted_pilots=True)
+    print(f"correlations {negative} to {positive}: largest sum {peak['sum']}, "
+          f"largest CORDIC value {peak['cordic']}, limit {1 << 25}")
+    assert peak["sum"] == 4 * max(positive, -negative)
+    assert peak["cordic"] < 1 << 25
+
+
+@pytest.mark.parametrize("name", [build.__name__.removesuffix("_case") for build in make_vectors.CASES])
+def test_option_off_matches_frozen_vectors(name):
+    base = MODEL_DIRECTORY.parent / "tests" / "cases" / name
+    pairs = model.read_hex(f"{base}.cfg.hex")
+    writes = list(zip(pairs[0::2], pairs[1::2]))
+    ingress = model.read_hex(f"{base}.in.hex")
+    expected = model.read_hex(f"{base}.out.hex")
+    assert model.pnc_top(ingress, writes, TABLE, weighted_pilots=False).egress == expected
+    assert model.pnc_top(ingress, writes, TABLE).egress == expected
+
+
+def visible_ties(base, weighted_pilots):
+    """Derotation products (0 to 3) of each 768 of a case that land on a tie which rounds visibly."""
+    pairs = model.read_hex(f"{base}.cfg.hex")
+    result = model.pnc_top(model.read_hex(f"{base}.in.hex"), list(zip(pairs[0::2], pairs[1::2])), TABLE,
+                           weighted_pilots)
+    products = []
+    for allocation in result.allocations:
+        header = allocation.header
+        if header.size != 768:
+            continue
+        samples = [model.beat_sample(beat) for beat in allocation.beats]
+        bits = model.pilot_sequence(allocation.seed, 768)
+        x, _ = model.transform(samples, 0, True, TABLE)
+        correlations = model.pilot_correlator(x, bits, header.groups, header.group_size)
+        theta, theta_mean, _ = model.phase_estimator(correlations, weighted_pilots)
+        phi = model.phase_interpolator(theta, 768)
+        shift = model.block_count(x) - model.DEROTATION_GUARD
+        found = set()
+        for t in range(768):
+            v = model.shift_sample(x[t], shift)
+            rotated = model.cordic_rotate(v[0] << 4, v[1] << 4, ((theta_mean << 8) - phi[t]) % model.ANGLE_TURN)
+            for part in range(2):
+                if (make_vectors.on_rounding_tie(np.int64(rotated[part]))
+                        and make_vectors.tie_reaches_egress(samples, bits, header.groups, header.group_size,
+                                                            allocation.ici_coefficients, TABLE, t, part,
+                                                            weighted_pilots)):
+                    found.add(2 * int(t >= 384) + part)
+        products.append(sorted(found))
+    return products
+
+
+@pytest.mark.parametrize("folder, weighted_pilots", [("", False), ("eco", True)], ids=["frozen", "eco"])
+def test_levels_ties_round_visibly(folder, weighted_pilots):
+    base = MODEL_DIRECTORY.parent / "tests" / "cases" / folder / "levels"
+    products = visible_ties(base, weighted_pilots)
+    print(f"{base}: products with a visible tie, by 768 {products}")
+    assert len(products) == 4
+    for product, found in enumerate(products):
+        assert product in found
+
+
 def test_workload_reduces_phase_noise():
     case = make_vectors.workload_case()
     result = model.pnc_top(case.ingress, case.writes, TABLE)
@@ -213,3 +320,16 @@ def test_committed_vectors_are_current(tmp_path):
     names = sorted(path.name for path in tmp_path.iterdir())
     _, mismatch, missing = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
     assert not mismatch and not missing, f"regenerate with {make_vectors.COMMAND}: {mismatch + missing}"
+
+
+def test_committed_eco_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(MODEL_DIRECTORY / "make_vectors.py"), "--eco", "--output", str(tmp_path)],
+                   check=True, capture_output=True)
+    committed = make_vectors.ECO_DIRECTORY
+    names = sorted(path.name for path in tmp_path.iterdir())
+    _, mismatch, missing = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
+    assert not mismatch and not missing, f"regenerate with {make_vectors.ECO_COMMAND}: {mismatch + missing}"
+
+    # Check for committed files that the model no longer writes
+    stale = sorted(path.name for path in committed.glob("*.hex") if path.name not in names)
+    assert not stale, f"not written by {make_vectors.ECO_COMMAND}: {stale}"
