@@ -201,3 +201,68 @@ worked four more cases through it. Each held for the plan as it was written.
      - ``late_early`` run with the ``single_slot`` case and ``in_ready``
        required high (104 low cycles before the fix).
      - fixed
+
+ECO review
+----------
+
+The weighted pilot correlation of the ECO (specification, "Weighted pilot
+correlation (ECO)") changes the pilot and angle pass, so it was reviewed by a
+reviewer who had no part in it, from the requirements, the specification and
+the ECO plan. The reviewer worked the first and last groups for G = 2, 4 and
+8, every group count and group size of the smallest allocation (M = 96), the
+widths at full-scale pilots of both signs, and the pass's cycles against the
+load-to-load bound of 7,464 cycles, on the patched RTL and the model. No case
+failed in function. The table gives the four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The specification called 131,072 (correlation), 524,288 (sum) and
+       4,883,996 (CORDIC) reachable. They need pass-2 samples of 32,768,
+       which the radix-2 read guard keeps within 19,777. The reachable
+       limits are 79,108, 316,432 and 2,947,717.
+     - minor
+     - The specification gives both, the limits of the sample format and the
+       guarded ones. The 21-bit port stays, because it carries the full
+       19-bit register.
+     - ``test_full_scale_pilots_stay_in_cordic_range`` in the model tests.
+     - fixed in the specification
+   * - E2
+     - No input reaches the top bits of the sum. The ECO's cases reach a sum
+       of 121,482 and no input passes 316,432, so an adder cut to 18 bits or
+       a sign taken from bit 17 would pass every case.
+     - minor
+     - None in the design. The reviewer's test of the read port alone, with
+       the group registers forced to the 19-bit extremes, alternating signs
+       and stale values above G, compared 336 sums with the model and found
+       none different. That test is not in the repository.
+     - the reviewer's read-port test (not committed); listed as a weakness
+       in the test notes.
+     - open as a weakness
+   * - E3
+     - The new read path, from the registered read index through three 8:1
+       multiplexers and a three-input 21-bit adder into the CORDIC's input
+       register, is one cycle at 0.941 ns. On the ECO's synthesized netlist
+       it has 20 cells and +131 ps at SS with ideal wires.
+     - minor
+     - None needed. The ECO's layout places the new cells beside the group
+       registers.
+     - setup at SS in the ECO lane's sign-off run.
+     - passes at synthesis
+   * - E4
+     - The specification gives about 120 cycles for the pilot and angle pass
+       and about 7,290 from load to load at M = 768, where the model's
+       schedule gives 85 and 7,251. This is in the frozen text and the ECO
+       changes neither.
+     - minor
+     - The specification cites the model's figures.
+     - ``python3 model/bank_schedule.py``; the ``late_early`` run.
+     - fixed in the specification

@@ -53,7 +53,7 @@ A lane runs one allocation of M = 3 * 2**n samples (n = 5 to 8, so M = 96 to
 === ================================================ ============== =========== ====================
 1   load samples in natural order, sum the gain      lane_load      none        768
 2   inverse DFT                                      transform      per stage   1,864
-3   correlate pilot groups, take each angle          pilot,         none        about 120
+3   correlate pilot groups, take each angle          pilot,         none        85 at G = 8, S = 4
                                                      phase
 4   interpolate the angle, derotate                  interpolator,  1           about 410
                                                      derotator
@@ -64,9 +64,11 @@ A lane runs one allocation of M = 3 * 2**n samples (n = 5 to 8, so M = 96 to
                                                                                 next load
 === ================================================ ============== =========== ====================
 
-From the start of one load to the start of the next the lane needs about
-7,290 cycles at M = 768, because the next load runs while the previous
-allocation unloads. The bound is 7,464 cycles (see Throughput).
+From the start of one load to the start of the next the lane needs 7,251
+cycles at M = 768 with G = 8 and S = 4, as the model's bank schedule
+(``python3 model/bank_schedule.py``) counts them, because the next load runs
+while the previous allocation unloads. The bound is 7,464 cycles (see
+Throughput).
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
@@ -217,29 +219,32 @@ the CORDIC truncates its shifted terms. When both neighbors equal the group,
 so that the sum is four times the correlation, the angle can still differ from
 the frozen design's in its least significant bits.
 
-=============================== ========== ====================================
-Value                           Width      Largest magnitude, pilots at
-                                           full scale and S = 4
-=============================== ========== ====================================
-``corr[g]``, per part           19 bits    131,072
-``w[g]``, per part              21 bits    524,288
-CORDIC input ``sext(w) << 2``   26 bits    2,097,152
-CORDIC ``x`` and ``y``, any     26 bits    4,883,996
+=============================== ========== ================ ================
+Value                           Width      Largest, 16-bit  Largest behind
+                                           samples          the read guard
+=============================== ========== ================ ================
+``corr[g]``, per part           19 bits    131,072          79,108
+``w[g]``, per part              21 bits    524,288          316,432
+CORDIC input ``sext(w) << 2``   26 bits    2,097,152        1,265,728
+CORDIC ``x`` and ``y``, any     26 bits    4,883,996        2,947,717
 iteration
-=============================== ========== ====================================
+=============================== ========== ================ ================
 
-The sum needs 21 bits because a weight of four adds two bits to the 19-bit
-correlation. Over the whole 19-bit range the sums run from -1,048,576 to
-1,048,572, which 21 bits hold exactly, and the reachable sum of 524,288 is
-already one above the 20-bit range. The CORDIC figure is the largest ``x`` or
-``y`` that the model's own CORDIC reaches in
-``test_full_scale_pilots_stay_in_cordic_range`` of
+The first column takes pilots at full scale in the 16-bit sample format with
+S = 4. The radix-2 read guard keeps every pass-2 sample within 19,777 in
+magnitude, so no input goes past the second column, and the sum then fits 20
+bits. The second column was worked out in the ECO's review (design review, ECO
+review, E1) and is not checked by a test. The port keeps 21 bits because it carries any value of the 19-bit
+register. Over the whole 19-bit range the sums run from -1,048,576 to
+1,048,572, which 21 bits hold exactly. The CORDIC figures are the largest
+``x`` or ``y`` that the model's own CORDIC reaches, and the first is checked
+in ``test_full_scale_pilots_stay_in_cordic_range`` of
 ``python3 -m pytest model/test_model.py``. The test takes every sign of I and
 Q, with all groups equal and with signs alternating by group, at G = 2, 4 and
-8. It stays below 2**25 (33,554,432), and so does 9,767,992, the largest value
-at the extremes of the 19-bit format. With alternating signs the interior sums
-are zero, and their angle is the CORDIC's angle of (0, 0), as for a zero
-correlation in the frozen design.
+8. Every figure stays below 2**25 (33,554,432), and so does 9,767,992, the
+largest value at the extremes of the 19-bit format. With alternating signs
+the interior sums are zero, and their angle is the CORDIC's angle of (0, 0),
+as for a zero correlation in the frozen design.
 
 The pass takes the same number of cycles. The phase estimator still reads one
 group a cycle, and the read port of the group register file gives the sum of
