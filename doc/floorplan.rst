@@ -27,13 +27,13 @@ Lane channels      10.04 and   10 um, rounded up to whole sites (0.054 um) and r
 Lane grid          367.96 x    two lanes and a channel each way
                    245.70
 West column        11.99       ingress distributor and the clock trunk
-East column        68.53       7.56 pin channel, two SRAMs back to back (16.72 each, 1.08 apart),
-                               7.56 shared pin channel, one SRAM, 2.16 to the edge for the
+East column        70.69       8.64 pin channel, two SRAMs back to back (16.72 each, 1.08 apart),
+                               8.64 shared pin channel, one SRAM, 2.16 to the edge for the
                                egress pins
 South strip        35.10       register port, scheduler, pilot generator, ``reg_clk`` tree
 North gap          1.08        one halo above the north lanes
 Core margin        1.08        on every side
-Die                450.63 x    1.59:1, 127,997 um2
+Die                452.79 x    1.59:1, 128,610 um2, the outline in the locked limits
                    284.04
 ================== =========== ==================================================================
 
