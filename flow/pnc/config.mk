@@ -17,9 +17,15 @@ export PNC_ROUTING_ADJUSTMENT = 0.15
 # Its pairs of straps took the last track of a gcell in the east column, so M7 keeps a smaller reserve.
 export PNC_M7_ROUTING_ADJUSTMENT = 0.05
 
+# Layer resistance and capacitance of the estimates, fitted to the extraction of a routed top
+export PNC_LAYER_RC = flow/pnc/layer_rc.tcl
+
+# Via resistance of the extraction, in ohms, from the platform's via values
+export PNC_VIA_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
 # Slew ECO on the routed top: nets with a pin above the guard get a buffer halfway along
-# The sign-off timer read slews on long nets up to 24% above the flow's, so the guard is 78% of the 320 ps limit.
-export PNC_ECO_SLEW_GUARD = 250
+# The stage reads the same extraction as the sign-off timer, so the guard keeps 3% of the 320 ps limit.
+export PNC_ECO_SLEW_GUARD = 310
 export PNC_ECO_BUFFER     = BUFx4_ASAP7_75t_R
 
 # Floorplan, in um: columns and strip around the 2x2 lane grid
@@ -70,7 +76,10 @@ export PNC_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
 # A pad adds 25 to 30 ps at the slow corner, so a group within 20 ps of the latest is left as it is.
 export PNC_PAD_BUFFER       = BUFx4_ASAP7_75t_L
 export PNC_PAD_TOLERANCE    = 20
-export PNC_SRAM_LEAD        = 40
+
+# The SRAMs lead the registers, which gives their inputs part of the hold they need. A lead of 40 ps
+# set the early end of the skew across both levels (97.9 ps of 100), so hold buffers give the rest.
+export PNC_SRAM_LEAD        = 30
 
 # Trees of the top's own registers and of reg_clk, clock wires priced on M5
 export PNC_CTS_WIRE_LAYER   = M5
@@ -86,7 +95,8 @@ export PNC_MAX_SKEW         = 100
 
 # Timing repair, in ps
 export PNC_SETUP_SLACK_MARGIN = 10
-export PNC_HOLD_SLACK_MARGIN  = 10
+# The estimates at repair read the register port's hold 7 ps better than its extraction did.
+export PNC_HOLD_SLACK_MARGIN  = 15
 export PNC_HOLD_MAX_BUFFER_PERCENT = 30
 
 # Reorder SRAM layout, where the kit has one

@@ -5,6 +5,7 @@ source flow/pnc/reports.tcl
 read_db $::env(INPUT_DESIGN)
 read_sdc $::env(PNC_SDC)
 source $::env(SET_RC_TCL)
+source $::env(PNC_LAYER_RC)
 set_routing_layers -signal $::env(PNC_MIN_ROUTING_LAYER)-$::env(PNC_MAX_ROUTING_LAYER) \
   -clock $::env(PNC_MIN_CLOCK_LAYER)-$::env(PNC_MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)

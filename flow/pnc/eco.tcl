@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+source $::env(PNC_LAYER_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the routed top's extracted wires
@@ -15,8 +16,8 @@ foreach corner {slow fast} {
 }
 
 # Find the nets with a pin above the slew guard
-# The sign-off timer read 320 ps at the far end of a 200 um net where this session reads 259 ps, so a pin
-# above the guard here counts as a miss. The guard stays in this session and is not written out.
+# The routed top's wires come from the same extraction as the sign-off timer's, so the guard only keeps a
+# small margin below the limit. The guard stays in this session and is not written out.
 set_max_transition $::env(PNC_ECO_SLEW_GUARD) [current_design]
 sta::with_output_to_variable report { report_check_types -max_slew -violators }
 set nets {}
@@ -72,12 +73,7 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/conges
 set drc_file $::env(RESULTS_DIR)/drc.rpt
 detailed_route -output_drc $drc_file \
   -bottom_routing_layer $::env(PNC_MIN_ROUTING_LAYER) -top_routing_layer $::env(PNC_MAX_ROUTING_LAYER) -verbose 1
-set markers 0
-if {[file exists $drc_file]} {
-  set stream [open $drc_file]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
+set markers [count_markers $drc_file]
 puts "eco: detailed route done, $markers router violations"
 if {$markers > 0} {
   error "eco: $markers router violations, see $drc_file"
@@ -88,11 +84,5 @@ write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
 
 # Time the changed top on extracted wires, with the guard still set
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-}
-report_corners "eco: extracted"
+extract_and_report "eco"
 puts "eco: [sta::max_slew_violation_count] pins above the guard after the change"
-report_check_types -max_slew -max_capacitance -max_fanout -violators

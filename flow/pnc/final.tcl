@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+source $::env(PNC_LAYER_RC)
 
 # Fill every gap in the rows with plain filler cells
 # Decap cells are left out, because added after routing they can break spacing to wires.
@@ -29,14 +30,5 @@ write_sdc     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).sdc
 puts "final: database, DEF, netlists and constraints written"
 
 # Time the final top on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-}
-report_corners "final"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-write_clock_arrivals "final"
+extract_and_report "final"
 puts "final: [llength [get_cells -filter "ref_name !~ FILLER* && ref_name !~ TAPCELL*"]] cells without fillers and taps"

@@ -53,3 +53,33 @@ proc write_clock_arrivals {stage} {
     puts "$stage: clock arrivals of [llength $register_pins] registers, [llength $sram_pins] SRAMs and [llength $lane_pins] lanes in $file_name"
   }
 }
+
+# Return the count of markers in a report of the router
+proc count_markers {file_name} {
+  if {![file exists $file_name]} {
+    return 0
+  }
+  set stream [open $file_name]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $markers
+}
+
+# Extract the stage's wires from its DEF, time both corners on them and write the clock arrivals
+# OpenROAD extracts, because its resistor network is the one that the sign-off timer reads. The layout
+# tool's own extraction has the same totals, but on some long M7 nets the timer then read slews up to
+# 29% below the sign-off's.
+proc extract_and_report {stage} {
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+  exec openroad -exit -no_splash -threads $::env(NUM_CORES) flow/pnc/extract.tcl >& $::env(RESULTS_DIR)/extract.log
+  puts "$stage: extracted in OpenROAD, log in $::env(RESULTS_DIR)/extract.log"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
+  }
+  report_corners "$stage: extracted"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  write_clock_arrivals "$stage: extracted"
+}

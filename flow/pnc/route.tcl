@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+source $::env(PNC_LAYER_RC)
 set_wire_rc -clock -layer $::env(PNC_CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set cells_before [llength [get_cells *]]
@@ -20,17 +21,6 @@ proc take_overflow {} {
   set overflow [$category getMarkerCount]
   odb::dbMarkerCategory_destroy $category
   return $overflow
-}
-
-# Return the count of markers in a report of the router
-proc count_markers {file_name} {
-  if {![file exists $file_name]} {
-    return 0
-  }
-  set stream [open $file_name]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $markers
 }
 
 # Route globally on M2 to M7, clocks from M4
@@ -83,13 +73,4 @@ write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
 
 # Time the routed top on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).spef
-}
-report_corners "route: extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-write_clock_arrivals "route: extracted"
+extract_and_report "route"

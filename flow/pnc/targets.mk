@@ -98,13 +98,14 @@ pnc-final: $(PNC)/final/$(PNC_DESIGN_NAME).gds $(PNC)/final/clock_report.txt $(L
 
 # The lane's layout is hashed but not made here, since its stages are built on their own
 PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pnc/reports.tcl \
-                      $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB)
+                      flow/pnc/extract.tcl $(PNC_LAYER_RC) $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB)
 PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
 PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
 PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl
 PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
 PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/common/stream_gds.py
-PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
+EXTRACT_VERSION    := $(shell openroad -version 2>/dev/null | head -n 1)
+PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(EXTRACT_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
 
 $(PNC)/cts/inputs.sha256: $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LANE_FAST_LIB) $(PNC_LANE_ARRIVALS) FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_CTS_INPUTS) $(PNC_LAYOUT_TEXT)
@@ -207,3 +208,11 @@ pnc-final-image: $(PNC)/final/$(PNC_DESIGN_NAME).odb
 	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF)" \
 	  IMAGE_DEF=$(PNC)/final/$(PNC_DESIGN_NAME).def IMAGE_FILE=$(PNC)/final/$(PNC_DESIGN_NAME).png IMAGE_POWER=false \
 	  IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+# Layer resistance and capacitance fitted to the final top's extraction, to compare with $(PNC_LAYER_RC)
+.PHONY: pnc-layer-rc
+pnc-layer-rc: $(PNC)/final/$(PNC_DESIGN_NAME).odb
+	python3 scripts/fit_layer_rc.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --spef $(PNC)/final/$(PNC_DESIGN_NAME).spef \
+	  --cut-resistance "$(PNC_VIA_RESISTANCE)" \
+	  --source "the extraction of $(PNC)/final" --output $(PNC)/layer_rc.tcl
+	diff $(PNC_LAYER_RC) $(PNC)/layer_rc.tcl || true
