@@ -22,6 +22,7 @@ export SDC_FILE      = $(LANE_SDC)
 include tools/flow.mk
 include tools/simulation.mk
 include flow/pnc/targets.mk
+include flow/eco/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
 .DELETE_ON_ERROR:
@@ -221,6 +222,19 @@ signoff:
 	$(call signoff_step,pnc-reset-check,$(MAKE) --no-print-directory pnc-reset-check $(SIGNOFF_FINAL))
 	$(call signoff_step,lane-check,$(MAKE) --no-print-directory lane-check)
 	$(call signoff_step,targets-check,$(MAKE) --no-print-directory targets-check)
+	$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco lane-eco-abstract)
+	$(call signoff_step,lane-eco-equivalence,$(MAKE) --no-print-directory lane-eco-equivalence)
+	$(call signoff_step,pnc-eco,$(MAKE) --no-print-directory pnc-eco pnc-eco-abstract)
+	$(call signoff_level,lane_eco)
+	$(call signoff_level,pnc_eco)
+	$(call signoff_step,eco-flat-timing,$(MAKE) --no-print-directory eco-flat-timing)
+	$(call signoff_step,eco-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_eco/clock_report.txt)
+	$(call signoff_step,eco-lane-scan-check,$(MAKE) --no-print-directory eco-lane-scan-check)
+	$(call signoff_step,eco-pnc-scan-check,$(MAKE) --no-print-directory eco-pnc-scan-check)
+	$(call signoff_step,eco-lane-reset-check,$(MAKE) --no-print-directory eco-lane-reset-check)
+	$(call signoff_step,eco-pnc-reset-check,$(MAKE) --no-print-directory eco-pnc-reset-check)
+	$(call signoff_step,eco-targets-check,$(MAKE) --no-print-directory eco-targets-check)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -qv '^PASS ' $(SIGNOFF_SUMMARY)
