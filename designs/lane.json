@@ -64,9 +64,9 @@
       "+test=sizes",
       "+test=growth",
       "+test=malformed",
-      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=1 +short_stalls=slots",
       "+test=backpressure +case=growth +seed=2",
-      "+test=backpressure +case=workload +seed=3",
+      "+test=backpressure +case=workload +seed=3 +stalls=30",
       "+test=backpressure +case=slots +seed=4 +stalls=10",
       "+test=registers",
       "+test=resets",

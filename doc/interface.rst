@@ -43,10 +43,19 @@ What each reset does on its own:
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 and ``out_valid`` are low while the ``clk`` domain is in reset, and ``csr_ack``
 stays low while either domain is in reset. ``in_ready`` and ``out_valid`` fall
-within 2 ``clk`` cycles of ``rst_n`` falling. After a ``clk`` reset, ``csr_ack``
-falls within 4 ``reg_clk`` cycles, because the reset reaches the ``reg_clk`` side
-through a synchronizer, and rises again after the reset if ``csr_req`` is still
-high, since the bridge then repeats the request.
+within 2 ``clk`` cycles of ``rst_n`` falling and stay low while ``rst_n`` is low
+and for at least 64 ``clk`` cycles after it rises. ``in_ready`` then stays low
+until the lanes have filled their twiddle tables, and ``out_valid`` until the
+first ingress beat after the reset has been taken. After a ``clk`` reset,
+``csr_ack`` falls within 4 ``reg_clk`` cycles, because the reset reaches the
+``reg_clk`` side through a synchronizer, and rises again after the reset if
+``csr_req`` is still high, since the bridge then repeats the request.
+
+``csr_ack`` and ``csr_rdata`` are cleared at the first ``reg_clk`` edge after
+``reg_rst_n`` falls, and stay cleared while ``reg_rst_n`` is low and for 16
+``reg_clk`` cycles after it rises. ``out_data`` and ``csr_rdata`` are not
+changed by a ``clk`` reset, except that ``out_data`` can take one more value at
+the edge at which the reset clears ``out_valid``.
 
 Top-level ports
 ---------------
@@ -74,7 +83,8 @@ scan_out       out   20        south  shift only
 Scan chains 0 to 15 are the lanes' own (chain ``4k + c`` is chain ``c`` of
 ``u_lane<k>``), chains 16 to 18 hold the top's ``clk`` flip-flops and chain 19
 its ``reg_clk`` flip-flops. ASAP7 scan flip-flops have an inverted output, so a
-chain inverts every other bit. In ``func`` mode ``scan_en`` must be 0.
+chain inverts every other bit. In ``func`` mode ``scan_en`` must be 0, and
+``scan_out`` has no defined value.
 
 Ingress
 -------
@@ -145,8 +155,11 @@ Egress
 
 Egress is a valid/ready stream with the same transfer rule as ingress. Once
 ``out_valid`` is high it stays high, with ``out_data`` unchanged, until the
-transfer. Each symbol's allocations leave in ``SLOT`` order, each as M beats in
-sample order, and symbols leave in the order in which they arrived.
+transfer. ``out_data`` changes only when a new beat is presented, so while
+``out_valid`` is low it holds the last beat (Clocks and resets gives the one
+exception, at a ``clk`` reset). Each symbol's allocations leave in ``SLOT``
+order, each as M beats in sample order, and symbols leave in the order in which
+they arrived.
 
 ============ ======== =====================================================
 Bits         Field    Meaning
@@ -177,8 +190,16 @@ The register port is a four-phase handshake on ``reg_clk``. You raise
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` valid, and hold
 all four until ``csr_ack`` rises. For a read, ``csr_rdata`` is valid while
 ``csr_ack`` is high. You then lower ``csr_req``, and the port lowers ``csr_ack``.
-The next request may start once ``csr_ack`` is low. A request takes about ten
+Outside a reset, ``csr_ack`` does not fall while ``csr_req`` is high. The next
+request may start once ``csr_ack`` is low. A request takes about ten
 ``reg_clk`` cycles when both domains run.
+
+``csr_rdata`` changes only at the ``reg_clk`` edge before ``csr_ack`` rises, for
+a write as well as a read, and when a ``reg_clk`` reset clears it to 0. A
+``clk`` reset at that edge delays the rise until the ``clk`` side runs again. At
+every other edge ``csr_rdata`` holds its value, so after a read it keeps the
+read data while ``csr_ack`` is low, until the next request completes. Its value
+after a write is not defined.
 
 Addresses are byte addresses of 32-bit registers. ``csr_addr[1:0]`` is ignored.
 An address outside the map reads 0 and ignores writes. Writes have no side

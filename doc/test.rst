@@ -132,7 +132,128 @@ builds the bench once in Verilator and runs every line of plusargs in its list,
 or only the lines that you give it, and prints one line per run. On the RTL the
 script also binds ``tb/register_bridge_check.sv`` into the register bridge and
 requires it to be present. The sign-off bench may not reach inside ``dut``, so
-it leaves that file out and checks returned register values only.
+it leaves that file out and checks returned register values only. The list of
+runs in the script is the same as in ``design.json``. ``+cases=FOLDER`` makes a
+run read its vector files from another folder than ``tests/cases/``.
+
+Port checks
+~~~~~~~~~~~
+
+Besides every egress beat and register value, the bench checks the ports in
+every ``clk`` and ``reg_clk`` cycle against the interface description (Clocks
+and resets, Egress, Register port). It samples them at each edge, before the
+design updates them, so a value that the design sets at one edge is seen at the
+next.
+
+============================ ====================================================
+Port                         Rule checked in every cycle
+============================ ====================================================
+``in_ready``, ``out_valid``  Low from the second ``clk`` edge after ``rst_n``
+                             falls until 64 cycles after it rises.
+``out_valid``                Low after a ``clk`` reset until the first ingress
+                             beat is taken.
+``out_valid``, ``out_data``  Held until the transfer once ``out_valid`` is high.
+``out_data``                 Unchanged while ``out_valid`` is low, except at the
+                             edge at which a ``clk`` reset clears ``out_valid``.
+``csr_ack``                  Low from the first ``reg_clk`` edge after
+                             ``reg_rst_n`` falls until 16 cycles after it rises,
+                             and from 4 cycles after ``rst_n`` falls while
+                             ``rst_n`` is low. It rises only while ``csr_req`` is
+                             high, and outside a reset it falls only after
+                             ``csr_req`` has fallen.
+``csr_rdata``                0 from the first ``reg_clk`` edge after
+                             ``reg_rst_n`` falls until 16 cycles after it rises.
+                             Outside that it changes only at the edge before
+                             ``csr_ack`` rises, or before a ``clk`` reset delays
+                             that rise, and it holds while ``csr_ack`` is high.
+============================ ====================================================
+
+Each rule was seen to fail once, on a temporary copy of the RTL or with a value
+forced on the port in a temporary copy of the bench, run with
+``tb/run_bench.sh``:
+
+========== ==================================== ================================================
+Run        Change                               First report
+========== ==================================== ================================================
+registers  skid buffers load ``out_data``       "out_data changed while out_valid was low", at
+           whenever their output is free        ``clk`` cycle 11,121
+resets     egress reset stage clears one cycle  "out_valid high 3 clk cycles after rst_n rose",
+           late                                 at the shortest pulse in mid-egress
+resets     ``in_ready`` forced high 30 cycles   "in_ready high 32 clk cycles after rst_n rose"
+           after ``rst_n`` rises
+registers  ``out_valid`` forced high 100 cycles "out_valid high 102 clk cycles after rst_n rose,
+           after ``rst_n`` rises, before any    before any ingress beat was taken"
+           traffic
+resets     ``csr_ack`` forced high at the       "csr_ack high while a domain is in reset"
+           second ``reg_clk`` edge of a
+           ``reg_rst_n`` pulse
+registers  bridge drops ``csr_ack`` after one   "csr_ack fell while csr_req was still high"
+           cycle
+registers  bridge loads ``csr_rdata`` while its "csr_rdata changed at reg_clk edge 45 but
+           request crosses, not at the          csr_ack did not rise at the next edge"
+           acknowledge
+registers  bridge loads ``csr_rdata`` at the    "csr_rdata changed from 0x00000000 to 0x504e4301
+           edge at which ``csr_ack`` rises      while csr_ack was high"
+resets     ``csr_rdata`` not cleared by the     "csr_rdata 0xb4d203b7 while the reg_clk domain
+           ``reg_clk`` reset                    is in reset, expected 0"
+========== ==================================== ================================================
+
+The RTL itself passes every rule. The one exception in the table, a last load
+of ``out_data`` at the edge at which a ``clk`` reset clears ``out_valid``, was
+found this way: the first run of the ``out_data`` rule failed on the RTL at the
+shortest ``rst_n`` pulse in mid-egress of the ``resets`` run, because the data
+register of the egress skid buffer has no reset. The interface description
+states the exception.
+
+Stalls and the watchdog
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``backpressure`` runs hold ``out_ready`` low for 500 to 3,000 cycles in
+the share of its bursts that ``+stalls`` gives (1% by default, 10% in the
+``slots`` run and 30% in the ``workload`` run). The other bursts last 1 to 48
+cycles, with ``out_ready`` high in 15, 50 or 90% of their cycles. From these
+figures the bench works out the expected share of ready cycles, 30% at 1%,
+5.8% at 10% and 1.6% at 30%. The base limits, no egress beat for 40,000 cycles
+and 400,000 cycles in a run, fit every share down to that of 10%. Below it, both
+limits grow in inverse proportion to the share, so that a slow run finishes and
+a hung design is still stopped. At 30% they are 141,494 and 1,414,938 cycles.
+
+The ``workload`` run at 30% (seed 3) gave:
+
+================= ==============================================================
+Bench             Result
+================= ==============================================================
+this bench        Passes in 715,449 cycles. The longest wait for an egress beat
+                  is 15,477 cycles.
+base limits       A temporary copy of the bench without the scaling fails with
+                  "watchdog, run still going after 400000 clk cycles".
+egress blocked    A temporary copy that holds ``out_ready`` low after egress
+                  beat 5,000 fails with "case workload: egress stopped at beat
+                  5000 of 12288, ingress at beat 12288 of 12288", 141,494 cycles
+                  after the last beat.
+no egress timeout The same copy with the egress timeout off fails with
+                  "watchdog, run still going after 1414938 clk cycles".
+================= ==============================================================
+
+The ``backpressure`` run with seed 1 also sends the ``slots`` case from a
+second power-up with short egress stalls (``+short_stalls=slots``). The bench
+holds ``out_ready`` low until the ingress has waited 8,000 cycles, so that the
+lanes queue behind full regions of the reorder buffer (11,138 cycles in this
+run). It then alternates stalls of 1 to 3 cycles with ready spells of 1 to 8
+cycles. A probe of the RTL, outside the bench, counted the lanes whose beats the
+reorder buffer took in each cycle after the release. Two lanes wrote in the
+same cycle for 200 cycles, 53 of them with ``out_ready`` low, and three or four
+never did. The ``sizes``, ``workload`` and ``growth`` cases gave no cycle with
+two. No case in ``tests/cases/`` can give four. A lane's writer waits for its
+region of the symbol two before, and the reader frees those regions one at a
+time in lane order, as fast as a lane fills one. Four lanes write together only
+when a symbol of small allocations is followed two symbols later by four larger
+ones, such as four 96s, any symbol, then four 768s, sent with the egress held
+until the ingress stops.
+You can run the short stall phase alone with ``+test=short_stalls +case=slots``.
+
+Lane order and resets
+~~~~~~~~~~~~~~~~~~~~~
 
 The ``single_slot`` run checks that the lanes are taken in arrival order. It
 sends one symbol every 9,480 cycles and requires ``in_ready`` high whenever a
@@ -145,16 +266,6 @@ stall is reported with its length, the first waiting ingress beat and its
 cycles. The sign-off bench takes twelve runs at most, so its ``late_early``
 run sends the ``single_slot`` case after its own, from a second power-up. You
 can run it alone with ``+test=single_slot``.
-
-The ``backpressure`` runs hold ``out_ready`` low for 500 to 3,000 cycles in
-the share of its bursts that ``+stalls`` gives (1% by default, 10% in one run).
-The bench's limits (no egress beat for 40,000 cycles, or 400,000 cycles in all)
-fit that range. With long stalls in 20% of bursts or more, the egress gets so
-few ready cycles that some cases outrun those limits. Such runs were traced
-once, at 20 to 55% over five cases and five seeds: every one passed with the
-limits raised, the design used every ready cycle it was given, and the longest
-gap between egress beats equalled the longest spell of ``out_ready`` low. They
-are not among the runs of the bench.
 
 The bound check in ``tb/register_bridge_check.sv`` covers the read data
 crossing of the register bridge. The read data is held in the ``clk`` domain
@@ -196,6 +307,20 @@ reloads the data within a ``clk`` period of the capture, but only at phases
 where the ``reg_clk`` edge falls just before a ``clk`` edge, which is why the
 sweep runs at eight phases.
 
+The ``resets`` run also places ``rst_n`` in lane 2's passes of the ``sizes``
+case. The case goes into a ready egress without gaps, so its timing repeats
+exactly from one sending to the next. A probe of the RTL, outside the bench,
+showed lane 2's first despreading pass from cycle 6,696 to 7,106 of the traffic
+and its last unload beat at cycle 7,303, and the lane's own reset four cycles
+after the pin falls. The pin falls at cycles 6,750 and 6,900, which reach the
+lane in the despreading pass, and at cycles 7,298 to 7,300, which reach it one
+cycle before, at and one cycle after the last unload beat. After each reset the
+``sizes`` case is sent again from the reset state, and every egress beat and
+counter is compared with the model. When the lane's timing changes, these
+cycles must be traced again, or the resets land elsewhere and the run still
+passes. With these steps the ``resets`` run takes 332,902
+``clk`` cycles of the watchdog's 400,000.
+
 Mutants
 -------
 
@@ -204,15 +329,48 @@ in control logic at each level, and counts one as caught when a bench run fails
 or hangs. At commit 7147c0c the top catches 25 of its 30 (the bar is 26) and
 the lane passes both of its bars. Each of the ten survivors below was traced
 through the RTL to the ports by reasoning, not by a formal proof. By that
-argument none of them can change an output under any input sequence, so no
-test can catch it, and no run or case was added for them. The
-top therefore stays one catch short of its bar with this draw. The top's one
-survivor in control logic (102) is listed too, although that bar is met.
+argument none of them can change an output under any input sequence. The top's
+one survivor in control logic (102) is listed too, although that bar is met.
 
-The survivors were also run in the mutated bench against further backpressure
+The survivors were first run in the mutated bench against further backpressure
 runs (seeds 5 to 7, long stalls in 10% of bursts), 21 at the top over seven
 cases and 18 at the lane over six. Every one of these runs passed, as the
 arguments predict.
+
+Two more attempts were then made at the top's six survivors, with better tests
+inside the bench's twelve runs:
+
+* Outputs in every cycle. The interface description now gives the value of
+  every output in every cycle, valid or not, and the bench checks each of them
+  in every cycle (Testbench, Port checks).
+* Directed sequences. Short egress stalls after the lanes have queued behind
+  the reorder buffer, aimed at 23 and 28 (Testbench, Stalls and the watchdog).
+  ``rst_n`` in lane 2's despreading pass and at its last unload beat, each
+  followed by the ``sizes`` case, aimed at 102 (Testbench, resets run). For 25,
+  every order of two allocation sizes was sought in the cases.
+
+The cases give 12 of the 16 orders of two consecutive allocation sizes,
+dropped allocations included. The orders 96 then 384, 192 then 768, 384 then
+384 and 768 then 384 occur in no case. A case from the reference model with the
+sizes 96, 96, 192, 96, 384, 96, 768, 192, 192, 384, 192, 768, 384, 384, 768, 768
+and 96 in turn would hold all 16.
+
+Each survivor was replayed with the new bench on the mutated design of the top's
+mutation check, all twelve runs each, and all 72 runs passed. The mutants run
+A_mut, the mutation check alone with the new bench, then gave the same
+verdicts as before.
+
+============== ================================ ====== ======
+Draw           Caught                           Bar    Result
+============== ================================ ====== ======
+all modules    25 of 30                         26     open
+control logic  19 of 20, and 2 proved           14     pass
+               equivalent
+============== ================================ ====== ======
+
+No run caught any of the six survivors, so the top stays one catch short of its
+bar with this draw. The table gives for each survivor why no output changes,
+and for the top's what the two attempts gave.
 
 ===== ======================================= ================================================
 Level Mutant                                  Why no output changes
@@ -222,11 +380,15 @@ top   3, ``pass_q[1]`` stuck at 0 in the      The angle changes only in the inve
       angle (``pnc_lane.sv`` line 590)        only stages whose valid bit is 0, and every user
                                               of CORDIC 0's results qualifies them with its
                                               valid and the pass.
+                                              No port shows the angle in any cycle, so the
+                                              checks of every output in every cycle pass.
 top   18, bit 6 of -32768 inverted in the     The low bound moves to -32,704. The radix-3 guard
       ``y0`` saturation of lane 2's radix-3   of 3 keeps every operand within 4,096 in
       core (``radix3_core.sv`` line 37)       magnitude, so ``y0`` stays within 12,288
                                               (Soapstone-PNC specification, Block floating
                                               point).
+                                              The full-scale inputs of the ``growth`` case
+                                              pass with it too.
 top   23, ``skid_valid`` stuck at 1 in        The skid fills with a stale word only when the
       ``skid_next`` of lane 2's egress skid   writer holds a beat and no next beat arrives. The
       buffer (``skid_buffer.sv`` line 25)     writer holds lane 2 only at an allocation's first
@@ -236,19 +398,29 @@ top   23, ``skid_valid`` stuck at 1 in        The skid fills with a stale word o
                                               running. The egress reader reads at most two
                                               cycles running, and while lane 2 writes a macro,
                                               the reader and lane 1 never both use it.
+                                              With the short stalls at most two lanes wrote at
+                                              once, and every run passed.
 top   25, ``size_code[1]`` inverted on the    Every beat taken after the header flips bit 1 of
       hold path (``ingress_distributor.sv``   the code. At odd beat counts the code is the
       line 169)                               header's, and every last index (95, 191, 383,
                                               767) is odd, so ``final_beat``, the code's only
                                               user, never changes.
+                                              The 12 orders of sizes in the cases passed. By
+                                              the same argument, the four missing ones cannot
+                                              change ``final_beat`` either.
 top   28, write enable of ``u_sram3`` in the  An egress read of the macro also writes the word
       reorder buffer stuck at 1               that it reads, and the read returns the old word.
                                               The reader reads each word once, and the lane's
                                               writer rewrites the region before it is read
                                               again.
+                                              Short stalls change when the reader reads a
+                                              word, not how often, so they pass.
 top   102, lane 2's exponent not updated      The unload takes its exponent from the transform
       at the end of the despreading pass      directly, and the next load sets the exponent
       (``lane_control.sv`` line 174)          again before any pass reads it.
+                                              A reset in the despreading pass clears the
+                                              exponent with the rest of the lane, and the
+                                              ``sizes`` case sent after each reset passed.
 lane  0, ``subsequence_high[1]`` stuck at 0   The change acts only while ``partial_valid`` is
       on the hold path (``derotator.sv``      low with the high half past subsequence 1.
       line 266)                               Derotation reads without a stall, so this happens

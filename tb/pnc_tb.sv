@@ -15,13 +15,16 @@ module pnc_tb;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam int ERROR_LIMIT = 10;
 
-  // Reset windows
-  // The interface description does not say how soon the ports fall after a
-  // reset pin falls. The bench allows for the synchronizer and the registered
-  // reset stages, then requires the ports quiet until the stretch has ended.
-  localparam longint CLK_RESET_ENTRY = 8;
-  localparam longint REG_RESET_ENTRY = 4;
-  localparam longint RESET_STRETCH = 16;
+  // Reset windows of the interface description
+  // The bench samples the ports at a clock edge before the design updates
+  // them, so a port that must be low two cycles after the pin falls is first
+  // checked at the third edge.
+  localparam longint CLK_RESET_ENTRY = 3;
+  localparam longint CLK_RESET_HOLD = 64;
+  localparam longint REG_RESET_ENTRY = 2;
+  localparam longint REG_RESET_HOLD = 16;
+  localparam longint CLK_RESET_REG_ENTRY = 4;
+  localparam longint CLK_RESET_REG_HOLD = 12;
 
   // Input drive delay
   // The simulator resumes waiting processes ahead of the clocked blocks of the design,
@@ -42,6 +45,20 @@ module pnc_tb;
   localparam real SWEEP_STEP = 0.5;
   localparam int SWEEP_PHASES = 8;
   localparam int PHASE_SEARCH_LIMIT = 64;
+
+  // Resets placed in lane 2's passes of the sizes case, in clk cycles from the
+  // start of its traffic
+  // Lane 2's first despreading pass runs from cycle 6,696 to 7,106, and it
+  // passes its last unload beat to the top at cycle 7,303, as traced in the RTL.
+  // The lane's own reset follows the pin by four cycles, so the unload resets
+  // reach the lane one cycle before, at and one cycle after that beat. A change
+  // in the lane's timing moves these cycles.
+  localparam longint LANE2_DESPREAD_CYCLE = 6750;
+  localparam longint DESPREAD_RESET_STEP = 150;
+  localparam int DESPREAD_RESETS = 2;
+  localparam longint LANE2_LAST_UNLOAD_CYCLE = 7303;
+  localparam int UNLOAD_RESETS = 3;
+  localparam longint LANE_RESET_DELAY = 4;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -66,6 +83,16 @@ module pnc_tb;
   localparam int EGRESS_READY = 0;
   localparam int EGRESS_STALL = 1;
   localparam int EGRESS_RANDOM = 2;
+  localparam int EGRESS_SHORT = 3;
+
+  // Random out_ready bursts and stalls
+  localparam int BURST_SPAN = 48;
+  localparam int LONG_STALL_MIN = 500;
+  localparam int LONG_STALL_SPAN = 2500;
+  localparam int REFERENCE_STALL_PERCENT = 10;
+  localparam int SHORT_READY_SPAN = 8;
+  localparam int BACKUP_CYCLES = 8000;
+  localparam longint HOLD_LIMIT = 30000;
 
   // Design ports
   logic clk = 1'b0;
@@ -113,6 +140,8 @@ module pnc_tb;
   // Run options
   string test_name = "workload";
   string case_override = "";
+  string short_stall_case = "";
+  string cases_folder = "tests/cases/";
   int unsigned seed = 1;
   real clk_period = 0.941;
 
@@ -168,6 +197,7 @@ module pnc_tb;
   longint clk_reset_fall = 0;
   longint clk_reset_rise = 0;
   longint clk_reset_fall_reg = 0;
+  longint clk_reset_rise_reg = 0;
   longint reg_reset_fall = 0;
   longint reg_reset_rise = 0;
   int reg_reset_count = 0;
@@ -179,6 +209,7 @@ module pnc_tb;
 
   always @(posedge rst_n) begin
     clk_reset_rise = clk_edges;
+    clk_reset_rise_reg = reg_edges;
   end
 
   always @(negedge reg_rst_n) begin
@@ -191,9 +222,14 @@ module pnc_tb;
   end
 
   // Watchdog
+  // The limits are scaled up by scale_limits() for runs that give the egress
+  // fewer ready cycles.
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+  longint egress_timeout = EGRESS_TIMEOUT;
+
   always @(posedge clk) begin
-    if (clk_edges > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog, run still going after %0d clk cycles", WATCHDOG_CYCLES));
+    if (clk_edges > watchdog_cycles) begin
+      fail($sformatf("watchdog, run still going after %0d clk cycles", watchdog_cycles));
     end
   end
 
@@ -227,7 +263,7 @@ module pnc_tb;
 
   task automatic load_case(input string name);
     string base;
-    base = {"tests/cases/", name};
+    base = {cases_folder, name};
     in_beats[0] = '1;
     out_beats[0] = '1;
     cfg_words[0] = '1;
@@ -343,30 +379,64 @@ module pnc_tb;
   endtask
 
   // Register port monitor
-  // An acknowledge seen at the first edge after reg_rst_n falls was raised
-  // before the fall, so a rise counts from the second edge on.
+  // The port is sampled at each reg_clk edge before the design updates it, so
+  // a value set at one edge is seen at the next. The reg_clk reset clears
+  // csr_ack and csr_rdata at the first edge after reg_rst_n falls.
   logic csr_ack_before = 1'b0;
   logic csr_req_before = 1'b0;
+  logic csr_req_earlier = 1'b0;
+  logic [31:0] csr_rdata_before = '0;
+  bit rdata_change_pending = 1'b0;
+  longint rdata_change_edge = 0;
 
   always @(posedge reg_clk) begin
-    bit in_reset;
+    bit reg_window;
     bit quiet;
+    bit clk_window;
     bit rose;
+    bit fell;
+    bit changed;
     reg_edges = reg_edges + 1;
-    in_reset = (reg_edges - reg_reset_fall >= 2) && (!reg_rst_n || reg_edges - reg_reset_rise <= RESET_STRETCH);
+    reg_window = !reg_rst_n || (reg_edges - reg_reset_fall < REG_RESET_ENTRY) ||
+                 (reg_edges - reg_reset_rise <= REG_RESET_HOLD);
     quiet = (reg_edges - reg_reset_fall >= REG_RESET_ENTRY) &&
-            (!reg_rst_n || reg_edges - reg_reset_rise <= RESET_STRETCH);
-    quiet = quiet || ((reg_edges - clk_reset_fall_reg >= REG_RESET_ENTRY) && !rst_n);
+            (!reg_rst_n || reg_edges - reg_reset_rise <= REG_RESET_HOLD);
+    clk_window = !rst_n || (reg_edges - clk_reset_rise_reg <= CLK_RESET_REG_HOLD);
     rose = csr_ack && !csr_ack_before;
-    if (quiet && csr_ack) begin
+    fell = !csr_ack && csr_ack_before;
+    changed = (csr_rdata !== csr_rdata_before);
+
+    // Check the acknowledge
+    if ((quiet || ((reg_edges - clk_reset_fall_reg >= CLK_RESET_REG_ENTRY) && !rst_n)) && csr_ack) begin
       error("csr_ack high while a domain is in reset");
-    end else if (in_reset && rose) begin
-      error("csr_ack rose while the reg_clk domain is in reset");
     end else if (rose && !csr_req_before && reg_edges - reg_reset_fall >= REG_RESET_ENTRY) begin
       error("csr_ack rose without a request");
+    end else if (fell && csr_req_earlier && !reg_window && !clk_window) begin
+      error("csr_ack fell while csr_req was still high");
+    end
+
+    // Check that csr_rdata holds except before an acknowledge and in a reset
+    if (rdata_change_pending) begin
+      if (csr_ack || reg_window) begin
+        rdata_change_pending = 1'b0;
+      end else if (!clk_window) begin
+        rdata_change_pending = 1'b0;
+        error($sformatf("csr_rdata changed at reg_clk edge %0d but csr_ack did not rise at the next edge",
+                        rdata_change_edge));
+      end
+    end
+    if (quiet && csr_rdata !== 32'h0) begin
+      error($sformatf("csr_rdata 0x%08h while the reg_clk domain is in reset, expected 0", csr_rdata));
+    end else if (changed && csr_ack && !reg_window) begin
+      error($sformatf("csr_rdata changed from 0x%08h to 0x%08h while csr_ack was high", csr_rdata_before, csr_rdata));
+    end else if (changed && !reg_window) begin
+      rdata_change_pending = 1'b1;
+      rdata_change_edge = reg_edges - 1;
     end
     csr_ack_before = csr_ack;
+    csr_req_earlier = csr_req_before;
     csr_req_before = csr_req;
+    csr_rdata_before = csr_rdata;
   end
 
   // Register bridge read crossing
@@ -393,32 +463,80 @@ module pnc_tb;
   int ready_run = 0;
   int ready_percent = 100;
   int long_stall_percent = 1;
+  logic short_ready = 1'b1;
+  int short_run = 0;
 
-  assign out_ready = (egress_mode == EGRESS_READY) || (egress_mode == EGRESS_RANDOM && random_ready);
+  assign out_ready = (egress_mode == EGRESS_READY) || (egress_mode == EGRESS_RANDOM && random_ready) ||
+                     (egress_mode == EGRESS_SHORT && short_ready);
 
   always @(posedge clk) begin
     if (ready_run == 0) begin
       // Pick a burst length and a duty, now and then a long stall
       if (random_below(100) < long_stall_percent) begin
-        ready_run = 500 + random_below(2500);
+        ready_run = LONG_STALL_MIN + random_below(LONG_STALL_SPAN);
         ready_percent = 0;
       end else begin
-        ready_run = 1 + random_below(48);
+        ready_run = 1 + random_below(BURST_SPAN);
         ready_percent = (random_below(3) == 0) ? 15 : ((random_below(2) == 0) ? 50 : 90);
       end
     end
     ready_run--;
     random_ready <= (random_below(100) < ready_percent);
+
+    // Alternate short stalls of one to three cycles with short ready spells
+    if (egress_mode == EGRESS_SHORT) begin
+      if (short_run <= 1) begin
+        short_run = short_ready ? 1 + random_below(3) : 1 + random_below(SHORT_READY_SPAN);
+        short_ready <= !short_ready;
+      end else begin
+        short_run--;
+      end
+    end else begin
+      short_run = 0;
+      short_ready <= 1'b1;
+    end
   end
+
+  // Expected share of out_ready-high cycles in the random mode
+  function automatic real random_ready_share(input int long_percent);
+    real long_share;
+    real burst_cycles;
+    real ready_cycles;
+    long_share = real'(long_percent) / 100.0;
+    burst_cycles = (1.0 - long_share) * (1.0 + real'(BURST_SPAN - 1) / 2.0) +
+                   long_share * (real'(LONG_STALL_MIN) + real'(LONG_STALL_SPAN - 1) / 2.0);
+    ready_cycles = (1.0 - long_share) * (1.0 + real'(BURST_SPAN - 1) / 2.0) * (15.0 + 50.0 + 90.0) / 300.0;
+    return ready_cycles / burst_cycles;
+  endfunction
+
+  // Scale the watchdog and the egress timeout to the stall rate
+  // The base limits fit runs down to the ready share of long stalls in 10% of
+  // bursts. Below that share both grow in inverse proportion, so that slow runs
+  // finish and a hung design is still stopped.
+  task automatic scale_limits(input int long_percent);
+    real share;
+    real scale;
+    share = random_ready_share(long_percent);
+    scale = random_ready_share(REFERENCE_STALL_PERCENT) / share;
+    if (scale < 1.0) begin
+      scale = 1.0;
+    end
+    watchdog_cycles = longint'(real'(WATCHDOG_CYCLES) * scale);
+    egress_timeout = longint'(real'(EGRESS_TIMEOUT) * scale);
+    $display("expected out_ready share %.1f%%, watchdog %0d clk cycles, egress timeout %0d clk cycles", 100.0 * share,
+             watchdog_cycles, egress_timeout);
+  endtask
 
   // Egress checker
   int out_index = 0;
   bit expect_traffic = 1'b0;
   bit egress_idle_required = 1'b0;
   longint last_egress_edge = 0;
+  longint longest_egress_gap = 0;
   longint symbol_end_edges [$];
   bit hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
+  logic [63:0] out_data_before = '0;
   bit stall_check = 1'b0;
   int stall_cycles = 0;
   longint first_stall_edge = 0;
@@ -433,7 +551,7 @@ module pnc_tb;
     logic [63:0] expected;
     clk_edges = clk_edges + 1;
     entry = (clk_edges - clk_reset_fall < CLK_RESET_ENTRY);
-    quiet = !entry && (!rst_n || clk_edges - clk_reset_rise <= RESET_STRETCH);
+    quiet = !entry && (!rst_n || clk_edges - clk_reset_rise <= CLK_RESET_HOLD);
     transfer = out_valid && out_ready;
     if (quiet) begin
       egress_idle_required = 1'b1;
@@ -441,11 +559,28 @@ module pnc_tb;
 
     // Check that no port accepts a transfer in reset
     if (quiet && in_ready) begin
-      error("in_ready high while the clk domain is in reset");
+      error($sformatf("in_ready high %0d clk cycles after rst_n %s", rst_n ? clk_edges - clk_reset_rise :
+                      clk_edges - clk_reset_fall, rst_n ? "rose" : "fell"));
     end
     if (quiet && out_valid) begin
-      error("out_valid high while the clk domain is in reset");
+      error($sformatf("out_valid high %0d clk cycles after rst_n %s", rst_n ? clk_edges - clk_reset_rise :
+                      clk_edges - clk_reset_fall, rst_n ? "rose" : "fell"));
     end
+
+    // Check that out_valid stays low after a clk reset until new traffic
+    if (!quiet && !entry && egress_idle_required && out_valid) begin
+      error($sformatf("out_valid high %0d clk cycles after rst_n rose, before any ingress beat was taken",
+                      clk_edges - clk_reset_rise));
+    end
+
+    // Check that out_data changes only with a new beat
+    // The data register has no reset and can load once more at the edge at
+    // which a clk reset clears out_valid.
+    if (!out_valid && out_data !== out_data_before && clk_edges > 1 &&
+        clk_edges - clk_reset_fall > CLK_RESET_ENTRY) begin
+      error($sformatf("out_data changed while out_valid was low, 0x%016h to 0x%016h", out_data_before, out_data));
+    end
+    out_data_before = out_data;
 
     // Check the egress hold rule
     if (hold_pending && !quiet && clk_edges - clk_reset_fall > CLK_RESET_ENTRY) begin
@@ -488,6 +623,9 @@ module pnc_tb;
         end
       end
       out_index++;
+      if (clk_edges - last_egress_edge > longest_egress_gap) begin
+        longest_egress_gap = clk_edges - last_egress_edge;
+      end
       last_egress_edge = clk_edges;
     end
   end
@@ -615,16 +753,18 @@ module pnc_tb;
 
   task automatic wait_egress_done();
     last_egress_edge = clk_edges;
+    longest_egress_gap = 0;
     while (out_index < out_count || !ingress_done) begin
       @(posedge clk);
-      if (clk_edges - last_egress_edge > EGRESS_TIMEOUT) begin
+      if (clk_edges - last_egress_edge > egress_timeout) begin
         fail($sformatf("case %s: egress stopped at beat %0d of %0d, ingress at beat %0d of %0d",
                        case_name, out_index, out_count, in_index, in_count));
       end
     end
     repeat (EXTRA_WAIT) @(posedge clk);
     #(DRIVE_DELAY);
-    $display("egress: all %0d beats of case %s received by clk cycle %0d", out_count, case_name, clk_edges);
+    $display("egress: all %0d beats of case %s received by clk cycle %0d, longest wait for a beat %0d cycles", out_count,
+             case_name, clk_edges, longest_egress_gap);
   endtask
 
   task automatic wait_clk(input int cycles);
@@ -776,6 +916,7 @@ module pnc_tb;
     if (random_flow) begin
       $display("random ingress gaps and random out_ready, seed %0d, long stalls in %0d%% of out_ready bursts", seed,
                long_stall_percent);
+      scale_limits(long_stall_percent);
       egress_mode = EGRESS_RANDOM;
     end
     stall_cycles = 0;
@@ -786,6 +927,37 @@ module pnc_tb;
     if (random_flow) begin
       $display("in_ready was low for %0d cycles while a beat waited", stall_cycles);
     end
+  endtask
+
+  // Short egress stalls while the lanes write the reorder buffer
+  // out_ready is held low until the ingress has backed up, so that the lanes
+  // queue their allocations behind full regions, and then alternates stalls
+  // of one to three cycles with ready spells of one to eight.
+  task automatic test_short_stalls(input string name);
+    longint held;
+    int waiting;
+    power_up();
+    wait_fill();
+    load_case(name);
+    configure();
+    $display("sending case %s with out_ready low until the ingress backs up, then stalls of 1 to 3 cycles", name);
+    egress_mode = EGRESS_STALL;
+    start_traffic(0, 1'b0);
+    held = 0;
+    waiting = 0;
+    while (!ingress_done && waiting < BACKUP_CYCLES && held < HOLD_LIMIT) begin
+      @(posedge clk);
+      waiting = (in_valid && !in_ready) ? waiting + 1 : 0;
+      held++;
+    end
+    #(DRIVE_DELAY);
+    $display("out_ready released after %0d cycles, ingress at beat %0d of %0d", held, in_index, in_count);
+    last_egress_edge = clk_edges;
+    egress_mode = EGRESS_SHORT;
+    wait_egress_done();
+    egress_mode = EGRESS_READY;
+    check_counters(case_allocations, case_symbols, name);
+    check_case_registers(name);
   endtask
 
   // Register port run
@@ -925,6 +1097,25 @@ module pnc_tb;
     check_counters(case_allocations, case_symbols, what);
     check_case_registers(what);
     check_defaults(what);
+  endtask
+
+  // Assert rst_n at a set cycle of the sizes case, then send the case again
+  // The cycle counts from the start of the traffic, which runs without gaps
+  // into a ready egress, so the design's timing repeats exactly.
+  task automatic clk_reset_in_sizes(input longint cycle, input string what);
+    load_case("sizes");
+    configure();
+    start_traffic(0, 1'b0);
+    while (clk_edges < traffic_start_edge + cycle - 1) begin
+      @(posedge clk);
+    end
+    $display("resets: rst_n %s, %0d cycles into the sizes case, at ingress beat %0d and egress beat %0d", what, cycle,
+             in_index, out_index);
+    pulse_clk_reset(20.0 * clk_period);
+    wait_clk_reset_entry();
+    wait (rst_n);
+    wait_fill();
+    run_case("sizes", 0, 1'b0);
   endtask
 
   // Assert rst_n at one phase of a register access
@@ -1130,6 +1321,16 @@ module pnc_tb;
     pulse_clk_reset(0.05);
     restart_after_clk_reset("shortest rst_n pulse in mid-egress");
 
+    // Assert rst_n in lane 2's first despreading pass of the sizes case, and
+    // around the edge at which it passes its last unload beat
+    for (int step = 0; step < DESPREAD_RESETS; step++) begin
+      clk_reset_in_sizes(LANE2_DESPREAD_CYCLE + DESPREAD_RESET_STEP * step, "in lane 2's despreading pass");
+    end
+    for (int step = 0; step < UNLOAD_RESETS; step++) begin
+      clk_reset_in_sizes(LANE2_LAST_UNLOAD_CYCLE - LANE_RESET_DELAY - 1 + step, "at lane 2's last unload beat");
+    end
+    load_case("short");
+
     // Assert rst_n at each phase of a register access
     $display("resets: rst_n at each phase of a register read and write");
     for (int step = 0; step < 36; step++) begin
@@ -1206,6 +1407,11 @@ module pnc_tb;
     void'($value$plusargs("case=%s", case_override));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stalls=%d", long_stall_percent));
+    void'($value$plusargs("short_stalls=%s", short_stall_case));
+    void'($value$plusargs("cases=%s", cases_folder));
+    if (cases_folder.len() > 0 && cases_folder[cases_folder.len() - 1] != "/") begin
+      cases_folder = {cases_folder, "/"};
+    end
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) begin
       random_state = 1;
@@ -1227,10 +1433,16 @@ module pnc_tb;
       "slots": test_case("slots", 1'b0);
       "levels": test_case("levels", 1'b0);
       "backpressure": test_case(case_override != "" ? case_override : "sizes", 1'b1);
+      "short_stalls": test_short_stalls(case_override != "" ? case_override : "sizes");
       "registers": test_registers();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Add the short stall phase to any run
+    if (short_stall_case != "" && !failed) begin
+      test_short_stalls(short_stall_case);
+    end
 
     $display("%0d register accesses, %0d clk cycles", csr_access_count, clk_edges);
     if (error_count > 0) begin

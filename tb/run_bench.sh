@@ -27,10 +27,10 @@ runs=(
     "+test=sizes"
     "+test=growth"
     "+test=malformed"
-    "+test=backpressure +seed=1"
-    "+test=backpressure +seed=2 +case=growth"
-    "+test=backpressure +seed=3 +case=workload"
-    "+test=backpressure +seed=4 +case=slots +stalls=10"
+    "+test=backpressure +seed=1 +short_stalls=slots"
+    "+test=backpressure +case=growth +seed=2"
+    "+test=backpressure +case=workload +seed=3 +stalls=30"
+    "+test=backpressure +case=slots +seed=4 +stalls=10"
     "+test=registers"
     "+test=resets"
     "+test=levels"
@@ -55,7 +55,7 @@ passed=0
 failed=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    log="$build/$name.log"
+    log="$build/$(echo "$name" | tr '/' '_').log"
     start=$(date +%s.%N)
     "$build/obj/pnc_tb" $run $checks +period_ns="$period" > "$log" 2>&1
     status=$?
