@@ -165,3 +165,36 @@ for each run marked with a name in the last column.
      - 0
      - 
      - signoff-01.rst
+   * - eco-01
+     - dec5c8d
+     - lane
+     - ECO on the final lane, whole sign-off (lane_eco), SIGNOFF PASS; 961 cells added, 228 removed, none moved
+     - +33.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - die 21,067
+     - eco-01.rst
+   * - mutants-01
+     - 3ba790d
+     - pnc
+     - mutation check with patience = 10: 25 of 30, every survivor undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-01.rst
+   * - pnc-08
+     - 0c2ff07
+     - pnc
+     - OpenROAD extraction and fitted layer values, SRAM lead 30 ps, whole sign-off (pnc), SIGNOFF OPEN on mutants alone
+     - +68.6
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-08.rst
