@@ -8,22 +8,64 @@ description, and the function in the specification.
 Views and files
 ---------------
 
+``make handoff`` collects the views of both levels, for the frozen design and
+for the ECO, in ``build/handoff/frozen`` and ``build/handoff/eco``, each with
+a folder ``lane`` and a folder ``pnc``.
+
 =========================== ==================================================
-View                        Where it comes from
+View                        What it rests on
 =========================== ==================================================
-RTL                         ``rtl/common``, ``rtl/lane``, ``rtl/top``, listed in
-                            ``design.json`` in compile order
-Constraints                 ``constraints/pnc_func.sdc`` and
-                            ``constraints/pnc_shift.sdc``, in ps and fF
-Lane abstract and timing    ``make lane-abstract`` (LEF, and Liberty at the
-                            slow, typical and fast corners)
-Top layout and netlist      ``make pnc-final`` (GDS, DEF, netlist, SPEF and SDC
-                            in ``build/pnc/final``)
+GDS                         the final layout with the kit's cell layouts. The
+                            fakeram macros have no layout in the kit, so
+                            their places hold only their LEF outline.
+LEF                         the abstract of the final layout. The top's blocks
+                            M1 to M7 over the whole die, and its supply pins
+                            are the M9 straps.
+Liberty, slow, typical and  the final layout and its extracted wires, one
+fast                        corner a session, from the constraints without
+                            their drivers. Every arc that passes an SRAM rests
+                            on its typical-only view and is an estimate.
+Netlist                     the final layout, without fill
+SPEF                        the extraction of the final layout. The top's is
+                            OpenROAD's with the platform's via resistances,
+                            equal to the sign-off command's. The lane's is the
+                            layout tool's own.
+SDC, one a mode             the constraints read against the built tree and
+                            written out expanded, so they need no helper file.
+                            Port budgets appear as delays against the
+                            register clock pins that set the mean arrival.
 =========================== ==================================================
 
-The SRAMs are the ASAP7 fakeram macros, whose Liberty views are typical only.
-Every timing figure that rests on them is an estimate, and the constraints
-derate them by 10%.
+The RTL is in ``rtl/common``, ``rtl/lane`` and ``rtl/top``, listed in
+``design.json`` in compile order. The ECO's RTL is the patch in ``eco/``,
+which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The
+constraints are ``constraints/pnc_func.sdc`` and
+``constraints/pnc_shift.sdc``, in ps and fF. The SRAMs are the ASAP7 fakeram
+macros, whose Liberty views are typical only. Every timing figure that rests
+on them is an estimate, and the constraints derate them by 10%.
+
+Rebuilding
+----------
+
+``make signoff`` rebuilds both levels from an empty ``build/``, then the ECO
+on the frozen lane's final database, runs the sign-off command on ``lane``,
+``pnc``, ``lane_eco`` and ``pnc_eco``, runs the project's own checks on the
+netlists of both designs and collects the hand-off views. Every stage runs
+again only when the content of its inputs changes, and the frozen design's
+database comes out the same at the same thread count (``NUM_CORES``, 4 by
+default), so you pin it when you compare builds.
+
+Placement rules
+---------------
+
+The top is 452.79 by 284.04 um. Its ingress pins are on the west edge, its
+egress pins on the east edge, and its register port, scan ports and both
+clocks on the south edge, with ``clk`` at the west end beside the clock
+generator. The layout uses M1 to M7 for signals and M8 and M9 for power
+only, so you route over it only on M8 and above, and only where your own grid
+leaves room. Place it unrotated or mirrored about either axis. A mirrored
+copy moves ``clk`` away from the southwest corner, so the clock generator
+must follow it to keep the insertion delay within 595 ps.
 
 Clocks and resets
 -----------------
@@ -46,14 +88,14 @@ Port timing
 
 The ingress and egress ports are timed against ``clk`` with 376 ps of input
 delay and 470 ps of output delay, counted from the mean clock arrival at the
-design's registers at each corner. That arrival is 476 ps after the ``clk``
-pin at SS and 306 ps at FF (the sign-off command's figures, run pnc-07). You must
+design's registers at each corner. That arrival is 454 ps after the ``clk``
+pin at SS and 294 ps at FF (the sign-off command's figures, run pnc-08). You must
 clock the equalizer's output registers and the demapper's input registers at
 the same arrival, within the 100 ps skew of the clock plan, as the
 neighbouring carriers are clocked. Registers clocked at the pin's own time do
 not work. An output must then be stable 443 ps after the pin's edge (941 ps
 less 470 ps and 28 ps of uncertainty), and the design's port registers are
-clocked 33 ps later than that, before any clock-to-output delay.
+clocked 11 ps later than that, before any clock-to-output delay.
 
 Every ingress and egress port is registered inside the design and no path
 runs from one port to another, so you can place pipeline registers on your
@@ -83,21 +125,20 @@ of each lane in the files that end in ``_lanes.rpt``.
 Before the top is extracted, ``make flat-timing FLAT_TOP_STAGE=cts`` times
 the top's clock tree stage with its wires estimated from the placement.
 
-=================== ============== ==============================
-Check               Worst          Worst path across a lane edge
-=================== ============== ==============================
-Setup, SS, func     +11.7 ps       +82.4 ps, out of ``u_lane2``
-Setup, SS, shift    +232.6 ps      above 9 ns
-Hold, FF, func      +3.4 ps        +39.5 ps, into ``u_lane3``
-Hold, FF, shift     +3.4 ps        +39.5 ps, into ``u_lane3``
-=================== ============== ==============================
+=================== ==============
+Check               Worst
+=================== ==============
+Setup, SS, func     +36.7 ps
+Setup, SS, shift    +192.7 ps
+Hold, FF, func      +8.6 ps
+Hold, FF, shift     +8.6 ps
+=================== ==============
 
-The worst setup path is the release of ``rst_n`` into the ``clk`` reset
-synchronizer, under its one-period bound. The worst hold path lies inside
-``u_lane1``, 4.5 ps below the +7.9 ps that the lane's own sign-off measures
-from its clock pin driven by the specification's clock driver. These figures
-come from the final databases of commit c2699d7 (run pnc-07), rest on the
-SRAMs' typical views and are estimates.
+These figures come from the final databases of commit 0c2ff07 (run pnc-08),
+rest on the SRAMs' typical views and are estimates. The worst hold path lies
+inside the lanes, a CORDIC scan path, 0.7 ps above the +7.9 ps that the
+lane's own sign-off measures. With the ECO lane in every instance, ``make
+eco-flat-timing`` times the same way into ``build/flat_eco``.
 
 Test
 ----

@@ -56,3 +56,9 @@ reason = "the top frames every allocation by count and sends a lane only the all
 start = "build/lane/final/pnc_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO changes logic inside the lane and adds no register, so its ports, pin shapes and order, outline and clock tree stay as the top and the other carriers expect them"
+
+# The ECO's own target: moved and removed cells within 3% of the frozen lane's 52,982 cell instances, fill and taps aside
+[[goal]]
+figure = "eco_moved_removed_pct"
+value = "100.0 * (cells_moved + cells_removed) / 52982"
+max = 3.0

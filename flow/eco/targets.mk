@@ -173,6 +173,9 @@ pnc-eco-abstract: $(foreach corner,slow typical fast,$(PNC_ECO)/$(PNC_DESIGN_NAM
 PNC_ECO_ABSTRACT_INPUTS := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC)/final/$(PNC_DESIGN_NAME).spef $(PNC_SDC) \
                            flow/pnc/config.mk flow/pnc/abstract.tcl $(LANE_ECO)/$(DESIGN_NAME).lef
 
+# Keep the hashes, which make would otherwise remove as intermediate files of the pattern rule
+.SECONDARY: $(foreach corner,slow typical fast,$(PNC_ECO)/abstract/$(corner)/inputs.sha256)
+
 $(PNC_ECO)/abstract/%/inputs.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_ECO_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
 
