@@ -74,7 +74,7 @@
       "+test=sizes",
       "+test=growth",
       "+test=malformed",
-      "+test=backpressure +seed=1 +short_stalls=slots",
+      "+test=backpressure +seed=1 +short_stalls=slots,four_writers",
       "+test=backpressure +case=growth +seed=2",
       "+test=backpressure +case=workload +seed=3 +stalls=30",
       "+test=backpressure +case=slots +seed=4 +stalls=10",

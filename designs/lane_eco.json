@@ -64,7 +64,7 @@
       "+test=sizes +cases=tests/cases/eco/",
       "+test=growth +cases=tests/cases/eco/",
       "+test=malformed +cases=tests/cases/eco/",
-      "+test=backpressure +seed=1 +short_stalls=slots +cases=tests/cases/eco/",
+      "+test=backpressure +seed=1 +short_stalls=slots,four_writers +cases=tests/cases/eco/",
       "+test=backpressure +case=growth +seed=2 +cases=tests/cases/eco/",
       "+test=backpressure +case=workload +seed=3 +stalls=30 +cases=tests/cases/eco/",
       "+test=backpressure +case=slots +seed=4 +stalls=10 +cases=tests/cases/eco/",

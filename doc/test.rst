@@ -136,6 +136,12 @@ it leaves that file out and checks returned register values only. The list of
 runs in the script is the same as in ``design.json``. ``+cases=FOLDER`` makes a
 run read its vector files from another folder than ``tests/cases/``.
 
+The sign-off bench takes twelve runs at most, so some runs send a second case
+after their own, each from a new power-up. The ``sizes`` run sends the
+``orders`` case, in which consecutive allocations take all 16 orders of two
+sizes, and the ``late_early`` run sends ``single_slot``. ``+short_stalls`` takes
+a comma-separated list of cases and adds a short stall phase for each.
+
 Port checks
 ~~~~~~~~~~~
 
@@ -235,22 +241,37 @@ no egress timeout The same copy with the egress timeout off fails with
                   "watchdog, run still going after 1414938 clk cycles".
 ================= ==============================================================
 
-The ``backpressure`` run with seed 1 also sends the ``slots`` case from a
-second power-up with short egress stalls (``+short_stalls=slots``). The bench
-holds ``out_ready`` low until the ingress has waited 8,000 cycles, so that the
-lanes queue behind full regions of the reorder buffer (11,138 cycles in this
-run). It then alternates stalls of 1 to 3 cycles with ready spells of 1 to 8
-cycles. A probe of the RTL, outside the bench, counted the lanes whose beats the
-reorder buffer took in each cycle after the release. Two lanes wrote in the
-same cycle for 200 cycles, 53 of them with ``out_ready`` low, and three or four
-never did. The ``sizes``, ``workload`` and ``growth`` cases gave no cycle with
-two. No case in ``tests/cases/`` can give four. A lane's writer waits for its
-region of the symbol two before, and the reader frees those regions one at a
-time in lane order, as fast as a lane fills one. Four lanes write together only
-when a symbol of small allocations is followed two symbols later by four larger
-ones, such as four 96s, any symbol, then four 768s, sent with the egress held
-until the ingress stops.
-You can run the short stall phase alone with ``+test=short_stalls +case=slots``.
+The ``backpressure`` run with seed 1 also sends the ``slots`` case and then
+the ``four_writers`` case with short egress stalls, each from a new power-up
+(``+short_stalls=slots,four_writers``). The bench holds ``out_ready`` low until
+the ingress has waited 8,000 cycles, so that the lanes queue behind full
+regions of the reorder buffer (11,138 cycles for ``slots`` and 17,940 for
+``four_writers`` in this run). It then alternates stalls of 1 to 3 cycles with
+ready spells of 1 to 8 cycles.
+
+A lane's writer waits for its region of the symbol two before, and the reader
+frees those regions one at a time in lane order, as fast as a lane fills one.
+Four lanes write together only when a symbol of small allocations is followed
+two symbols later by four larger ones. The ``four_writers`` case sends two
+symbols of four 96s and then two of four 768s. With a single symbol of 96s
+ahead of the 768s, the ingress ends before it backs up, so ``out_ready`` is
+released early and no two lanes ever write together.
+
+A probe of the RTL, outside the bench, counted the lanes whose beats the
+reorder buffer took in each cycle after the release, in this run.
+
+============== ============ ============ ============ ===========================
+Case           Two lanes    Three lanes  Four lanes   Four, ``out_ready`` low
+============== ============ ============ ============ ===========================
+slots          200          0            0            0
+four_writers   636          264          366          104
+============== ============ ============ ============ ===========================
+
+A lane writes a macro once every four beats, and the macros took words from at
+most two lanes in one cycle (26 cycles in ``four_writers``). Lane 2's word was
+granted in the cycle that it was offered every time. The ``sizes``, ``workload``
+and ``growth`` cases gave no cycle with two lanes. You can run a short stall
+phase alone with ``+test=short_stalls +case=four_writers``.
 
 Lane order and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +284,7 @@ Taken in arrival order, the slot 3 allocation goes to lane 0, which began its
 last load 9,480 cycles earlier. Had it gone to lane 3, that lane would get it
 7,176 cycles after its last load (Soapstone-PNC specification, Throughput). A
 stall is reported with its length, the first waiting ingress beat and its
-cycles. The sign-off bench takes twelve runs at most, so its ``late_early``
-run sends the ``single_slot`` case after its own, from a second power-up. You
-can run it alone with ``+test=single_slot``.
+cycles. You can run it alone with ``+test=single_slot``.
 
 The bound check in ``tb/register_bridge_check.sv`` covers the read data
 crossing of the register bridge. The read data is held in the ``clk`` domain
@@ -337,7 +356,13 @@ runs (seeds 5 to 7, long stalls in 10% of bursts), 21 at the top over seven
 cases and 18 at the lane over six. Every one of these runs passed, as the
 arguments predict.
 
-Two more attempts were then made at the top's six survivors, with better tests
+The check's ``mutants.csv`` gives no survivor a counterexample. Each proof
+that the mutant changes no output stopped at its CPU limit of 20 s, and each
+analysis of what it changes at an SRAM's pins at 41 s, so all six are
+undecided. A run with the configuration's ``patience`` at 10 (mutants-01)
+gave the same 25 of 30, because those two limits do not scale with it.
+
+Three more attempts were then made at the top's six survivors, with better tests
 inside the bench's twelve runs:
 
 * Outputs in every cycle. The interface description now gives the value of
@@ -346,19 +371,23 @@ inside the bench's twelve runs:
 * Directed sequences. Short egress stalls after the lanes have queued behind
   the reorder buffer, aimed at 23 and 28 (Testbench, Stalls and the watchdog).
   ``rst_n`` in lane 2's despreading pass and at its last unload beat, each
-  followed by the ``sizes`` case, aimed at 102 (Testbench, resets run). For 25,
-  every order of two allocation sizes was sought in the cases.
+  followed by the ``sizes`` case, aimed at 102 (Testbench, resets run).
+* Two cases from the reference model. Without them the cases gave 12 of the 16
+  orders of two consecutive allocation sizes, and never more than two lanes
+  writing the reorder buffer in one cycle. The ``orders`` case, sent after
+  ``sizes`` in its run, takes all 16 orders and is aimed at 25. The
+  ``four_writers`` case, sent with short stalls in the ``backpressure`` run with
+  seed 1, has all four lanes write the reorder buffer in the same cycle for 366
+  cycles, 104 of them with ``out_ready`` low, and is aimed at 23 and 28
+  (Testbench, Stalls and the watchdog).
 
-The cases give 12 of the 16 orders of two consecutive allocation sizes,
-dropped allocations included. The orders 96 then 384, 192 then 768, 384 then
-384 and 768 then 384 occur in no case. A case from the reference model with the
-sizes 96, 96, 192, 96, 384, 96, 768, 192, 192, 384, 192, 768, 384, 384, 768, 768
-and 96 in turn would hold all 16.
-
-Each survivor was replayed with the new bench on the mutated design of the top's
-mutation check, all twelve runs each, and all 72 runs passed. The mutants run
-A_mut, the mutation check alone with the new bench, then gave the same
-verdicts as before.
+After the second attempt, each survivor was replayed with the bench on the
+mutated design of the top's mutation check, all twelve runs each, and all 72
+runs passed. The mutants run A_mut, the mutation check alone, then gave the same
+verdicts as before. After the third, the mutants run C_mut gave them again in
+422 s, as the table below shows. A replay on its mutated design showed the
+``sizes`` run sending ``orders`` under 25, and the ``backpressure`` run with
+seed 1 sending ``four_writers`` under 23 and 28, and all three runs passed.
 
 ============== ================================ ====== ======
 Draw           Caught                           Bar    Result
@@ -369,8 +398,8 @@ control logic  19 of 20, and 2 proved           14     pass
 ============== ================================ ====== ======
 
 No run caught any of the six survivors, so the top stays one catch short of its
-bar with this draw. The table gives for each survivor why no output changes,
-and for the top's what the two attempts gave.
+bar with this draw. The next table gives for each survivor why no output
+changes, and for the top's what the attempts gave.
 
 ===== ======================================= ================================================
 Level Mutant                                  Why no output changes
@@ -398,23 +427,28 @@ top   23, ``skid_valid`` stuck at 1 in        The skid fills with a stale word o
                                               running. The egress reader reads at most two
                                               cycles running, and while lane 2 writes a macro,
                                               the reader and lane 1 never both use it.
-                                              With the short stalls at most two lanes wrote at
-                                              once, and every run passed.
+                                              In the ``four_writers`` case all four lanes
+                                              wrote at once, but the macros took at most two
+                                              words in a cycle and lane 2's word was granted in
+                                              the cycle that it was offered every time. The run
+                                              passed.
 top   25, ``size_code[1]`` inverted on the    Every beat taken after the header flips bit 1 of
       hold path (``ingress_distributor.sv``   the code. At odd beat counts the code is the
       line 169)                               header's, and every last index (95, 191, 383,
                                               767) is odd, so ``final_beat``, the code's only
                                               user, never changes.
-                                              The 12 orders of sizes in the cases passed. By
-                                              the same argument, the four missing ones cannot
-                                              change ``final_beat`` either.
+                                              The ``orders`` case, with all 16 orders of two
+                                              sizes, passed as the argument predicts.
 top   28, write enable of ``u_sram3`` in the  An egress read of the macro also writes the word
       reorder buffer stuck at 1               that it reads, and the read returns the old word.
                                               The reader reads each word once, and the lane's
                                               writer rewrites the region before it is read
                                               again.
                                               Short stalls change when the reader reads a
-                                              word, not how often, so they pass.
+                                              word, not how often, so they pass. So did the
+                                              ``four_writers`` case, in which lanes 0 and 1
+                                              write the macro and all four lanes write at
+                                              once.
 top   102, lane 2's exponent not updated      The unload takes its exponent from the transform
       at the end of the despreading pass      directly, and the next load sets the exponent
       (``lane_control.sv`` line 174)          again before any pass reads it.

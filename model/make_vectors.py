@@ -494,8 +494,34 @@ def short_case():
     return case
 
 
+def orders_case():
+    """Every order of two allocation sizes, four allocations a symbol."""
+    case = Case("orders", writes=seed_writes(SEEDS))
+    rng = np.random.default_rng(1536)
+    sizes = [96 << code for code in bank_schedule.SIZE_SEQUENCE]
+    for index, M in enumerate(sizes):
+        slot = index % 4
+        G, S = bank_schedule.PILOT_PATTERNS[index % 6]
+        add_modulated(case, rng, M, slot, G, S, eos=slot == 3 or index == len(sizes) - 1,
+                      order=4 if index % 2 else 16)
+    return case
+
+
+def four_writers_case():
+    """Two symbols of four 96s, then two of four 768s."""
+
+    # A lane writes its allocation of the third symbol once the reader drains its region of
+    # the first, so with the egress held all four lanes then write together.
+    case = Case("four_writers", writes=seed_writes(SEEDS))
+    rng = np.random.default_rng(3072)
+    for M in (96, 96, 768, 768):
+        for slot in range(4):
+            add_modulated(case, rng, M, slot, 8, 4, eos=slot == 3)
+    return case
+
+
 CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed_case, growth_case, short_case,
-         slots_case, levels_case)
+         slots_case, levels_case, orders_case, four_writers_case)
 
 # Cases whose stimulus is searched with the lane model, and so with the pilot option
 SEARCHED_CASES = (growth_case, levels_case)

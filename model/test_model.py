@@ -155,6 +155,15 @@ def test_egress_framing():
     assert position == len(result.egress) == len(case.ingress)
 
 
+def test_orders_case_has_every_size_order():
+    case = make_vectors.orders_case()
+    result = model.pnc_top(case.ingress, case.writes, TABLE)
+    sizes = [allocation.header.size for allocation in result.allocations]
+    orders = set(zip(sizes, sizes[1:]))
+    print(f"orders: sizes {sizes}, {len(orders)} orders of two")
+    assert orders == {(first, second) for first in (96, 192, 384, 768) for second in (96, 192, 384, 768)}
+
+
 def test_open_symbol_holds_its_last_allocation():
     case = make_vectors.Case("open")
     make_vectors.add_modulated(case, np.random.default_rng(5), 96, 2, 4, 2, eos=False)

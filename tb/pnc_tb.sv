@@ -1401,6 +1401,21 @@ module pnc_tb;
     run_case("malformed", 0, 1'b0);
   endtask
 
+  // Split the first name off a comma-separated list
+  function automatic string take_name(inout string names);
+    string name;
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] == ",") begin
+        name = names.substr(0, i - 1);
+        names = names.substr(i + 1, names.len() - 1);
+        return name;
+      end
+    end
+    name = names;
+    names = "";
+    return name;
+  endfunction
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1426,7 +1441,10 @@ module pnc_tb;
         test_paced("single_slot");
       end
       "single_slot": test_paced("single_slot");
-      "sizes": test_case("sizes", 1'b0);
+      "sizes": begin
+        test_case("sizes", 1'b0);
+        test_case("orders", 1'b0);
+      end
       "growth": test_case("growth", 1'b0);
       "malformed": test_case("malformed", 1'b0);
       "short": test_case("short", 1'b0);
@@ -1439,9 +1457,9 @@ module pnc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // Add the short stall phase to any run
-    if (short_stall_case != "" && !failed) begin
-      test_short_stalls(short_stall_case);
+    // Add the short stall phases to any run, one per listed case
+    while (short_stall_case != "" && !failed) begin
+      test_short_stalls(take_name(short_stall_case));
     end
 
     $display("%0d register accesses, %0d clk cycles", csr_access_count, clk_edges);
