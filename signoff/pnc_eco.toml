@@ -4,7 +4,7 @@ design = "designs/pnc_eco.json"
 
 [files]
 synth = "build/pnc/synth/pnc_top.v"
-def = "build/pnc/final/pnc_top.def"
+def = "build/pnc_eco/pnc_top.def"
 gds = "build/pnc_eco/pnc_top.gds"
 
 # ECO lanes

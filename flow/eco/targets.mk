@@ -145,15 +145,20 @@ $(LANE_ECO)/abstract/lef_compare.txt: $(LANE_ECO)/$(DESIGN_NAME).lef
 PNC_ECO := $(BUILD)/pnc_eco
 
 .PHONY: pnc-eco
-pnc-eco: $(PNC_ECO)/$(PNC_DESIGN_NAME).gds $(PNC_ECO)/clock_report.txt
+pnc-eco: $(PNC_ECO)/$(PNC_DESIGN_NAME).def $(PNC_ECO)/$(PNC_DESIGN_NAME).gds $(PNC_ECO)/clock_report.txt
 
-$(PNC_ECO)/gds.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE_ECO)/final/$(DESIGN_NAME).gds FORCE
-	@python3 scripts/input_hash.py $@ $(PNC)/final/$(PNC_DESIGN_NAME).def $(LANE_ECO)/final/$(DESIGN_NAME).gds \
+# The ECO leaves the top's own layout as it is, so its DEF is the frozen top's, kept beside its GDS
+$(PNC_ECO)/$(PNC_DESIGN_NAME).def: $(PNC)/final/$(PNC_DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	cp $(PNC)/final/$(PNC_DESIGN_NAME).def $@
+
+$(PNC_ECO)/gds.sha256: $(PNC_ECO)/$(PNC_DESIGN_NAME).def $(LANE_ECO)/final/$(DESIGN_NAME).gds FORCE
+	@python3 scripts/input_hash.py $@ $(PNC_ECO)/$(PNC_DESIGN_NAME).def $(LANE_ECO)/final/$(DESIGN_NAME).gds \
 	  $(LANE_ECO)/$(DESIGN_NAME).lef flow/common/stream_gds.py --text "$(GDS_FILES)" --text "$(PNC_MACRO_GDS)"
 
 $(PNC_ECO)/$(PNC_DESIGN_NAME).gds: $(PNC_ECO)/gds.sha256
 	@echo "pnc-eco: streaming $(PNC_DESIGN_NAME) with $(LANE_ECO)/final/$(DESIGN_NAME).gds"
-	$(PYTHON_EXE) flow/common/stream_gds.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --out $@ \
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(PNC_ECO)/$(PNC_DESIGN_NAME).def --out $@ \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_ECO)/$(DESIGN_NAME).lef,--lef $(lef)) \
 	  $(foreach gds,$(GDS_FILES) $(PNC_MACRO_GDS) $(LANE_ECO)/final/$(DESIGN_NAME).gds,--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNC_ECO)/stream_gds.log
