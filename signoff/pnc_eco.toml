@@ -133,8 +133,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
 
-# Against the frozen top, whose layout the ECO leaves as it is
+# Against the frozen top's routed database before fill, whose layout the ECO leaves as it is
+# The command takes no start equal to the final layout, and fill is the only change from this one.
 [frozen]
-start = "build/pnc/final/pnc_top.def"
+start = "build/pnc/eco/pnc_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO is inside the lanes, whose outline and pins are unchanged, so the top keeps every cell, wire and pin of the frozen layout"
+reason = "the ECO is inside the lanes, whose outline and pins are unchanged, so the top keeps every cell, connection, place and pin of the frozen layout"
