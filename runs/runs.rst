@@ -198,3 +198,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - pnc-08.rst
+   * - eco-02
+     - 7ddb8cb
+     - pnc
+     - the frozen top with the ECO lane, whole sign-off (pnc_eco), SIGNOFF OPEN on mutants alone
+     - +68.6
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - eco-02.rst

@@ -39,3 +39,17 @@ pnc,setup_slack_ns,0.068614
 pnc,synth_cells,13976
 pnc,timed_endpoints,17506
 pnc,wire_length_um,319435
+pnc_eco,bench_symbol_cycles,9480
+pnc_eco,cell_area_um2,2801.62
+pnc_eco,core_area_um2,127024
+pnc_eco,die_area_um2,128610
+pnc_eco,excepted_endpoints,652
+pnc_eco,exceptions,14
+pnc_eco,hold_slack_ns,0.011769
+pnc_eco,max_delays_ns,0.941
+pnc_eco,period_ns,0.941
+pnc_eco,power_mw,459.436
+pnc_eco,setup_slack_ns,0.068614
+pnc_eco,synth_cells,13976
+pnc_eco,timed_endpoints,17506
+pnc_eco,wire_length_um,319435
