@@ -340,6 +340,25 @@ cycles must be traced again, or the resets land elsewhere and the run still
 passes. With these steps the ``resets`` run takes 332,902
 ``clk`` cycles of the watchdog's 400,000.
 
+ECO
+---
+
+The ECO design is tested with the same bench and the same twelve runs. Its
+design descriptions (``designs/lane_eco.json`` and ``designs/pnc_eco.json``)
+name the patched copy of the RTL and add ``+cases=tests/cases/eco/`` to every
+run, so each case is compared with the reference model's output under the
+weighted pilot correlation. The frozen RTL fails on those vectors and the ECO
+RTL on the frozen ones, so the bench tells the two designs apart. The project's own netlist checks run on
+the ECO lane's final netlist through the ``eco-*`` targets, into
+``build/checks_eco`` and ``build/flat_eco``.
+
+One weakness is known. No input reaches the top bits of the weighted sum: the
+ECO's cases reach a sum of 121,482 and the read guard keeps every input below
+316,432, so an adder cut to 18 bits, or a sign taken from bit 17, would pass
+every run (design review, ECO review, E2). A test of the read port alone, with
+the group registers forced to the 19-bit extremes, would catch it, and none is
+in the repository.
+
 Mutants
 -------
 
