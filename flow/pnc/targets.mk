@@ -15,7 +15,10 @@ lane-abstract: $(LANE)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(L
 
 # Take the views from the finished lane with its extracted wires, or from its clock tree until the lane is finished
 LANE_VIEW_SOURCE     ?= $(firstword $(wildcard $(LANE)/final/$(DESIGN_NAME).odb) $(LANE)/cts/$(DESIGN_NAME).odb)
-export LANE_VIEW_PARASITICS ?= $(wildcard $(basename $(LANE_VIEW_SOURCE)).spef)
+# The views' wires are looked up where each make reads this file, and exported only to the views' own rules.
+# Exported from here, a make that ran before the lane was extracted passed an empty value to every make it
+# called, and the views of a build from an empty build/ were timed on estimated wires.
+LANE_VIEW_PARASITICS ?= $(wildcard $(basename $(LANE_VIEW_SOURCE)).spef)
 LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl
 
 $(LANE)/abstract/%/inputs.sha256: $(LANE_VIEW_SOURCE) FORCE
@@ -24,6 +27,7 @@ $(LANE)/abstract/%/inputs.sha256: $(LANE_VIEW_SOURCE) FORCE
 # Slow corner, which also gives the abstract
 LANE_SLOW_VIEWS := $(LANE)/$(DESIGN_NAME).lef $(LANE)/$(DESIGN_NAME)_slow.lib $(LANE)/abstract/slow/clock_arrivals.tsv
 $(LANE_SLOW_VIEWS) &: export ABSTRACT_CORNER = slow
+$(LANE_SLOW_VIEWS) &: export LANE_VIEW_PARASITICS := $(LANE_VIEW_PARASITICS)
 $(LANE_SLOW_VIEWS) &: export ABSTRACT_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 $(LANE_SLOW_VIEWS) &: $(LANE)/abstract/slow/inputs.sha256
 	@echo "lane-abstract: slow views of $(DESIGN_NAME)"
@@ -33,6 +37,7 @@ $(LANE_SLOW_VIEWS) &: $(LANE)/abstract/slow/inputs.sha256
 
 # Typical corner
 $(LANE)/$(DESIGN_NAME)_typical.lib: export ABSTRACT_CORNER = typical
+$(LANE)/$(DESIGN_NAME)_typical.lib: export LANE_VIEW_PARASITICS := $(LANE_VIEW_PARASITICS)
 $(LANE)/$(DESIGN_NAME)_typical.lib: export ABSTRACT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 $(LANE)/$(DESIGN_NAME)_typical.lib: $(LANE)/abstract/typical/inputs.sha256
 	@echo "lane-abstract: typical view of $(DESIGN_NAME)"
@@ -42,6 +47,7 @@ $(LANE)/$(DESIGN_NAME)_typical.lib: $(LANE)/abstract/typical/inputs.sha256
 # Fast corner
 LANE_FAST_VIEWS := $(LANE)/$(DESIGN_NAME)_fast.lib $(LANE)/abstract/fast/clock_arrivals.tsv
 $(LANE_FAST_VIEWS) &: export ABSTRACT_CORNER = fast
+$(LANE_FAST_VIEWS) &: export LANE_VIEW_PARASITICS := $(LANE_VIEW_PARASITICS)
 $(LANE_FAST_VIEWS) &: export ABSTRACT_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 $(LANE_FAST_VIEWS) &: $(LANE)/abstract/fast/inputs.sha256
 	@echo "lane-abstract: fast view of $(DESIGN_NAME)"
