@@ -16,6 +16,7 @@ lane_eco,bench_symbol_cycles,9480
 lane_eco,cell_area_um2,7996.55
 lane_eco,core_area_um2,20430.5
 lane_eco,die_area_um2,21066.7
+lane_eco,eco_moved_removed_pct,0.430335
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,2
 lane_eco,hold_slack_ns,0.007771
