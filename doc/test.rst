@@ -80,17 +80,25 @@ top     ``in_ready``, ``out_valid``, ``csr_ack``, ``csr_rdata``
 Results
 ~~~~~~~
 
-The runs below read the final netlists of both levels (commit 7147c0c), on
-four threads. Earlier runs on the placed and clock-tree netlists passed in the
-same way.
+The runs below read the final netlists of both levels, on four threads: the
+frozen design's in the clean build of ``make signoff`` (signoff-02, commit
+f779c0b) and the ECO's, the ECO lane inside every lane instance, in the
+working build of commit d6bd5b6. Earlier runs on the placed and clock-tree
+netlists passed in the same way.
 
 ========================== ======================= =========================== =========
 Check                      Netlist                 Result                      Time
 ========================== ======================= =========================== =========
-lane scan shift            final                   pass, 4 chains              65 s
-top scan shift             final, with the lane's  pass, 20 chains             193 s
-lane reset                 final                   pass, ready after 534       2 s
-top reset                  final, with the lane's  pass, ready after 603       5 s
+lane scan shift            final                   pass, 4 chains              55 s
+top scan shift             final, with the lane's  pass, 20 chains             181 s
+lane reset                 final                   pass, ready after 534       3 s
+top reset                  final, with the lane's  pass, ready after 603       4 s
+ECO lane scan shift        final                   pass, 4 chains              47 s
+ECO top scan shift         final, with the ECO     pass, 20 chains             153 s
+                           lane's
+ECO lane reset             final                   pass, ready after 534       2 s
+ECO top reset              final, with the ECO     pass, ready after 603       4 s
+                           lane's
 ========================== ======================= =========================== =========
 
 ============ ======== ========= ==========================================
