@@ -65,8 +65,10 @@ outline or clock tree::
 ================================= ================ ================
 Figure                            lane-04 (frozen) lane_eco
 ================================= ================ ================
+RTL patch, lines added, removed   none             18, 10 in 3 files
 setup slack, SS                   +36.0 ps         +33.0 ps
 hold slack, FF                    +7.9 ps          +7.8 ps
+static drop, VDD and VSS          0.770%, 0.798%   0.770%, 0.798%
 synthesized cells                 48,398           49,259
 cell area                         7,911.6 um2      7,996.5 um2
 power, workload                   87.90 mW         87.91 mW

@@ -209,3 +209,25 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - eco-02.rst
+   * - signoff-02
+     - f779c0b
+     - all four
+     - make signoff from clean checkouts: lane views on estimated wires (1107b95), then lane PASS, top OPEN, lane_eco FAIL on one unrecorded figure (f779c0b)
+     - +36.0, +68.6, +33.0
+     - 0
+     - +7.9, +11.8, +7.8 (FF)
+     - 0
+     - 0
+     -
+     - signoff-02.rst
+   * - signoff-03
+     - d6bd5b6
+     - all four
+     - make signoff from a clean checkout, release 1.0: lane and lane_eco PASS, pnc and pnc_eco OPEN on mutants alone, own checks pass
+     - +36.0, +68.6, +33.0, +68.6
+     - 0
+     - +7.9, +11.8, +7.8, +11.8 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - signoff-03.rst
