@@ -14,9 +14,10 @@ Level        Last line
              rebuilt, levels, faults
 ``pnc``      SIGNOFF FAIL pnc (not signed off): 29 passed; failed: mutants;
              not applicable: frozen, antenna, rebuilt, faults
-``pnc_eco``  PNC_ECO_LINE
+``pnc_eco``  SIGNOFF FAIL pnc_eco (not signed off): 30 passed; failed:
+             mutants; not applicable: antenna, rebuilt, faults
 ============ ================================================================
 
-The lanes meet the release bars. The top does not: at a release nothing may
-be open, so its mutation check (25 of 30 against a bar of 26) fails rather
-than stays on its pending row. Every other check of the top passed.
+The lanes meet the release bars. The tops do not: at a release nothing may
+be open, so their mutation checks (25 of 30 against a bar of 26) fail rather
+than stay on their pending rows. Every other check of both tops passed.

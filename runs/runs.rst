@@ -231,3 +231,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - signoff-03.rst
+   * - release-01
+     - d6bd5b6
+     - all four
+     - signoff run --release: lane and lane_eco PASS, pnc and pnc_eco FAIL on mutants
+     - +36.0, +68.6, +33.0, +68.6
+     - 0
+     - +7.9, +11.8, +7.8, +11.8 (FF)
+     - 0
+     - 0
+     -
+     - release-01.rst
