@@ -242,3 +242,25 @@ for each run marked with a name in the last column.
      - 0
      -
      - release-01.rst
+   * - A_mut
+     - 790f02b
+     - pnc
+     - mutation check with every output checked in every cycle and directed stalls and resets: 25 of 30, 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - test notes, Mutants
+   * - C_mut
+     - d6ec7dd
+     - pnc
+     - mutation check with the orders and four_writers cases: 25 of 30, 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - test notes, Mutants
