@@ -18,6 +18,15 @@ export MAX_ROUTING_LAYER = M6
 
 include $(PLATFORM_DIR)/config.mk
 
+# Name each library once
+# The platform appends the other threshold voltages to lists that a parent make has
+# already exported with them, so every sub-make would read those libraries twice.
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+export WC_NLDM_LIB_FILES := $(call unique,$(WC_NLDM_LIB_FILES))
+export BC_NLDM_LIB_FILES := $(call unique,$(BC_NLDM_LIB_FILES))
+export TC_NLDM_LIB_FILES := $(call unique,$(TC_NLDM_LIB_FILES))
+export LIB_FILES         := $(call unique,$(LIB_FILES))
+
 # Synthesis: only flops with a scan twin (DFFHQNx1 to x3), no plain or
 # negative-edge flops without one, no latches
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
