@@ -23,6 +23,7 @@ include tools/flow.mk
 include tools/simulation.mk
 include flow/pnc/targets.mk
 include flow/eco/targets.mk
+include flow/power/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
 .DELETE_ON_ERROR:
