@@ -266,3 +266,112 @@ failed in function. The table gives the four findings.
      - The specification cites the model's figures.
      - ``python3 model/bank_schedule.py``; the ``late_early`` run.
      - fixed in the specification
+
+Clock gating review
+-------------------
+
+Release 1.1 gates the clock of every SRAM by its own enable (specification,
+"SRAM clock gating"). Before the RTL changed, the plan was reviewed by a
+reviewer who had no part in it, from the requirements, the plan, the RTL, the
+flow scripts and the release 1.0 layouts. The reviewer timed the gate and the
+SRAM clock buffers as single cells at the 25 fF of an SRAM clock pin, added
+their delays to the release 1.0 sign-off figures at SS and FF, and read every
+reader of SRAM data in the RTL. Nothing was laid out with the gates in place
+for the review. The table gives the six findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The plan put the gate in place of the SRAM's clock buffer, driving the
+       pin. An ICGx1 at 25 fF takes 179 to 187 ps at SS, where the BUFx12f
+       takes 30 to 37 ps, and its output slew of 357 ps is over its limit of
+       320 ps. The lane SRAMs would be clocked at about 619 to 630 ps, over
+       the 595 ps insertion limit, with a skew of about 161 ps, and the worst
+       SRAM input hold at FF would fall from +18.1 to about -43 ps. No gate
+       size matches the buffer (ICGx8DC is still 12 ps slower).
+     - serious
+     - The buffer stays at every SRAM clock pin and the gate is placed at
+       its input.
+     - clock report of both levels; slew and FF hold in the sign-off run of
+       each level; the clock tree stage log lists every SRAM with its gate
+       and its buffer.
+     - open
+   * - G2
+     - With gate and buffer fed from the same tap as the buffer before, the
+       gate adds 37 ps at SS and 17.5 ps at FF. The lane's SRAM lead of 43 ps
+       falls to about 4 ps and the worst lane SRAM input hold at FF to about
+       -0.3 ps before repair. In the top the SRAM rows would become the latest
+       group, and the pads would delay every other group by 25 to 30 ps.
+     - minor
+     - In the lane the gate is fed one tree level higher (a level is 41 to
+       52 ps at SS). In the top the gates are fed from ahead of the row
+       chain's last buffer, which is taken out.
+     - clock report with the SRAM arrivals against release 1.0; FF hold at the
+       SRAM inputs in the sign-off run of each level.
+     - open
+   * - G3
+     - The plan did not say that both clock tree scripts change. The 1.0 lane
+       script would take every macro clock pin off its gate and hang it on an
+       ungated buffer, which only the equivalence check of the routed netlist
+       would notice. The 1.0 top script would take the SRAM gates for reorder
+       writer gates and stop on an empty list.
+     - minor
+     - Both scripts find every SRAM through the gate on its clock pin, stop
+       when a macro has no gate, and hang the gate where the buffer was.
+     - clock tree stage of both levels; equivalence of the routed lane
+       netlist; the scan check's gate count (15 a lane, 10 in the top).
+     - open
+   * - G4
+     - With ``scan_en`` held at 1, OpenSTA passed no clock through a lone
+       ICG in the reviewer's single-cell netlist (GCLK arrival -INF). Flat
+       timing would then leave every SRAM and every register behind a gate
+       untimed in ``shift`` mode and still pass. The case was run again on the
+       lane's final netlist with the ``shift`` constraints: every gate's GCLK
+       had an arrival (83 to 95 ps) and all 8,397 register clock pins had one.
+     - minor
+     - Flat timing counts, in each mode, the register and SRAM clock pins
+       without a clock arrival, and fails on any.
+     - flat timing, both modes; seen to fail once with one gate's clock arc
+       disabled.
+     - open
+   * - G5
+     - Today's SRAM models give X in every cycle after a clock edge without
+       ``ce_in``, so a reader one cycle late gets X and fails. With the clock
+       gated they hold the last word, and a late reader, for example the
+       egress reader taking reorder data at t + 2 instead of t + 1, would read
+       the right word in nearly every case and pass every test.
+     - minor
+     - A checker bound into each SRAM wrapper in a testbench run of the
+       project's own sets the read data to X after every clock edge without
+       an access, as the ungated models did.
+     - that run on the workload; seen to fail once on a copy of the egress
+       reader that takes its data one cycle late.
+     - open
+   * - G6
+     - The plan ORed each SRAM gate's enable with the reset, as for every
+       clock gate. Every SRAM enable is a register that the reset clears, so
+       the OR only clocks an idle macro during reset and costs a cell a gate
+       and about 20 ps of the top's enable budget.
+     - minor
+     - The SRAM wrappers tie the gate's reset input low.
+     - four-state reset check of both levels; the bench's ``resets`` run.
+     - open
+
+The reviewer also found consistent the clock-pin energy (1.345 pJ on each
+edge, 2.856 mW a macro at the workload's period) and the enabled shares
+(54.8% for a bank, 51.7% for the twiddle SRAM, 2.43% for a reorder SRAM), so
+that gating saves about 11.7 mW a lane and 16.7 mW in the top. Every reader
+of SRAM data takes it exactly one edge after its access. The gate enables have
+about +555 ps (lane) and +187 ps (top) of setup at SS and +110 and +160 ps of
+hold at FF. The worst read paths from an SRAM keep +242.5 ps (lane) and
++201.2 ps (top) before the gate's delay. The ECO's patch still applies. The
+floorplan notes counted the top's SRAM rows 40 ps later than they are
+clocked, where the flow uses 30 ps. That is corrected there.

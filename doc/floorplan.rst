@@ -175,7 +175,7 @@ The sinks are then balanced in groups, each with a point where a pad buffer
 (BUFx4) can delay it: the four lanes (both branch ends together), the top's
 registers, the registers behind each gate, and each SRAM row. A lane's
 arrival counts its pin plus the lanes' mean register arrival (211.0 ps), and
-an SRAM row counts 40 ps later than it is clocked, so that the SRAMs end up
+an SRAM row counts 30 ps later than it is clocked, so that the SRAMs end up
 ahead of the registers around them for their 50 ps of input hold. Every group
 more than 20 ps ahead of the latest one gets a pad, until none is. The groups
 are timed on global routes, since estimates from the placement priced the

@@ -443,3 +443,47 @@ lane, a symbol with a single allocation in slot 3 after four 768s would reach
 lane 3 only 9,480 - 2,304 = 7,176 cycles after its last load, and
 ``in_ready`` would fall for about 114 cycles. The testbench runs that
 sequence too, with ``in_ready`` required high.
+
+Power
+-----
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM draws its Liberty clock-pin energy (1.345 pJ on each edge of its
+clock, 2.86 mW at 1.0625 GHz) whether or not it is enabled, and in the
+workload a bank is enabled in 55% of the cycles, the twiddle SRAM in 52% and a
+reorder SRAM in 2.4%. Each SRAM wrapper (``sram_256x32``, ``sram_256x64``,
+``sram_256x128``) therefore clocks its macro through a ``clock_gate`` of its
+own, enabled by the macro's ``enable`` input, so that the macro sees a rising
+edge only in a cycle in which it reads or writes.
+
+* The macro's ``ce_in`` stays connected to ``enable``. With the clock gated the
+  macro takes no edge, so its read data holds the word of the last access.
+  Every reader takes the read data exactly one edge after its access, so none
+  depends on the held word.
+* ``enable`` comes from a register beside the macro in the lane
+  (``enable_q`` of each bank and of the twiddle store) and from the reorder
+  arbitration in the top. The gate's latch takes it while the clock is low,
+  and its setup and hold are timed as clock gating checks at every corner and
+  in flat timing.
+* The gate's test enable is ``scan_en``, as for every clock gate. In
+  ``shift`` mode the gates are open, so the macros are clocked as before. In
+  capture the gate follows ``enable``, which is a scan flip-flop's output. No
+  macro holds state that a scan test needs.
+* Unlike the unit gates, an SRAM gate takes no reset. Every SRAM enable is a
+  register that the reset clears, so an open gate would only clock an idle
+  macro during the reset.
+* The SRAM's clock buffer stays beside its clock pin, because a gate cannot
+  drive the pin (an ICGx1 at the pin's 25 fF takes about 180 ps at the slow
+  corner, against 30 to 37 ps for the buffer). The gate is placed at the
+  buffer's input and adds about 37 ps at the slow corner and 17.5 ps at the
+  fast one. To keep the SRAMs' lead, the lane feeds each gate one tree level
+  higher than it fed the buffer, and the top feeds the gates of an SRAM row
+  from ahead of the row chain's last buffer, which is taken out.
+* Both clock tree scripts find each SRAM through the gate on its clock pin and
+  stop when a macro has none. The clock report must keep insertion at most
+  595 ps and skew at most 100 ps to every flip-flop and SRAM across both
+  levels.
+
+The gates add nine cells to each lane and six to the top.
