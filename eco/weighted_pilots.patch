@@ -65,7 +65,7 @@ Weighted pilot correlation: the 1-2-1 sum of each pilot group with its neighbors
  endmodule
 --- a/rtl/lane/pnc_lane.sv
 +++ b/rtl/lane/pnc_lane.sv
-@@ -455,8 +455,8 @@
+@@ -457,8 +457,8 @@
  
    // Pilots and angles
    logic [2:0]       group_read_index;

@@ -3,6 +3,7 @@
 module bank_array (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             read_set,
   input  logic [3:0]       read_enable,
   input  logic [3:0][7:0]  read_address,
@@ -62,12 +63,13 @@ module bank_array (
     end
 
     sram_256x32 u_sram (
-      .clk        (clk),
-      .enable     (enable_q),
-      .write      (write_q),
-      .address    (address_q),
-      .write_data (data_q),
-      .read_data  (bank_read_data[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (enable_q),
+      .write       (write_q),
+      .address     (address_q),
+      .write_data  (data_q),
+      .read_data   (bank_read_data[bank])
     );
   end
 

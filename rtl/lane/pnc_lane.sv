@@ -233,6 +233,7 @@ module pnc_lane #(
   bank_array u_bank_array (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .read_set       (read_set),
     .read_enable    (read_enable),
     .read_address   (read_address),
@@ -264,6 +265,7 @@ module pnc_lane #(
   twiddle_store u_twiddle_store (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .read_enable  (twiddle_read_enable),
     .read_address (twiddle_read_address),
     .read_data    (twiddle_read_data),

@@ -3,6 +3,7 @@
 module twiddle_store (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [63:0] read_data,
@@ -110,12 +111,13 @@ module twiddle_store (
   end
 
   sram_256x64 u_sram (
-    .clk        (clk),
-    .enable     (enable_q),
-    .write      (write_q),
-    .address    (address_q),
-    .write_data (data_q),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable_q),
+    .write       (write_q),
+    .address     (address_q),
+    .write_data  (data_q),
+    .read_data   (read_data)
   );
 
   // Arm the checks below after four cycles of reset

@@ -238,57 +238,63 @@ module reorder_buffer (
   // Reorder macros, east column
 
   sram_256x128 u_sram0 (
-    .clk        (clk),
-    .enable     (macro_enable[0]),
-    .write      (macro_write[0]),
-    .address    (macro_address[0]),
-    .write_data (macro_write_data[0]),
-    .read_data  (macro_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[0]),
+    .write       (macro_write[0]),
+    .address     (macro_address[0]),
+    .write_data  (macro_write_data[0]),
+    .read_data   (macro_read_data[0])
   );
 
   sram_256x128 u_sram1 (
-    .clk        (clk),
-    .enable     (macro_enable[1]),
-    .write      (macro_write[1]),
-    .address    (macro_address[1]),
-    .write_data (macro_write_data[1]),
-    .read_data  (macro_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[1]),
+    .write       (macro_write[1]),
+    .address     (macro_address[1]),
+    .write_data  (macro_write_data[1]),
+    .read_data   (macro_read_data[1])
   );
 
   sram_256x128 u_sram2 (
-    .clk        (clk),
-    .enable     (macro_enable[2]),
-    .write      (macro_write[2]),
-    .address    (macro_address[2]),
-    .write_data (macro_write_data[2]),
-    .read_data  (macro_read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[2]),
+    .write       (macro_write[2]),
+    .address     (macro_address[2]),
+    .write_data  (macro_write_data[2]),
+    .read_data   (macro_read_data[2])
   );
 
   sram_256x128 u_sram3 (
-    .clk        (clk),
-    .enable     (macro_enable[3]),
-    .write      (macro_write[3]),
-    .address    (macro_address[3]),
-    .write_data (macro_write_data[3]),
-    .read_data  (macro_read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[3]),
+    .write       (macro_write[3]),
+    .address     (macro_address[3]),
+    .write_data  (macro_write_data[3]),
+    .read_data   (macro_read_data[3])
   );
 
   sram_256x128 u_sram4 (
-    .clk        (clk),
-    .enable     (macro_enable[4]),
-    .write      (macro_write[4]),
-    .address    (macro_address[4]),
-    .write_data (macro_write_data[4]),
-    .read_data  (macro_read_data[4])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[4]),
+    .write       (macro_write[4]),
+    .address     (macro_address[4]),
+    .write_data  (macro_write_data[4]),
+    .read_data   (macro_read_data[4])
   );
 
   sram_256x128 u_sram5 (
-    .clk        (clk),
-    .enable     (macro_enable[5]),
-    .write      (macro_write[5]),
-    .address    (macro_address[5]),
-    .write_data (macro_write_data[5]),
-    .read_data  (macro_read_data[5])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable[5]),
+    .write       (macro_write[5]),
+    .address     (macro_address[5]),
+    .write_data  (macro_write_data[5]),
+    .read_data   (macro_read_data[5])
   );
 
 endmodule
