@@ -23,19 +23,24 @@ buffer_ports -inputs -buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 detailed_placement
 puts "cts: [expr {[llength [get_cells *]] - $cells_before}] input ports buffered"
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would put the macros on a tree of their own, clocked well ahead of
-# the registers. They are hung on the register tree once it stands.
+# Take the SRAM clock gates off the clock net
+# Each SRAM is clocked through a gate of its own. The tree builder would put the gates on a
+# tree of their own, clocked well ahead of the registers, so they are hung on the register
+# tree once it stands.
 set block [ord::get_db_block]
-set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend sram_pins $pin
-    $pin disconnect
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    lappend sram_gates [list $pin $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the clock net"
 
 # Build the register tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -67,15 +72,16 @@ while {[llength $nets] > 0} {
 }
 puts "cts: [llength $leaf_buffers] buffers of the ungated tree drive registers"
 
-# Hang each SRAM two levels above the nearest such buffer, through a buffer of its own
-# An SRAM clock pin loads as much as 40 register clock pins, so it gets its own strong
-# buffer beside the pin. Fed from two levels above the registers' buffers, the macro is
-# clocked about one stage ahead of the registers around it, inside the skew window. That
-# gives its inputs part of the 50 ps of hold that they need, and costs the read path nothing.
-set dbu [$block getDbUnitsPerMicron]
+# Hang each SRAM gate three levels above the nearest such buffer, with a buffer of its own behind it
+# An SRAM clock pin loads as much as 40 register clock pins, so the gate drives a strong
+# buffer beside the pin. The gate adds about 37 ps at the slow corner, a little less than a
+# level of the tree (41 to 52 ps). Fed from three levels above the registers' buffers, the
+# macro is clocked about one stage ahead of the registers around it, inside the skew window.
+# That gives its inputs part of the 50 ps of hold that they need, and costs the read path nothing.
 set sram_buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set index 0
-foreach pin $sram_pins {
+foreach entry $sram_gates {
+  lassign $entry pin gate
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   foreach buffer $leaf_buffers {
@@ -87,19 +93,28 @@ foreach pin $sram_pins {
     }
   }
   set tap_net [[$nearest findITerm A] getNet]
-  set tap_driver [$tap_net getFirstOutput]
-  if {$tap_driver ne "NULL"} {
-    set tap_net [[[$tap_driver getInst] findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set tap_driver [$tap_net getFirstOutput]
+    if {$tap_driver ne "NULL"} {
+      set tap_net [[[$tap_driver getInst] findITerm A] getNet]
+    }
   }
+  [$gate findITerm CLK] connect $tap_net
+  set gated_net [$pin getNet]
+  $pin disconnect
   set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
+  $gated_net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked from %s through %s" [[$pin getInst] getName] [$tap_net getName] [$buffer getName]]
+  puts [format "cts: %s clocked from %s through %s and %s" [[$pin getInst] getName] [$tap_net getName] \
+    [$gate getName] [$buffer getName]]
   incr index
 }
 detailed_placement

@@ -61,29 +61,45 @@ proc add_clock_chain {name input_net points} {
 }
 
 # Take every sink off the clock net
+# Each reorder SRAM is clocked through a gate of its own, found by the macro behind it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet $::env(PNC_CLOCK_PORT)]
 set lane_pins {}
 set sram_pins {}
+set sram_gates [dict create]
 set gate_pins {}
 set register_pins {}
 foreach term [$clock_net getITerms] {
   set master [[$term getInst] getMaster]
   if {[$master getName] eq "pnc_lane"} {
     lappend lane_pins $term
-  } elseif {[$master isBlock]} {
-    lappend sram_pins $term
   } elseif {[string match ICG* [$master getName]]} {
-    lappend gate_pins $term
+    set macro_pin ""
+    foreach load [[[[$term getInst] findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_pin $load
+      }
+    }
+    if {$macro_pin eq ""} {
+      lappend gate_pins $term
+    } else {
+      lappend sram_pins $macro_pin
+      dict set sram_gates $macro_pin [$term getInst]
+    }
+  } elseif {[$master isBlock]} {
+    error "cts: [[$term getInst] getName] is clocked without a clock gate"
   } else {
     lappend register_pins $term
   }
 }
-foreach term [concat $lane_pins $sram_pins $gate_pins $register_pins] {
+foreach term [concat $lane_pins $gate_pins $register_pins] {
   $term disconnect
 }
-puts "cts: [llength $lane_pins] lane, [llength $sram_pins] SRAM, [llength $gate_pins] gate and [llength $register_pins] register clock pins taken off $::env(PNC_CLOCK_PORT)"
+dict for {macro_pin gate} $sram_gates {
+  [$gate findITerm CLK] disconnect
+}
+puts "cts: [llength $lane_pins] lane, [llength $sram_pins] SRAM gate, [llength $gate_pins] gate and [llength $register_pins] register clock pins taken off $::env(PNC_CLOCK_PORT)"
 
 # Return the middle of a list of pins, in um
 proc pins_middle {terms} {
@@ -196,15 +212,33 @@ foreach row {south north} {
   }
   lassign [pins_middle $row_pins] row_x row_y
   set sram_net [add_clock_chain sram_$row $gate_net [list [list $gate_x $gate_y] [list $channel_x $gate_y] [list $channel_x $row_y]]]
+
+  # Feed the row's gates from ahead of the chain's last buffer
+  # A gate adds about as much delay as a chain buffer, so the last buffer is taken out.
+  set last_buffer [[$sram_net getFirstOutput] getInst]
+  set feed_net [[$last_buffer findITerm A] getNet]
+  if {$feed_net eq $gate_net} {
+    error "cts: the $row SRAM chain has a single buffer"
+  }
+  odb::dbInst_destroy $last_buffer
+  odb::dbNet_destroy $sram_net
+  set sram_net $feed_net
   dict set sram_ends $row [list [[$sram_net getFirstOutput] getInst] $row_pins]
 
-  # Give each SRAM a buffer of its own beside its pin
+  # Give each SRAM its gate and a buffer of its own beside its pin
   # An SRAM clock pin loads as much as 40 register clock pins, so one buffer for a whole row
   # clocks its far SRAMs tens of picoseconds late.
   set index 0
   foreach term $row_pins {
     lassign [pins_middle [list $term]] x y
-    $term connect [add_clock_chain sram_${row}_[incr index] $sram_net [list [list $x $y]]]
+    set gate [dict get $sram_gates $term]
+    set gated_net [$term getNet]
+    $gated_net setSigType CLOCK
+    [$gate findITerm CLK] connect $sram_net
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    $term disconnect
+    $term connect [add_clock_chain sram_${row}_[incr index] $gated_net [list [list $x $y]]]
   }
 }
 detailed_placement
@@ -299,6 +333,7 @@ estimate_parasitics -placement
 # Keep the trunk, the branches, the pads and the SRAM buffers as they stand
 set hand_buffers [get_cells {clkbuf_trunk_* clkbuf_west_* clkbuf_east_* clkbuf_top_* clkbuf_gates_* clkbuf_sram_* clkpad*}]
 set_dont_touch $hand_buffers
+set_dont_touch [get_cells [lmap gate [dict values $sram_gates] {$gate getName}]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $hand_buffers -filter "direction == output"]]
 puts "cts: [llength $hand_buffers] buffers placed by hand and kept"
 report_clock_skew
