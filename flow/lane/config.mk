@@ -38,6 +38,9 @@ export CORE_UTILIZATION     = 54
 # Core width over height, so that the die of four lanes and the top comes to about 1.6:1
 export CORE_ASPECT          = 1.53
 export CORE_MARGIN          = 1.08
+# Core of the frozen lane, kept while the starting utilization in it stays within half a point of 54%
+export CORE_FROZEN_SIZE      = 176.796 115.560
+export CORE_UTILIZATION_BAND = 0.5
 export MACRO_PIN_CHANNEL    = 10.368
 export MACRO_BACK_GAP       = 1.08
 export MACRO_HALO           = 1.08

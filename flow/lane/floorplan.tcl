@@ -83,9 +83,23 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area_needed [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {max($row_width, sqrt($core_area_needed * $::env(CORE_ASPECT)))}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set channel [expr {$channel + ($core_width - $row_width) / $channel_count}]
 set core_height [expr {$core_area_needed / $core_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# Keep the frozen outline while the utilization in it stays within its band of the target
+# The top and the other carriers expect the lane's outline and pins, so a small change of
+# the cell area leaves them as they are.
+lassign $::env(CORE_FROZEN_SIZE) frozen_width frozen_height
+set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_width * $frozen_height)}]
+if {abs($frozen_utilization - $::env(CORE_UTILIZATION)) <= $::env(CORE_UTILIZATION_BAND)} {
+  set core_width $frozen_width
+  set core_height $frozen_height
+  puts [format "floorplan: frozen core %.3f x %.3f um kept, utilization %.2f%% in it" $core_width $core_height $frozen_utilization]
+} else {
+  puts [format "floorplan: utilization %.2f%% in the frozen core, more than %.1f points from %.1f%%, so the core is derived anew" \
+    $frozen_utilization $::env(CORE_UTILIZATION_BAND) $::env(CORE_UTILIZATION)]
+}
+set channel [expr {$channel + ($core_width - $row_width) / $channel_count}]
 
 # Place each macro's west edge on a site
 set offsets {}
