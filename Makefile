@@ -85,7 +85,7 @@ lane-final: $(LANE)/final/$(DESIGN_NAME).gds
 LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl
 LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl
 LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
-                     flow/common/stream_gds.py
+                     flow/lane/extract.tcl flow/common/stream_gds.py
 LANE_LAYOUT_TEXT  := --text "$(PNR_VERSION)" --text "$(SLOW_LIB_FILES) $(FAST_LIB_FILES)" --text "$(CTS_ARGS)"
 
 $(LANE)/cts/inputs.sha256: $(LANE)/place/$(DESIGN_NAME).odb FORCE
@@ -95,7 +95,7 @@ $(LANE)/route/inputs.sha256: $(LANE)/cts/$(DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ROUTE_INPUTS) $(LANE_LAYOUT_TEXT)
 
 $(LANE)/final/inputs.sha256: $(LANE)/route/$(DESIGN_NAME).odb FORCE
-	@python3 scripts/input_hash.py $@ $(LANE_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)"
+	@python3 scripts/input_hash.py $@ $(LANE_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)" --text "$(PNC_VIA_RESISTANCE)"
 
 # Clock tree with the SRAMs on it, then timing repair at both corners
 $(LANE)/cts/$(DESIGN_NAME).odb: $(LANE)/cts/inputs.sha256
@@ -221,6 +221,7 @@ signoff:
 	$(call signoff_step,pnc-scan-check,$(MAKE) --no-print-directory pnc-scan-check $(SIGNOFF_FINAL))
 	$(call signoff_step,lane-reset-check,$(MAKE) --no-print-directory lane-reset-check $(SIGNOFF_FINAL))
 	$(call signoff_step,pnc-reset-check,$(MAKE) --no-print-directory pnc-reset-check $(SIGNOFF_FINAL))
+	$(call signoff_step,sram-read-check,$(MAKE) --no-print-directory sram-read-check)
 	$(call signoff_step,lane-check,$(MAKE) --no-print-directory lane-check)
 	$(call signoff_step,targets-check,$(MAKE) --no-print-directory targets-check)
 	$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco lane-eco-abstract)

@@ -78,10 +78,10 @@ $(LANE_ECO)/eco/$(DESIGN_NAME).odb: $(LANE_ECO)/eco/inputs.sha256
 
 # Detailed route, final database, DEF, netlists and parasitics, then the GDS as the frozen lane's
 LANE_ECO_FINAL_INPUTS := $(LANE_ECO)/eco/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl \
-                         flow/lane/reports.tcl flow/lane_eco/final.tcl flow/common/stream_gds.py
+                         flow/lane/reports.tcl flow/lane_eco/final.tcl flow/lane/extract.tcl flow/common/stream_gds.py
 
 $(LANE_ECO)/final/inputs.sha256: $(LANE_ECO)/eco/$(DESIGN_NAME).odb FORCE
-	@python3 scripts/input_hash.py $@ $(LANE_ECO_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)"
+	@python3 scripts/input_hash.py $@ $(LANE_ECO_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)" --text "$(PNC_VIA_RESISTANCE)"
 
 $(LANE_ECO)/final/$(DESIGN_NAME).gds: $(LANE_ECO)/final/inputs.sha256
 	@echo "lane-eco: routing and final layout of the ECO"

@@ -42,8 +42,13 @@ write_verilog -include_pwr_gnd $::env(RESULTS_DIR)/$::env(DESIGN_NAME).power.v
 puts "eco: database, DEF and netlists written"
 
 # Time the ECO lane on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+# OpenROAD extracts, because its resistor network is the one that the sign-off timer reads. The
+# layout tool's own extraction put 9.8% more capacitance on the lane's nets, which cost the ECO's
+# weighted sum 16 ps in flat timing against the lane's own sign-off.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+exec openroad -exit -no_splash -threads $::env(NUM_CORES) flow/lane/extract.tcl >& $::env(RESULTS_DIR)/extract.log
+puts "eco: extracted in OpenROAD, log in $::env(RESULTS_DIR)/extract.log"
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 }
