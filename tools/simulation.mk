@@ -9,3 +9,6 @@ FOUR_STATE_SIMULATE = $(SIMULATOR) sim -nospecify --threads $(NUM_CORES) --top r
 
 # Workload run with the SRAM enable monitors bound in, four states, the bench as the top
 POWER_SIMULATE = $(SIMULATOR) sim --timescale 1ns/1ps --top pnc_tb --seed 1
+
+# Bench runs with the SRAM late read checker bound in, four states, the bench as the top
+SRAM_READ_SIMULATE = $(SIMULATOR) sim --timescale 1ns/1ps --top pnc_tb --seed 1
