@@ -33,3 +33,13 @@ pnc-power-breakdown: $(POWER)/monitor.log
 	  --limits signoff/pnc.limits.toml --clock clk --clock reg_clk \
 	  --block-report $(DESIGN_NAME)=$(BUILD)/signoff/lane/report.json \
 	  --monitor-scope pnc_tb.dut.u_reorder.u_sram_monitor
+
+# SRAM late read check
+SRAM_READ ?= $(BUILD)/checks/sram_read
+
+.PHONY: sram-read-check
+
+# Run the bench with every SRAM's held word scrambled after an edge without an access
+# A reader that takes read data later than one edge after its access then fails the bench.
+sram-read-check:
+	SRAM_READ_SIMULATE="$(SRAM_READ_SIMULATE)" tests/checkers/run_sram_read.sh $(abspath $(SRAM_READ))
