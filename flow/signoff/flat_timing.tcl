@@ -132,9 +132,23 @@ proc report_through {file_name heading mode side pins {later {}}} {
   report_checks {*}$through -path_delay $side -scenes $mode -format full_clock_expanded -digits 1 >> $file_name
 }
 
-# Report each mode: the worst paths, then the paths that cross a lane's edge
+# Find every register and SRAM clock pin of both levels
+set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"]
+lappend clock_pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] -filter "name == clk"]
+
+# Report each mode: the clock pins without a clock, the worst paths, then the paths that cross a lane's edge
 foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
   set_mode $mode
+  set unclocked 0
+  foreach pin $clock_pins {
+    if {[llength [get_property $pin clocks]] == 0} {
+      incr unclocked
+    }
+  }
+  puts "flat: $mode: $unclocked of [llength $clock_pins] register and SRAM clock pins without a clock"
+  if {$unclocked} {
+    lappend failures "$mode: $unclocked register and SRAM clock pins without a clock"
+  }
   set paths [find_timing_paths -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     lappend failures "$mode: no path is timed"
