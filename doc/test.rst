@@ -31,6 +31,19 @@ netlist. A chain that starts at another port, loops or meets any other cell
 fails, and so does a scan flip-flop on no chain or on two. The trace gives each
 chain's length and its inversions, one for every flip-flop and inverter on it.
 
+The script then checks the test enable of every clock gate (every ``ICG``
+cell). Its ``SE`` pin must be driven from the ``scan_en`` port through buffers
+(``BUF`` and ``HB`` cells) or an even number of inverters. At the top, the top's
+own clock gates are checked in this way, and so is the ``scan_en`` pin of every
+lane instance, so that with the lane netlist's own check every lane's gates are
+held on the top's ``scan_en``. The report gives the count of gates at each level
+and names every gate that fails, with the net on its ``SE`` and what drives that
+net. The check fails on such a gate, on an ``SE`` that is unconnected or tied (a
+tie cell or a constant), and on a level in which no clock gate or no lane
+instance is found. A failure stops the script before the simulation. The final
+netlists of both levels hold 6 clock gates in the lane and 4 at the top, and
+every ``SE`` passes.
+
 The netlist is then simulated in Verilator with ``scan_en`` at 1 and both clocks
 at 100 MHz, in phase. A pseudo-random pattern is shifted in for the longest
 chain's length plus 256 cycles. Once a chain's length has passed, every bit at
@@ -118,8 +131,9 @@ three ``clk`` cycles of the start of the reset, ``in_ready`` rises 534 ``clk`` c
 after the release in the lane and 603 at the top, and ``STATUS`` then reads
 0x00000001.
 
-Each check was seen to fail on a copy of the placed lane netlist with one
-connection changed:
+Each check was seen to fail on a copy of a lane netlist with one connection
+changed, the placed netlist for the first three rows and the final one for the
+clock gate rows:
 
 ================================================ ==================================================
 Change                                           Report
@@ -130,7 +144,44 @@ SE of one flip-flop on chain 3 tied to 0         chain 3 fails, 118 wrong and 10
                                                  bits, no delay fits
 reset input of the ``out_valid`` flag's          ``out_valid`` unknown at the end of the reset and
 next-state gate tied inactive                    at every cycle after it
+SE of the radix-3 core's clock gate moved to a   "lane: 1 of 6 clock gates with SE off scan_en",
+tie-low net                                      the gate named with its net ``scan_fault_low``,
+                                                 tied by ``TIELOx1_ASAP7_75t_R``
+SE of CORDIC 1's clock gate moved to that        the same line, the gate named with
+gate's own enable net                            ``u_cordic1.u_clock_gate._06_``, driven by an
+                                                 ``OAI21x1_ASAP7_75t_R``
+SE of the ICI canceller's clock gate left        the same line, the gate named with "SE
+unconnected                                      unconnected"
 ================================================ ==================================================
+
+The clock gate rows stop before the simulation and take about 4 s.
+``tests/faults/scan_enable_off.py`` writes the first two copies, and the third
+was edited by hand. On a copy of the top's final netlist with the ``SE`` of
+``u_reorder.u_writer1``'s clock gate and the ``scan_en`` pin of ``u_lane2`` both
+moved to a tie-low net, the check reported "top: 1 of 4 clock gates with SE off
+scan_en" and "top: 1 of 4 lane instances with scan_en off scan_en". No bad input
+with an odd number of inverters on ``SE`` has been tried. Only ``ICG`` cells are
+found as clock gates, so a gate built from a latch and other cells would not be
+checked. The clock
+report (Top floorplan, Clock tree) was seen to fail in the same way on a copy of
+the top's slow arrivals in which ``tests/faults/late_sram_clock.py`` moved the
+first reorder SRAM's clock pin (``u_reorder.u_sram0.u_macro/clk``) from 459.4 to
+615 ps. It printed "clock report: FAIL, slow: insertion 615.0 ps over 595 ps;
+slow: skew 153.2 ps over 100 ps" and exited with 1.
+
+The sign-off command plants these two faults on every whole run, from the
+``[[fault]]`` entries ``scan_enable_off`` in ``signoff/lane.toml`` and
+``late_sram_clock`` in ``signoff/pnc.toml``. Each script damages its file in
+place in the command's copy of the build, and refuses to overwrite a file
+outside the working folder, so that a build folder that is a link is never
+damaged. The lane entry then runs ``make lane-scan-check`` on the damaged
+netlist and the top entry runs the clock report on the damaged arrivals, and
+each must print its failure line. Before that, the command runs the same
+check on a clean copy, which must pass. You can run the entries alone with
+``signoff run signoff/lane.toml --only faults`` and the same for
+``signoff/pnc.toml``. On the working build of commit c97ed40 both passed, the
+lane entry in 70 s, most of it the clean copy's scan shift, and the top entry
+in 3 s.
 
 Testbench
 ---------
@@ -347,6 +398,76 @@ counter is compared with the model. When the lane's timing changes, these
 cycles must be traced again, or the resets land elsewhere and the run still
 passes. With these steps the ``resets`` run takes 332,902
 ``clk`` cycles of the watchdog's 400,000.
+
+Late SRAM reads
+~~~~~~~~~~~~~~~
+
+Every SRAM macro is clocked through the clock gate in its wrapper, so it holds
+its last read word until its next access. A reader that takes read data one
+cycle late would then read the right word in most cycles and still pass the
+bench. Every reader must take read data exactly one ``clk`` edge after its
+access. You check this with::
+
+    make sram-read-check
+
+It runs every line of the bench's list in ``designs/lane.json`` in the
+four-state simulator, with ``tests/checkers/sram_read_checker.sv`` bound into
+the three SRAM wrappers. After each rising ``clk`` edge at which a wrapper's
+``enable`` is low, the checker replaces the macro's read data at the falling
+edge with the held word XOR a nonzero pseudo-random word, drawn anew in every
+cycle. The macro's own word comes back at the next edge with ``enable`` high.
+A known word is used instead of X, because some units load read data into
+pipeline registers in idle cycles and compare it later, and X would trip the
+lane's assertions on pessimism alone. A run passes when the simulator exits
+with 0, the bench prints ``BENCH PASS`` and all 42 checkers report scrambled
+words. Note that the simulator also exits with 0 after ``BENCH FAIL``, so the
+bench's verdict line is required as well. Logs go to ``build/checks/sram_read/``.
+
+On the working tree of commit 8c79858, with the clock gates in the SRAM
+wrappers, all twelve runs passed in 60 s, one after another:
+
+========================================================= ====== =======
+Run                                                       Result Time
+========================================================= ====== =======
+``+test=workload``                                        pass   2.3 s
+``+test=late_early``                                      pass   2.9 s
+``+test=sizes``                                           pass   2.9 s
+``+test=growth``                                          pass   1.6 s
+``+test=malformed``                                       pass   1.6 s
+``+test=backpressure +seed=1 +short_stalls=slots,...``    pass   5.3 s
+``+test=backpressure +case=growth +seed=2``               pass   2.3 s
+``+test=backpressure +case=workload +seed=3 +stalls=30``  pass   18.8 s
+``+test=backpressure +case=slots +seed=4 +stalls=10``     pass   4.3 s
+``+test=registers``                                       pass   1.1 s
+``+test=resets``                                          pass   12.6 s
+``+test=levels``                                          pass   1.4 s
+========================================================= ====== =======
+
+The check was seen to fail on two temporary copies of the RTL in which the
+egress reader captures its word two edges after the read instead of one. In
+the second copy the reader also leaves a cycle free after every read, so that
+no read of its own replaces the word that it is waiting for.
+
+=========================== ================================ ===============================
+Copy                        Without the checker              With the checker
+=========================== ================================ ===============================
+capture one edge late       12 of 12 runs fail, the          12 of 12 runs fail, with the
+                            ``workload`` run first at        same first report
+                            egress beat 0
+capture one edge late, a    8 of 12 runs fail. ``growth``,   12 of 12 runs fail, every one
+free cycle after each read  ``levels``, ``registers`` and    first at egress beat 0
+                            ``backpressure +case=growth``
+                            pass.
+=========================== ================================ ===============================
+
+The first copy fails without the checker because the reader issues the first
+two reads of each region in consecutive cycles. The second copy fails without
+the checker only where a lane writes the same macro between the read and the
+capture, which also replaces the held word, and the four runs that pass show
+the gap that the check closes. With the checker, its ``workload`` run reported
+"case workload egress beat 0: got 0x03996986dc7c9923, expected
+0x03996986bd103e20". The check runs on the RTL only, in the four-state
+simulator, and not in Verilator, which the sign-off bench uses.
 
 ECO
 ---

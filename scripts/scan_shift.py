@@ -28,6 +28,9 @@ VT_SUFFIX = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 SCAN_CELL = re.compile(r"^SDFH")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^INV")
+CLOCK_GATE_CELL = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE")
+CONSTANT = re.compile(r"^\d*'[bdho][0-9a-fxz_]+$", re.I)
 
 
 class ChainError(Exception):
@@ -284,6 +287,82 @@ def trace_chain(netlist, chain, lane_chains):
             "segments": list(reversed(segments))}
 
 
+def trace_scan_enable(netlist, net):
+    """Follow a net back to the scan_en port through buffers, and give the reason where it does not get there."""
+    inversions = 0
+    seen = set()
+    while True:
+        if CONSTANT.match(net):
+            return f"tied to {net}"
+        if net in seen:
+            return f"loops at net {net}"
+        seen.add(net)
+        if netlist.ports.get(net) == "input":
+            if net != "scan_en":
+                return f"driven from port {net}"
+            if inversions % 2:
+                return f"inverted from scan_en by {inversions} inverters"
+            return None
+        if net not in netlist.drivers:
+            return f"net {net} has no driver"
+        name, pin = netlist.drivers[net]
+        if name == "assign":
+            net = netlist.assigned[net]
+            continue
+        cell, connections = netlist.instances[name]
+        if TIE_CELL.match(cell):
+            return f"tied by {cell} {name}"
+        if BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
+            inversions += 1 if INVERTER_CELL.match(cell) else 0
+            if "A" not in connections:
+                return f"{cell} {name} has no input"
+            net = connections["A"]
+            continue
+        return f"driven by {cell} {name} pin {pin}"
+
+
+def check_clock_gates(netlist, label):
+    """Every clock gate's SE comes from scan_en through buffers or an even number of inverters."""
+    gates = sorted(name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE_CELL.match(cell))
+    if not gates:
+        print(f"scan shift: {label}: no clock gate in {netlist.path}")
+        return [f"{label}: no clock gate found, so no test enable could be checked"]
+    failures = []
+    for name in gates:
+        cell, connections = netlist.instances[name]
+        net = connections.get("SE")
+        reason = trace_scan_enable(netlist, net) if net else "SE unconnected"
+        if reason:
+            failures.append(f"  clock gate {name} ({cell})  OFF  SE on net {net or 'none'}, {reason}")
+    print(f"scan shift: {label}: {len(gates)} clock gates, {len(gates) - len(failures)} with SE on scan_en through buffers")
+    for line in failures:
+        print(line)
+    if failures:
+        return [f"{label}: {len(failures)} of {len(gates)} clock gates with SE off scan_en"]
+    return []
+
+
+def check_lane_scan_enables(top, lane_gate_count):
+    """Every lane instance takes its scan_en from the top's scan_en through buffers."""
+    lanes = sorted(name for name, (cell, _) in top.instances.items() if cell == "pnc_lane")
+    if not lanes:
+        print(f"scan shift: top: no lane instance in {top.path}")
+        return ["top: no lane instance found, so no lane's scan_en could be checked"]
+    failures = []
+    for name in lanes:
+        net = top.instances[name][1].get("scan_en")
+        reason = trace_scan_enable(top, net) if net else "scan_en unconnected"
+        if reason:
+            failures.append(f"  lane {name}  OFF  scan_en on net {net or 'none'}, {reason}")
+    print(f"scan shift: top: {len(lanes)} lane instances of {lane_gate_count} clock gates each, "
+          f"{len(lanes) - len(failures)} with scan_en from scan_en through buffers")
+    for line in failures:
+        print(line)
+    if failures:
+        return [f"top: {len(failures)} of {len(lanes)} lane instances with scan_en off scan_en"]
+    return []
+
+
 def trace_all(netlist, chain_count, lane_chains=None):
     results = {}
     for chain in range(chain_count):
@@ -432,6 +511,14 @@ def main():
         report_trace("top", top, chains)
         faults += [f"top chain {chain}: {result['error']}" for chain, result in chains.items() if "error" in result]
         faults += check_coverage(top, chains, "top")
+
+    # Check the test enable of every clock gate
+    faults += check_clock_gates(lane, "lane")
+    if top:
+        lane_gates = sum(1 for cell, _ in lane.instances.values() if CLOCK_GATE_CELL.match(cell))
+        faults += check_clock_gates(top, "top")
+        faults += check_lane_scan_enables(top, lane_gates)
+
     chain_count = len(chains)
     expected_chains = 20 if top else 4
     if chain_count != expected_chains:

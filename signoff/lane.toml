@@ -50,3 +50,16 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 what = "unread_input"
 names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[53]", "in_data[54]", "in_data[63]"]
 reason = "the top frames every allocation by count and sends a lane only the allocations it takes, so the lane reads neither FIRST, LAST, EOS, SLOT nor the reserved header bit (interface description, Lane ports)"
+
+# Workload power at least 8% below release 1.0's 87.9 mW
+[[goal]]
+figure = "power_mw"
+max = 80.8
+
+# Clock gate test enable taken off scan_en, in the build's own copy of the netlist
+[[fault]]
+name = "scan_enable_off"
+build = "python3 tests/faults/scan_enable_off.py build/lane/final/pnc_lane.v build/lane/final/pnc_lane.v"
+command = "make lane-scan-check LANE_TEST_NETLIST=build/lane/final/pnc_lane.v NETLIST_CHECKS=build/faults"
+says = "clock gates with SE off scan_en"
+needs = ["build/lane/final/pnc_lane.v"]

@@ -62,3 +62,8 @@ reason = "the ECO changes logic inside the lane and adds no register, so its por
 figure = "eco_moved_removed_pct"
 value = "100.0 * (cells_moved + cells_removed) / 52982"
 max = 3.0
+
+# Workload power at least 8% below release 1.0's 87.9 mW
+[[goal]]
+figure = "power_mw"
+max = 80.8

@@ -132,3 +132,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
+
+# Workload power at least 8% below release 1.0's 459.4 mW
+[[goal]]
+figure = "power_mw"
+max = 422.6
+
+# SRAM clock pin beyond the insertion cap, in the build's own copy of the arrivals
+[[fault]]
+name = "late_sram_clock"
+build = "python3 tests/faults/late_sram_clock.py build/pnc/final/clock_arrivals_slow.tsv build/pnc/final/clock_arrivals_slow.tsv"
+command = "python3 scripts/clock_report.py --max-insertion 595 --max-skew 100 --corner slow build/pnc/final/clock_arrivals_slow.tsv build/lane/abstract/slow/clock_arrivals.tsv --corner fast build/pnc/final/clock_arrivals_fast.tsv build/lane/abstract/fast/clock_arrivals.tsv"
+says = "clock report: FAIL, slow: insertion 615.0 ps over 595 ps"

@@ -139,3 +139,8 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 start = "build/pnc/eco/pnc_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO is inside the lanes, whose outline and pins are unchanged, so the top keeps every cell, connection, place and pin of the frozen layout"
+
+# Workload power at least 8% below release 1.0's 459.4 mW
+[[goal]]
+figure = "power_mw"
+max = 422.6
