@@ -15,6 +15,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(PNC_ECO_PARASITICS)
 }
 
+# Time the scan enable's nets too
+# The constraints hold scan_en constant, which leaves the slews of its buffer tree untimed here,
+# while the sign-off timer times them: the tree's branch to a reorder clock gate reached 345 ps.
+unset_case_analysis [get_ports scan_en]
+
 # Find the nets with a pin above the slew guard
 # The routed top's wires come from the same extraction as the sign-off timer's, so the guard only keeps a
 # small margin below the limit. The guard stays in this session and is not written out.
@@ -31,6 +36,7 @@ foreach line [split $report "\n"] {
   }
 }
 puts "eco: [llength $nets] nets above the guard of $::env(PNC_ECO_SLEW_GUARD) ps"
+set_case_analysis 0 [get_ports scan_en]
 
 # Buffer each such net halfway from its driver to its farthest load
 global_route -start_incremental
