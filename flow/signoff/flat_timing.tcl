@@ -7,6 +7,12 @@ set results $::env(RESULTS_DIR)
 set failures {}
 puts "flat: $check at the $corner corner"
 
+# Read the timer's own settings
+# They must make the timer read each cell's tables as the sign-off command's timer does.
+if {[info exists ::env(FLAT_TIMING_SETUP)]} {
+  source $::env(FLAT_TIMING_SETUP)
+}
+
 # Read the corner's libraries, SRAM views included
 foreach lib_file $::env(FLAT_LIB_FILES) {
   read_liberty $lib_file
@@ -67,11 +73,12 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    set pin [get_ports $name]
+    set net [get_nets -quiet $name]
   } elseif {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
   }
