@@ -29,6 +29,7 @@ export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 # Flat timing of both levels from their netlists and parasitics, in the layout tool, which
 # takes half a minute where OpenSTA alone takes several
 FLAT_TIMING = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES)
+export FLAT_TIMING_SETUP := tools/flat_timing_setup.tcl
 
 # Layout script $(1) into folder $(2), from the previous stage's result $(3)
 define run_layout
