@@ -659,7 +659,8 @@ def breakdown(args):
                "other_internal_mw": entry["internal"] * 1e3 - clock_mw, "table_other_pins_mw": table_other_mw,
                "switching_mw": entry["switching"] * 1e3, "leakage_mw": entry["leakage"] * 1e3,
                "liberty_mw": entry["total"] * 1e3, "fixed_mw": macro_mw[cell], "enabled_duty": enabled,
-               "we_duty": write_duty, "clock_energy_pj": energy[clock_pin]["energy_pj"]}
+               "we_duty": write_duty, "clock_energy_pj": energy[clock_pin]["energy_pj"],
+               "clock_rate": rates[clock_pin]}
         sram_rows.append(row)
     if monitor is not None:
         attach_monitor(args.level, sram_rows, monitor)
@@ -821,7 +822,14 @@ def breakdown(args):
     check["pass"] = not failures
 
     # Estimate the savings
-    sram_saving = sum(row["clock_pin_mw"] * (1.0 - row["enabled_duty"]) for row in sram_rows)
+    # A gated SRAM's clock pin already toggles less often than a free register's, so only its
+    # edges beyond the enabled cycles count.
+    free_rate = max((detail["clock_rate"] for detail in details.values()), default=0.0)
+    sram_saving = 0.0
+    for row in sram_rows:
+        edge_share = row["clock_rate"] / free_rate if free_rate > 0.0 else 1.0
+        if edge_share > 0.0:
+            sram_saving += row["clock_pin_mw"] * max(0.0, 1.0 - row["enabled_duty"] / edge_share)
     savings = {"sram_clock_gating_mw": sram_saving,
                "sram_gate_cost_mw": gate_mw * len(sram_rows) if gate_mw is not None else None,
                "register_clock_gating_mw": gross_saving, "register_clock_gating_bounded_mw": bounded_saving,
