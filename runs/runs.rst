@@ -242,6 +242,72 @@ for each run marked with a name in the last column.
      - 0
      -
      - release-01.rst
+   * - power-01
+     - 4a31794
+     - both
+     - workload power breakdown of release 1.0 (signoff-03's layouts): lane 87.90 mW, top 459.39 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-01.rst
+   * - lane-05
+     - bb8b4f6
+     - lane
+     - SRAM clocks gated, frozen outline kept, whole sign-off with --record: SIGNOFF PASS
+     - +28.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - lane-05.rst
+   * - pnc-09
+     - bb8b4f6
+     - pnc
+     - top with SRAM clocks gated and the lanes of lane-05, slew ECO timing scan_en, sign-off figures with --record
+     - +81.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-09.rst
+   * - flat-01
+     - 00c1954
+     - pnc
+     - flat timing of lane-05 and pnc-09: -7.0 ps with joint input timing, +28.2 ps with inputs timed one at a time
+     - +28.2
+     - 0
+     - +5.4 (FF)
+     -
+     -
+     -
+     - flat-01.rst
+   * - eco-03
+     - dc65047
+     - lane, pnc
+     - ECO on the release 1.1 lane, 0.441% moved and removed, lane_eco whole sign-off with --record, pnc_eco figures
+     - +28.2, +81.5
+     - 0
+     - +9.0, +9.1 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - eco-03.rst
+   * - power-02
+     - abda5b6
+     - both
+     - workload power breakdown of release 1.1: lane 75.95 mW, top 394.67 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-02.rst
    * - A_mut
      - 790f02b
      - pnc
