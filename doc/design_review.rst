@@ -303,7 +303,7 @@ for the review. The table gives the six findings.
      - clock report of both levels; slew and FF hold in the sign-off run of
        each level; the clock tree stage log lists every SRAM with its gate
        and its buffer.
-     - open
+     - closed: insertion 559.3 ps and skew 78.0 ps (pnc-09); slew and FF hold pass at both levels (lane-05, signoff-04)
    * - G2
      - With gate and buffer fed from the same tap as the buffer before, the
        gate adds 37 ps at SS and 17.5 ps at FF. The lane's SRAM lead of 43 ps
@@ -316,7 +316,7 @@ for the review. The table gives the six findings.
        chain's last buffer, which is taken out.
      - clock report with the SRAM arrivals against release 1.0; FF hold at the
        SRAM inputs in the sign-off run of each level.
-     - open
+     - closed: lane SRAMs 30.4 to 43.6 ps ahead of the register mean (lane-05), top SRAMs 40.2 ps ahead (pnc-09); FF hold +9.0 and +9.1 ps
    * - G3
      - The plan did not say that both clock tree scripts change. The 1.0 lane
        script would take every macro clock pin off its gate and hang it on an
@@ -328,7 +328,7 @@ for the review. The table gives the six findings.
        when a macro has no gate, and hang the gate where the buffer was.
      - clock tree stage of both levels; equivalence of the routed lane
        netlist; the scan check's gate count (15 a lane, 10 in the top).
-     - open
+     - closed: 9 and 6 SRAMs hung with gate and buffer in the tree logs; equivalence passes (lane-05); 15 and 10 gates in the scan check (signoff-04)
    * - G4
      - With ``scan_en`` held at 1, OpenSTA passed no clock through a lone
        ICG in the reviewer's single-cell netlist (GCLK arrival -INF). Flat
@@ -341,7 +341,7 @@ for the review. The table gives the six findings.
        without a clock arrival, and fails on any.
      - flat timing, both modes; seen to fail once with one gate's clock arc
        disabled.
-     - open
+     - closed: 0 of 37,336 clock pins without a clock in both modes; 1,315 reported with one gate's arc disabled (flat-01, test notes)
    * - G5
      - Today's SRAM models give X in every cycle after a clock edge without
        ``ce_in``, so a reader one cycle late gets X and fails. With the clock
@@ -354,7 +354,7 @@ for the review. The table gives the six findings.
        an access, as the ungated models did.
      - that run on the workload; seen to fail once on a copy of the egress
        reader that takes its data one cycle late.
-     - open
+     - closed: 12 of 12 runs pass; fails on both late reader copies (test notes)
    * - G6
      - The plan ORed each SRAM gate's enable with the reset, as for every
        clock gate. Every SRAM enable is a register that the reset clears, so
@@ -363,7 +363,7 @@ for the review. The table gives the six findings.
      - minor
      - The SRAM wrappers tie the gate's reset input low.
      - four-state reset check of both levels; the bench's ``resets`` run.
-     - open
+     - closed: reset check of both levels and the bench's resets run pass (signoff-04)
 
 The reviewer also found consistent the clock-pin energy (1.345 pJ on each
 edge, 2.856 mW a macro at the workload's period) and the enabled shares

@@ -156,14 +156,18 @@ trunk              ``clk`` pin, up the west column at x = 7 um,  352.1 um  5
 west, east         split to the middle of each side's two lane   94.5 um   2 each
                    clock pins (x = 102.59 and 291.56)
 top                split, root of the top's register tree        0         1
-gates              split to the four reorder clock gates         219.5 um  4
-                   (398.45, 140.94)
-SRAM rows          gates, along the pin channel beside the       118.0 and 3 each, and
-                   lanes, to each row of reorder SRAMs           154.2 um  one at each
-                                                                           SRAM pin
+gates              split to the four reorder clock gates         219.0 um  4
+                   (401.73, 144.66)
+SRAM rows          gates, along the pin channel beside the       124.4 and 2 each
+                   lanes, to each row of reorder SRAMs           153.3 um
 ================== ============================================= ========= ==========
 
-Chain buffers are BUFx16f (LVT), one every 100 um at most. The tree builder
+Chain buffers are BUFx16f (LVT), one every 100 um at most. Each reorder SRAM
+is clocked through its own clock gate and a buffer beside its clock pin
+(specification, "SRAM clock gating"). The script finds the SRAMs through the
+gates on their clock pins, places each gate at its SRAM's pin and feeds the
+three gates of a row from the net ahead of the row chain's last buffer, which
+it takes out, since a gate adds about as much delay as a chain buffer. The tree builder
 then builds one tree behind the top's tap (2,481 registers), one behind each
 clock gate (274 registers each) and one for ``reg_clk`` (95 registers). The
 gated trees are built as short as possible, because a gate is clocked from
@@ -191,32 +195,31 @@ the latest sink is over 595 ps or the spread over 100 ps, at either corner.
 ``clock_report.txt``. Fed an arrival file in which one reorder register was
 made 80 ps late, it reported a skew of 116.4 ps and exited with 1.
 
-Figures from run pnc-03 (the final top, extracted wires, the lane's final
-views), late arrivals of the rising edge from the ``clk`` pin, in ps:
+Figures from run pnc-09 (the final top of release 1.1, extracted wires, the
+lane's final views), late arrivals of the rising edge from the ``clk`` pin, in
+ps:
 
 ========================== ============== ============== ============== ==============
 Sinks                      Earliest, SS   Latest, SS     Earliest, FF   Latest, FF
 ========================== ============== ============== ============== ==============
-lane clock pins            286.5          288.2          188.5          189.3
-lane registers             483.4          516.1          308.0          335.1
-lane SRAMs                 450.7          458.1          293.8          300.5
-top registers (3,577)      484.7          503.2          307.7          321.4
-top SRAMs (6)              439.1          450.6          288.4          298.4
-all sinks (37,207)         439.1          517.8          288.4          335.8
+lane clock pins            321.0          327.6          210.9          216.3
+lane registers             510.0          559.3          322.9          354.2
+lane SRAMs                 481.3          501.2          305.9          319.8
+top registers (3,611)      524.2          547.0          334.2          352.9
+top SRAMs (6)              488.6          501.3          319.9          330.6
+all sinks (37,241)         481.3          559.3          305.9          354.2
 ========================== ============== ============== ============== ==============
 
-Insertion is therefore 517.8 ps against the specification's 595 ps, and the
-spread 78.7 ps against 100 ps (47.4 ps at the fast corner). The top's SRAMs
-are clocked 49 ps ahead of the mean of the top's registers at the slow corner.
-The sign-off command's clock checks on the same layout
-(``--only slack,electrical,clocks``) passed, with a mean latency of 477 ps and
-a skew of 17.3 ps over the top's own registers, which are all that it counts.
-The ``reg_clk`` tree latency is 180 to 184 ps. Of its 95 registers, about 40
+Insertion is therefore 559.3 ps against the specification's 595 ps, and the
+spread 78.0 ps against 100 ps (48.4 ps at the fast corner). The top's SRAMs
+are clocked 40.2 ps ahead of the mean of the top's registers at the slow
+corner. The sign-off command's clock checks on the same layout (``--only
+clocks``) passed, with a mean latency of 500.8 ps and a skew of 24.5 ps over
+the top's own registers, which are all that it counts.
+The ``reg_clk`` tree's mean latency is 173.2 ps at SS. Of its 95 registers, about 40
 stand in the south strip; the rest were placed near the register file in the
 central channel, so the tree reaches up there.
 
-Placement
----------
 Placement
 ---------
 

@@ -88,14 +88,14 @@ Port timing
 
 The ingress and egress ports are timed against ``clk`` with 376 ps of input
 delay and 470 ps of output delay, counted from the mean clock arrival at the
-design's registers at each corner. That arrival is 454 ps after the ``clk``
-pin at SS and 294 ps at FF (the sign-off command's figures, run pnc-08). You must
+design's registers at each corner. That arrival is 501 ps after the ``clk``
+pin at SS and 321 ps at FF (the sign-off command's figures, run pnc-09). You must
 clock the equalizer's output registers and the demapper's input registers at
 the same arrival, within the 100 ps skew of the clock plan, as the
 neighbouring carriers are clocked. Registers clocked at the pin's own time do
 not work. An output must then be stable 443 ps after the pin's edge (941 ps
 less 470 ps and 28 ps of uncertainty), and the design's port registers are
-clocked 11 ps later than that, before any clock-to-output delay.
+clocked 58 ps later than that, before any clock-to-output delay.
 
 Every ingress and egress port is registered inside the design and no path
 runs from one port to another, so you can place pipeline registers on your
@@ -128,17 +128,23 @@ the top's clock tree stage with its wires estimated from the placement.
 =================== ==============
 Check               Worst
 =================== ==============
-Setup, SS, func     +36.7 ps
-Setup, SS, shift    +192.7 ps
-Hold, FF, func      +8.6 ps
-Hold, FF, shift     +8.6 ps
+Setup, SS, func     +28.2 ps
+Setup, SS, shift    +191.4 ps
+Hold, FF, func      +5.4 ps
+Hold, FF, shift     +5.4 ps
 =================== ==============
 
-These figures come from the final databases of commit 0c2ff07 (run pnc-08),
-rest on the SRAMs' typical views and are estimates. The worst hold path lies
-inside the lanes, a CORDIC scan path, 0.7 ps above the +7.9 ps that the
-lane's own sign-off measures. With the ECO lane in every instance, ``make
-eco-flat-timing`` times the same way into ``build/flat_eco``.
+These figures come from the final databases of release 1.1 (runs pnc-09 and
+flat-01), rest on the SRAMs' typical views and are estimates. The worst setup
+path lies inside the lanes, in the radix-3 core, at the +28.2 ps that the
+lane's own sign-off measures. The worst hold path runs from the ingress port
+``in_data[58]`` to the top's ingress register, 3.7 ps below the top's own
+sign-off figure. The timer times each gate's inputs one at a time, as the
+sign-off command's timer does, because the layout tool's default of timing
+inputs that carry one signal as switching together gave the four identical
+lanes different delays (run flat-01). With the ECO lane in every instance,
+``make eco-flat-timing`` times the same way into ``build/flat_eco`` (+28.2 ps
+setup and +5.0 ps hold, run eco-03).
 
 Test
 ----

@@ -107,3 +107,30 @@ whole lane, across the macros, where they meet the SRAMs' horizontal M4 supply
 pins. M6 straps (0.288 um wide, 5.4 um pitch) are the lane's supply pins.
 Because M2 and M6 both run horizontally, the rails reach M6 only through the M5
 straps.
+
+Clock tree
+----------
+
+The tree builder builds the lane's register tree from the ``clk`` pin, with
+BUFx24 at the root, BUFx4 to BUFx16f below it, clusters of up to 30 sinks and
+M5 wires. The SRAMs are not on that tree. Before the tree is built, the nine
+SRAM clock gates are taken off the clock net. Each is then fed from the tree
+net three levels above the register leaf buffer nearest to it, and drives a
+BUFx12f beside its macro's clock pin, because a gate cannot drive the pin
+itself (specification, "SRAM clock gating"). The SRAMs are so clocked ahead of
+the registers around them, which gives their inputs the hold that the macros
+ask for. In the final lane of release 1.1 (run lane-05), at the slow corner:
+
+=============================== ==========================
+Sinks                           Clocked after the pin
+=============================== ==========================
+8,397 registers                 209.6 to 252.2 ps, mean
+                                224.5 ps
+9 SRAMs                         180.9 to 194.1 ps, 30.4 to
+                                43.6 ps before the mean
+=============================== ==========================
+
+The final lane holds 1,387 hold buffers from the repairs after the tree and
+at routing. The top clocks the four lane
+pins alike, and its clock report adds these arrivals to the pin's (Top
+floorplan, Clock tree).

@@ -447,6 +447,48 @@ sequence too, with ``in_ready`` required high.
 Power
 -----
 
+The workload power is the sign-off power check's figure: the final netlist with
+its extracted wires at the typical corner, on the activity of the sustained
+workload run, with the fixed SRAM figures of the drop analysis (5, 8 and 14 mW
+for each 256x32, 256x64 and 256x128) added. ``make lane-power-breakdown`` and
+``make pnc-power-breakdown`` split it into its parts, and fail unless the
+parts add up to the check's figure within 0.1 mW. The lane's parts, in mW:
+
+=================================== =============== ===============
+Part                                Release 1.0     Release 1.1
+=================================== =============== ===============
+SRAM clock pins                     25.70           14.00
+SRAM other pins and leakage         1.31            1.31
+fixed SRAM figures                  48.00           48.00
+clock network and gates             2.63            2.49
+registers                           6.51            6.50
+combinational logic                 3.75            3.65
+total                               87.90           75.95
+=================================== =============== ===============
+
+The top's parts, in mW, with each lane counted at its own run's figure:
+
+=================================== =============== ===============
+Part                                Release 1.0     Release 1.1
+=================================== =============== ===============
+four lanes                          351.61          303.79
+fixed reorder SRAM figures          84.00           84.00
+reorder SRAM Liberty power          17.95           1.21
+clock network and gates             2.03            1.89
+registers                           3.35            3.35
+combinational logic                 0.46            0.43
+total                               459.39          394.67
+=================================== =============== ===============
+
+Both levels are more than 8% below release 1.0, the lane by 13.6% and the top
+by 14.1%, with the SRAM gates alone (runs power-01 and power-02).
+Standard-cell leakage is 0.060 mW a lane and 0.017 mW in the top, so
+threshold-voltage recovery cannot pay. Clock gates for the registers that load
+through a multiplexer could save about 2 mW a lane and 1.4 mW in the top by
+the breakdown. They are not built in release 1.1, because the SRAM gates meet
+the power targets alone and some 30 inferred gates a lane would change every
+gated branch of both clock trees, whose skew margin is 22 ps.
+
 SRAM clock gating
 ~~~~~~~~~~~~~~~~~
 

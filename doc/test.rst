@@ -41,8 +41,8 @@ and names every gate that fails, with the net on its ``SE`` and what drives that
 net. The check fails on such a gate, on an ``SE`` that is unconnected or tied (a
 tie cell or a constant), and on a level in which no clock gate or no lane
 instance is found. A failure stops the script before the simulation. The final
-netlists of both levels hold 6 clock gates in the lane and 4 at the top, and
-every ``SE`` passes.
+netlists of release 1.1 hold 15 clock gates in the lane (six unit gates and
+nine SRAM gates) and 10 at the top, and every ``SE`` passes (runs lane-05 and pnc-09).
 
 The netlist is then simulated in Verilator with ``scan_en`` at 1 and both clocks
 at 100 MHz, in phase. A pseudo-random pattern is shifted in for the longest
@@ -168,6 +168,13 @@ the top's slow arrivals in which ``tests/faults/late_sram_clock.py`` moved the
 first reorder SRAM's clock pin (``u_reorder.u_sram0.u_macro/clk``) from 459.4 to
 615 ps. It printed "clock report: FAIL, slow: insertion 615.0 ps over 595 ps;
 slow: skew 153.2 ps over 100 ps" and exited with 1.
+
+Flat timing was seen to fail on a copy of the top's ``func`` constraints with
+one line added, ``set_disable_timing -from CLK -to GCLK`` on the clock gate
+``u_lane2/u_cordic1.u_clock_gate.u_cell``. At both corners it printed "flat:
+FAIL func: 1315 register and SRAM clock pins without a clock", though the
+worst slacks read as on the clean constraints (+28.2 ps setup, +5.4 ps hold),
+and make stopped with an error. The copy is not kept.
 
 The sign-off command plants these two faults on every whole run, from the
 ``[[fault]]`` entries ``scan_enable_off`` in ``signoff/lane.toml`` and
