@@ -68,5 +68,7 @@ flat timing, setup and hold    +36.7, +8.6    +28.2, +5.4
 
 The figures come from the sign-off command's run with ``--record`` on the
 working build of commit bb8b4f6, limited to the checks that give them (bench,
-size, placement, routing, power, slack, constrained, exceptions and sdc). The
-whole run of the top and the project's own checks are in signoff-04.
+size, placement, routing, power, slack, constrained, exceptions and sdc). ``make targets-check`` on the same build passed: SLVT is 8.8% of all cells
+(4.5% of the top's, 9.3% of a lane's), the channels between the lanes are
+10.02 and 10.26 um, and the die is 452.79 by 284.04 um, 1.59:1. The whole run
+of the top and the project's other checks are in signoff-04.

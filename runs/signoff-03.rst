@@ -54,5 +54,7 @@ insertion and skew, SS                       530.5,                530.8,
                                              71.1 ps               71.5 ps
 ================================= ========== ========== ========== ==========
 
-This commit is release 1.0, tagged ``v1.0``. The release runs of the
+This commit is release 1.0. It was tagged ``v1.0`` in the working clone,
+but tags do not travel with the main branch, so the release notes name the
+release by its commit. The release runs of the
 sign-off command on it are recorded in release-01.
