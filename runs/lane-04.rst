@@ -1,5 +1,5 @@
 lane-04: lane rebuilt from a clean build folder, whole sign-off
-==============================================================
+===============================================================
 
 The lane was rebuilt from synthesis in an empty build folder and run whole
 through the sign-off command twice. Its layout is the same, cell for cell, as

@@ -1,5 +1,5 @@
 lane-05: the lane with its SRAM clocks gated, whole sign-off
-===========================================================
+============================================================
 
 The lane of release 1.1 clocks each of its nine SRAMs through a clock gate in
 its wrapper (commit 7a2f87f). It was built from synthesis in an empty build

@@ -25,9 +25,9 @@ Figure                         pnc-08 (1.0)   pnc-09, SS     pnc-09, FF
 ============================== ============== ============== ==============
 insertion, both levels         530.5 ps       559.3 ps       354.2 ps
 skew, both levels              71.1 ps        78.0 ps        48.4 ps
-top SRAMs, mean                              495.8 ps       325.9 ps
-top registers, mean                          536.0 ps       342.9 ps
-lane registers, mean                         524.9 to       334.0 to
+top SRAMs, mean                               495.8 ps       325.9 ps
+top registers, mean                           536.0 ps       342.9 ps
+lane registers, mean                          524.9 to       334.0 to
                                               531.6 ps       339.4 ps
 ============================== ============== ============== ==============
 

@@ -20,7 +20,7 @@ SRAM other pins and leakage                   1.31
 fixed SRAM figures                   9        48.00
 clock buffers, SRAM buffers, gates   353      2.63
 registers behind a clock gate        4,930    1.93
-registers loading through a mux     2,659    3.32
+registers loading through a mux      2,659    3.32
 free registers                       808      1.27
 combinational logic                  44,223   3.75
 ==================================== ======== ===========
