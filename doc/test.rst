@@ -631,3 +631,12 @@ lane  107, ``group_position >= pilot_start``  The pilot start is at most 191, so
       stuck at 1 in the pilot beat            below it gives a 9-bit offset of at least 321,
       (``lane_load.sv`` line 174)             and the offset check against 2 or 4 still fails.
 ===== ======================================= ================================================
+
+The draws of release 1.1 (runs lane-05 and signoff-04) leave the same
+mutants alive as the table. Where the RTL changed, their numbers and lines
+moved: the lane's radix-3 gate enable is now mutant 5, the top's radix-3
+bound mutant 17, and CORDIC 0's angle mutant points at line 592 of
+``pnc_lane.sv``. Both draws
+also took a mutant on the new SRAM clock gates, the gated clock inverted at a
+macro's clock pin (lane 16, top 24), and the bench caught both in the
+``registers`` and ``malformed`` runs.

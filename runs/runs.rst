@@ -308,6 +308,28 @@ for each run marked with a name in the last column.
      -
      -
      - power-02.rst
+   * - signoff-04
+     - c34e067
+     - all four
+     - make signoff from a clean checkout, release 1.1: lane and lane_eco PASS, pnc and pnc_eco OPEN on mutants alone, own checks pass, 78 minutes
+     - +28.2, +81.5, +28.2, +81.5
+     - 0
+     - +9.0, +9.1, +9.0, +9.1 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - signoff-04.rst
+   * - release-02
+     - c34e067
+     - all four
+     - signoff run --release: lane and lane_eco PASS, pnc and pnc_eco FAIL on mutants
+     - +28.2, +81.5, +28.2, +81.5
+     - 0
+     - +9.0, +9.1, +9.0, +9.1 (FF)
+     - 0
+     - 0
+     -
+     - release-02.rst
    * - A_mut
      - 790f02b
      - pnc
