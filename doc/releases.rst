@@ -16,8 +16,9 @@ Release          Commit    Verdicts of ``make signoff`` from a clean checkout
 1.0              d6bd5b6   ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
                            ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
                            (run signoff-03)
-1.1              this      not yet run from a clean checkout
-                 commit
+1.1              c34e067   ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
+                           ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
+                           (run signoff-04)
 ================ ========= =====================================================
 
 Release 1.1
