@@ -18,7 +18,7 @@ copies and 56 to 58 ps in others, with the same input slew and load. For
 example, ``_10101_`` read 41.5 ps in ``u_lane0`` and 58.0 ps in ``u_lane1``.
 
 The layout tool's timer times the inputs of a gate that carry one signal as
-switching together, by default (``set_joint_inputs 1``). A probe that timed
+switching together, by default. A probe that timed
 the one path in every copy separated the causes:
 
 ============================================ ======== ======== ======== ========
@@ -27,16 +27,16 @@ Probe                                        u_lane0  u_lane1  u_lane2  u_lane3
 layout tool, extracted wires, 4 threads      +21.6    -7.0     +77.3    -7.0
 layout tool, extracted wires, 1 thread       +21.6    -7.0     +77.3    -7.0
 layout tool, ideal clocks, no wires          +76.2    +51.1    +125.3   +51.1
-layout tool, extracted wires, joint inputs 0 +83.1    +83.1    +83.1    +83.1
+layout tool, extracted wires, joint off      +83.1    +83.1    +83.1    +83.1
 OpenSTA 3.1, extracted wires                 +83.2    +83.2    +83.2    +83.2
 ============================================ ======== ======== ======== ========
 
 With ideal clocks and no wires every copy has the same inputs, so the joint
 input reading gives identical instances different delays. The sign-off
 command's timer reads the same path in the lane's own run at +83.2 ps
-(``timing/func/SS/sta.tsv``). The flat timing now sets ``set_joint_inputs
-0`` in the layout tool (``tools/flat_timing_setup.tcl``), which times each
-input alone, as the sign-off command's timer does.
+(``timing/func/SS/sta.tsv``). The flat timing now turns the joint input
+timing off in the layout tool (``tools/flat_timing_setup.tcl``), so that it
+times each input alone, as the sign-off command's timer does.
 
 ========================= ============ ============
 Check                     Before       After
