@@ -232,6 +232,11 @@ Unused bits read 0. The RW registers take effect for every allocation whose
 ``ICI_COEF`` and its seed when the header arrives). A write that completes while
 a header is arriving may or may not apply to that allocation.
 
+In the metal ECO design a 96-subcarrier allocation (``SIZE`` 0) is corrected
+with both side taps at zero, whatever ``ICI_COEF`` holds, and ``ICI_COEF``
+still reads back the value written. The frozen and ECO designs use
+``ICI_COEF`` for every size.
+
 Requests that meet on one resource
 ----------------------------------
 

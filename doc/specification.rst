@@ -286,6 +286,34 @@ per part, with exact complex products. The center tap runs on the butterfly
 multipliers and the side taps on four reduced-width multipliers. Outputs k and
 k + M/2 are produced in the same cycle.
 
+Small allocation taps (metal ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal ECO design changes one value of pass 6. For an allocation of 96
+subcarriers (``SIZE`` 0) the side taps are zero whatever ``ICI_COEF`` holds, so
+``C_M1 = C_P1 = 0`` and ``Z[k] = sat16((w0 * Y[k] + 2**14) >>> 15)``. Every
+larger allocation takes ``C_M1`` and ``C_P1`` from ``ICI_COEF`` as above. The
+lane clears its copy of the taps when it takes the header of a 96-subcarrier
+allocation, in the cycle in which it would otherwise sample ``ICI_COEF``, so
+the pass takes the same number of cycles and ``ICI_COEF`` still reads back what
+software wrote. The change is made on top of the weighted pilot correlation, so
+the metal ECO design has both.
+
+Three designs are built from one RTL tree:
+
+================ ============================= ==============================
+Design           Patches on the RTL            Side taps of a 96 allocation
+================ ============================= ==============================
+frozen           none                          ``ICI_COEF``
+ECO              weighted pilot correlation    ``ICI_COEF``
+metal ECO        weighted pilot correlation,   zero
+                 then small allocation taps
+================ ============================= ==============================
+
+The reference model applies the change when you set its ``small_allocation_taps``
+option together with ``weighted_pilots``, and the metal ECO design's test cases
+are in ``tests/cases/metal``.
+
 Unload
 ~~~~~~
 

@@ -2,26 +2,43 @@
 
 ECO := $(BUILD)/eco
 
-# Patched copy of the RTL: every patch in eco/, in name order, applied to a copy of rtl/
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+# Patched copies of the RTL: each design's patches, in order, applied to a copy of rtl/
+# The ECO design takes the weighted pilot patch alone, and the metal ECO design
+# takes the small allocation patch on top of it.
+ECO_PATCHES    := eco/weighted_pilots.patch
+METAL_PATCHES  := eco/weighted_pilots.patch eco/small_allocation_taps.patch
 ECO_RTL        := $(ECO)/rtl
-ECO_RTL_INPUTS := $(sort $(wildcard rtl/*/*.sv)) $(ECO_PATCHES)
+METAL          := $(BUILD)/metal
+METAL_RTL      := $(METAL)/rtl
+RTL_SOURCES    := $(sort $(wildcard rtl/*/*.sv))
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl metal-rtl
 eco-rtl: $(ECO_RTL)/applied.txt
+metal-rtl: $(METAL_RTL)/applied.txt
 
 $(ECO)/rtl_inputs.sha256: FORCE
-	@python3 scripts/input_hash.py $@ $(ECO_RTL_INPUTS)
+	@python3 scripts/input_hash.py $@ $(RTL_SOURCES) $(ECO_PATCHES)
+
+$(METAL)/rtl_inputs.sha256: FORCE
+	@python3 scripts/input_hash.py $@ $(RTL_SOURCES) $(METAL_PATCHES)
+
+# Copy rtl/ into folder $(1) and apply the patches $(2)
+define patched_rtl
+	@echo "patching: $(words $(2)) patches on a copy of rtl/ in $(1)"
+	@rm -rf $(1) $(1).patched
+	@mkdir -p $(1).patched
+	cp -r rtl $(1).patched/rtl
+	$(foreach patch,$(2),patch -p1 -s -d $(1).patched < $(patch) &&) true
+	mv $(1).patched/rtl $(1)
+	@rm -rf $(1).patched
+	@echo "$(2)" > $(1)/applied.txt
+endef
 
 $(ECO_RTL)/applied.txt: $(ECO)/rtl_inputs.sha256
-	@echo "eco-rtl: applying $(words $(ECO_PATCHES)) patches to a copy of rtl/ in $(ECO_RTL)"
-	@rm -rf $(ECO_RTL) $(ECO)/patched
-	@mkdir -p $(ECO)/patched
-	cp -r rtl $(ECO)/patched/rtl
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO)/patched < $(patch) &&) true
-	mv $(ECO)/patched/rtl $(ECO_RTL)
-	@rm -rf $(ECO)/patched
-	@echo "$(ECO_PATCHES)" > $@
+	$(call patched_rtl,$(ECO_RTL),$(ECO_PATCHES))
+
+$(METAL_RTL)/applied.txt: $(METAL)/rtl_inputs.sha256
+	$(call patched_rtl,$(METAL_RTL),$(METAL_PATCHES))
 
 # Lane ECO: the patched RTL synthesized as the frozen lane is, then landed on the frozen lane's final layout
 LANE_ECO := $(BUILD)/lane_eco
