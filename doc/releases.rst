@@ -10,31 +10,64 @@ views. For release 1.0::
     git checkout d6bd5b6
     make signoff
 
-================ ========= =====================================================
-Release          Commit    Verdicts of ``make signoff`` from a clean checkout
-================ ========= =====================================================
-1.0              d6bd5b6   ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
-                           ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
-                           (run signoff-03)
-1.1              c34e067   ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
-                           ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
-                           (run signoff-04)
-================ ========= =====================================================
+================ ============ =====================================================
+Release          Commit       Verdicts of ``make signoff`` from a clean checkout
+================ ============ =====================================================
+1.2              not released
+1.1              c34e067      ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
+                              ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
+                              (run signoff-04)
+1.0              d6bd5b6      ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
+                              ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
+                              (run signoff-03)
+================ ============ =====================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is not released. Its commit, verdicts and figures go here once its
+``make signoff`` run is recorded.
 
 Release 1.1
 -----------
 
-Release 1.1 has the function, the frozen design's outline and pins and the ECO
-of release 1.0, at lower workload power.
+Release 1.1 is commit c34e067. It has the function, the frozen design's outline
+and pins and the ECO of release 1.0, at lower workload power. The RTL is
+frozen at commit 7a2f87f.
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of c34e067 (run signoff-04) rebuilt
+the frozen design and the ECO and gave these verdicts, and every check of the
+project's own passed on both designs:
+
+============ =========================================================== ==========
+Level        Verdict of the sign-off command                             Signed off
+============ =========================================================== ==========
+``lane``     SIGNOFF PASS, 30 checks passed                              yes
+``lane_eco`` SIGNOFF PASS, 30 checks passed                              yes
+``pnc``      SIGNOFF OPEN, 30 checks passed, the mutation check open     no
+``pnc_eco``  SIGNOFF OPEN, 30 checks passed, the mutation check open     no
+============ =========================================================== ==========
+
+The release runs of the sign-off command on that commit (release-02) pass
+``lane`` and ``lane_eco`` and fail ``pnc`` and ``pnc_eco`` on their mutation
+checks, because nothing may be open at a release.
+
+The figures of the targets table (*Soapstone-PNC*, "Targets") come from this
+release, in the runs that its rows name. The named runs' layouts are those of
+signoff-04, DEF for DEF.
+
+Changes
+~~~~~~~
 
 * Each SRAM is clocked through a clock gate of its own, enabled by the
   macro's enable (specification, "SRAM clock gating"). The plan was reviewed
   before the RTL changed (design review, "Clock gating review").
-* Workload power at the typical corner fell from 87.90 to 75.95 mW a lane and
-  from 459.39 to 394.67 mW for the top with its lanes (runs power-01 and
-  power-02), against the goal of 8% below release 1.0.
 * ``make lane-power-breakdown`` and ``make pnc-power-breakdown`` split each
-  level's workload power into its parts (specification, "Power").
+  level's workload power from its sign-off run into its parts (specification,
+  "Power").
 * The top's slew ECO searches for slow nets with ``scan_en`` free, so that it
   also buffers the branches of ``scan_en`` that feed clock gates (run pnc-09).
 * The lane keeps the core of release 1.0 (176.796 x 115.560 um), because the
@@ -47,9 +80,7 @@ of release 1.0, at lower workload power.
   signoff``, the hand-off SDC step among them, read the LVT and SLVT libraries
   twice.
 * Flat timing times each gate's inputs one at a time, as the sign-off
-  command's timer does. The layout tool's default joint input timing had
-  given the four identical lanes different delays, and a setup failure of
-  -7.0 ps in two of them (run flat-01).
+  command's timer does (see "Weaknesses" below).
 * The scan check holds every clock gate's test enable on ``scan_en``, flat
   timing fails on a register or SRAM clock pin without a clock, and a bench
   run with every SRAM's held word scrambled between accesses makes a late
@@ -58,12 +89,146 @@ of release 1.0, at lower workload power.
   insertion cap.
 * The ECO's patch is carried to the new lines of ``pnc_lane.sv``, unchanged in
   function, and the ECO lands again on the release 1.1 lane by its scripted
-  stage.
+  stage. It moves or removes 0.441% of the lane's cells (run eco-03).
+
+Power
+~~~~~
+
+Workload power at the typical corner, against the goal of 8% below release
+1.0 at each level:
+
+============ ====================== ====================== ================
+Level        Release 1.0            Release 1.1            Goal
+============ ====================== ====================== ================
+``lane``     87.90 mW (lane-04)     75.95 mW (lane-05)     at most 80.8 mW
+``lane_eco`` 87.91 mW (eco-01)      75.96 mW (eco-03)      at most 80.8 mW
+``pnc``      459.39 mW (pnc-08)     394.67 mW (pnc-09)     at most 422.6 mW
+``pnc_eco``  459.44 mW (eco-02)     394.73 mW (eco-03)     at most 422.6 mW
+============ ====================== ====================== ================
+
+The SRAMs' clock pins drew most of the difference. A lane's fell from 25.70 to
+14.00 mW and the top's reorder SRAMs' from 17.14 to 0.42 mW (runs power-01 and
+power-02).
+
+Open items
+~~~~~~~~~~
+
+The lanes are signed off and the tops are not. Every check of both tops
+passes but the mutation check, which catches 25 of 30 mutants against a bar
+of 26, with the same survivors as in release 1.0. All five are undecided by
+the check's own proofs, each stopped at its 20 s limit, and three attempts
+with better tests caught none of them (run mutants-01, and *Tests*,
+"Mutants"). That section argues, by reasoning and not by proof, that none can
+change an output. The row stays in ``signoff/pending``.
+
+Weaknesses
+~~~~~~~~~~
+
+* Flat timing across both levels times each gate's inputs one at a time, as
+  the sign-off command's timer does. The layout tool, which runs it, by
+  default times inputs that carry one signal as switching together, and then
+  gave the four identical lanes different delays on one path (+21.6, -7.0,
+  +77.3 and -7.0 ps), a setup failure of -7.0 ps in two of them. The flat
+  figures therefore leave out that effect, which the layout flow's own stages
+  keep (run flat-01).
+* The SRAM views are typical only and the kit has no SRAM layouts, so every
+  figure that involves the SRAMs is an estimate.
+
+CI time
+~~~~~~~
+
+``bash .ci/run`` took 7 minutes 16 s on 15 cores from a clean clone with an
+empty environment and ``HOME`` (commit c34e067), beside a run of ``make
+signoff`` on four threads.
 
 Release 1.0
 -----------
 
 Release 1.0 is the frozen design and the weighted pilot correlation ECO,
 signed off at both lanes and open at both tops on the mutation check alone
-(25 of 30 mutants caught against a bar of 26). Its figures are in run
-signoff-03 and its release runs in release-01.
+(25 of 30 mutants caught against a bar of 26). The RTL is frozen at commit
+8453860. Its figures are in run signoff-03 and its release runs in
+release-01.
+
+After sign-off the pilot correlation changed to a 1-2-1 weighted sum of each
+group with its neighbors. That change is an ECO on the signed-off lane: a
+patch in ``eco/`` that make applies to a copy of the RTL, and a scripted stage
+on the lane's final database (``flow/lane_eco``) that leaves the outline, pins
+and SRAMs as they are.
+
+Test command
+------------
+
+``bash .ci/run`` runs:
+
+* the reference model's tests and the bank schedule proof
+* the bench runs with every SRAM's held word scrambled between accesses
+  (``make sram-read-check``)
+* the sign-off command's function checks at both levels (lock, design, bench,
+  coverage and mutants)
+* the lane through placement, with its equivalence proof and the floorplan
+  check
+* the early constraint checks of both levels
+* the ECO's function checks (lock, design and bench of ``lane_eco`` and
+  ``pnc_eco``)
+
+The ECO's coverage and mutants are left out of CI, because they repeat the
+frozen design's on an RTL that differs in one read port and would add some 10
+minutes.
+
+Stage targets
+-------------
+
+``make lane-place`` synthesizes, floorplans and places the lane,
+``make lane-equivalence`` proves the placed netlist equal to the RTL, and
+``make lane-check`` holds it to the floorplan and scan targets.
+``make lane-cts``, ``lane-route`` and ``lane-final`` take it to GDS, and
+``make lane-abstract`` writes its views for the top. ``make pnc-synth`` to
+``pnc-final`` do the same for the top, with a scripted slew ECO on the routed
+top (``flow/pnc/eco.tcl``) before its final layout. ``make pnc-abstract``
+writes the top's LEF and its Liberty at three corners for chip integration.
+
+``make flat-timing``, the scan and reset checks (``lane-scan-check``,
+``pnc-scan-check``, ``lane-reset-check``, ``pnc-reset-check``),
+``targets-check``, ``sram-read-check`` and ``scripts/clock_report.py`` are
+the project's own checks beside the sign-off command (*Tests*).
+``make lane-power-breakdown`` and ``pnc-power-breakdown`` split each level's
+workload power from its sign-off run into its parts.
+
+The ECO lands on the frozen lane's final database. ``make eco-rtl`` patches a
+copy of the RTL, ``lane-eco-synth`` synthesizes it, ``lane-eco`` proves which
+registers change and brings their new logic into the layout, and
+``lane-eco-abstract``, ``lane-eco-equivalence``, ``pnc-eco`` and
+``pnc-eco-abstract`` give its views, its equivalence proof and the top with
+the ECO lane. The ``eco-*`` targets run the project's own checks on the ECO's
+netlists, and ``make handoff`` collects the hand-off views of both designs
+(*Integration notes*).
+
+``make signoff`` rebuilds both levels and the ECO from an empty ``build/``,
+runs the sign-off command on ``lane``, ``pnc``, ``lane_eco`` and ``pnc_eco``
+and every check of the project's own on both designs, collects the hand-off
+views, and prints a summary in which only SIGNOFF PASS counts as a pass. Each
+stage keeps its database in ``build/`` and runs again only when the content
+of its inputs changes. *Tools of the flow* (``tools/``) gives the tool and
+scripts of each target.
+
+Repository
+----------
+
+============= ================================================================
+Folder        Contents
+============= ================================================================
+doc/          specification, interface, floorplans, port budgets, design review
+doc/images/   the routed top, the placed top and a placed lane
+rtl/          SystemVerilog: ``common/`` wrappers, ``lane/``, ``top/``
+model/        bit-exact reference model, bank schedule proof, vector generator
+tb/           self-checking top-level testbench
+tests/        generated vectors (``cases/``) and SRAM simulation models
+constraints/  timing constraints by level and mode
+flow/         floorplan, power grid, scan and placement scripts by level
+tools/        everything that names the synthesis, layout and equivalence tools
+eco/          the ECO's RTL change, as a patch
+designs/      design descriptions of the lane and of the ECO at both levels
+signoff/      sign-off configurations, locked limits and open items
+runs/         table of runs and a record of each run that decided something
+============= ================================================================
