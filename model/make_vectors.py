@@ -12,14 +12,19 @@ import pnc_model as model
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 ECO_DIRECTORY = CASES_DIRECTORY / "eco"
+METAL_DIRECTORY = CASES_DIRECTORY / "metal"
 COMMAND = "python3 model/make_vectors.py"
 ECO_COMMAND = f"{COMMAND} --eco"
+METAL_COMMAND = f"{COMMAND} --metal"
 SYMBOL_PERIOD = 9480
 CYCLE_BUDGET = 60000
 
 # Register settings
 SEEDS = (0x1ACE, 0x2B0D, 0x3C5F, 0x0D21)
 SIZES_ICI_COEF = 0xFD05_03FA
+
+# Side taps of the small_taps case: C_M1 = -128 + 63j and C_P1 = 127 - 65j, every part nonzero
+SMALL_TAPS_ICI_COEF = 0xBF7F_3F80
 
 
 @dataclasses.dataclass
@@ -520,10 +525,39 @@ def four_writers_case():
     return case
 
 
+def small_taps_case():
+    """96s among larger allocations in every lane, with every side tap part nonzero (metal ECO)."""
+
+    # The lanes are taken in arrival order, so the position in a symbol is the lane. Every
+    # lane has a 96, and within a lane a 96 follows each larger size and a 96, and each
+    # larger size follows a 96, so the taps are cleared and taken again in both directions.
+    case = Case("small_taps", writes=seed_writes(SEEDS) + [(model.ICI_COEF, SMALL_TAPS_ICI_COEF)])
+    rng = np.random.default_rng(2026)
+    symbols = [[(0, 768), (1, 96), (2, 384), (3, 96)],
+               [(0, 96), (1, 192), (2, 96), (3, 768)],
+               [(0, 384), (1, 96), (2, 192), (3, 96)],
+               [(0, 96), (1, 96), (2, 768), (3, 192)],
+               [(2, 96)],
+               [(1, 192), (3, 96)]]
+    index = 0
+    for allocations in symbols:
+        for position, (slot, M) in enumerate(allocations):
+            G, S = bank_schedule.PILOT_PATTERNS[index % 6]
+            add_modulated(case, rng, M, slot, G, S, eos=position == len(allocations) - 1,
+                          order=4 if index % 2 else 16)
+            index += 1
+    return case
+
+
 CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed_case, growth_case, short_case,
          slots_case, levels_case, orders_case, four_writers_case)
 
+# Cases of the metal ECO design alone, written only with --metal
+METAL_CASES = (small_taps_case,)
+
 # Cases whose stimulus is searched with the lane model, and so with the pilot option
+# The small allocation taps option cannot change a search: the peaks run with ICI_COEF
+# at 0 and the derotation ties are 768s, so neither takes the option.
 SEARCHED_CASES = (growth_case, levels_case)
 
 
@@ -583,25 +617,41 @@ def write_registers(path, command, case, kind, pairs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=pathlib.Path,
-                        help=f"folder of the files, {CASES_DIRECTORY.name} or with --eco {ECO_DIRECTORY.name} by default")
-    parser.add_argument("--eco", action="store_true",
+                        help=f"folder of the files, {CASES_DIRECTORY.name}, with --eco {ECO_DIRECTORY.name} "
+                             f"or with --metal {METAL_DIRECTORY.name} by default")
+    design = parser.add_mutually_exclusive_group()
+    design.add_argument("--eco", action="store_true",
                         help="weight each pilot correlation 1-2-1 with its neighbors, as the ECO does")
+    design.add_argument("--metal", action="store_true",
+                        help="the metal ECO design: weighted pilots, and zero side taps for every 96-subcarrier "
+                             "allocation; adds the metal ECO's own cases")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
-    output = arguments.output or (ECO_DIRECTORY if arguments.eco else CASES_DIRECTORY)
+    weighted_pilots = arguments.eco or arguments.metal
+    small_allocation_taps = arguments.metal
+    if arguments.metal:
+        output, command, builds = METAL_DIRECTORY, METAL_COMMAND, CASES + METAL_CASES
+    elif arguments.eco:
+        output, command, builds = ECO_DIRECTORY, ECO_COMMAND, CASES
+    else:
+        output, command, builds = CASES_DIRECTORY, COMMAND, CASES
+    names = [build.__name__.removesuffix("_case") for build in builds]
+    unknown = [name for name in arguments.cases if name not in names]
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)} for this design; its cases are {', '.join(names)}")
+    output = arguments.output or output
     output.mkdir(parents=True, exist_ok=True)
-    command = ECO_COMMAND if arguments.eco else COMMAND
     table = model.twiddle_table()
     failed = False
 
-    for build in CASES:
+    for build in builds:
         if arguments.cases and build.__name__.removesuffix("_case") not in arguments.cases:
             continue
-        case = build(weighted_pilots=arguments.eco) if build in SEARCHED_CASES else build()
+        case = build(weighted_pilots=weighted_pilots) if build in SEARCHED_CASES else build()
 
         # Run the model on the case
         model.saturations.clear()
-        result = model.pnc_top(case.ingress, case.writes, table, arguments.eco)
+        result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps)
         cycles = estimated_cycles(case, result)
         errors = result.read(model.ERRORS)
         print(f"{case.name}: {len(case.ingress)} beats in, {len(result.egress)} out, "

@@ -480,11 +480,20 @@ def lane_unload(y, exponent, gain, size_code):
             for t, (re, im) in enumerate(y)]
 
 
-def pnc_lane(beats, pilot_bits, ici_coefficients, table, record=None, weighted_pilots=False):
+def lane_ici_coefficients(ici_coefficients, size_code, small_allocation_taps=False):
+    """ICI_COEF as the lane takes it with the header: zero for a 96 (SIZE 0) in the metal ECO."""
+    if small_allocation_taps and size_code == 0:
+        return 0
+    return ici_coefficients
+
+
+def pnc_lane(beats, pilot_bits, ici_coefficients, table, record=None, weighted_pilots=False,
+             small_allocation_taps=False):
     """One allocation through every pass of a lane: M ingress beats in, M egress beats out."""
 
-    # Pass 1: load
+    # Pass 1: load, and in the metal ECO clear the side taps of a 96
     header, x, exponent, gain = lane_load(beats)
+    ici_coefficients = lane_ici_coefficients(ici_coefficients, header.size_code, small_allocation_taps)
     if record is not None:
         record.append(("load", None, exponent))
 
@@ -568,8 +577,11 @@ def register_file(writes):
     return registers
 
 
-def pnc_top(ingress, writes=(), table=None, weighted_pilots=False):
-    """Egress beats, in order, and final registers for a list of ingress beats."""
+def pnc_top(ingress, writes=(), table=None, weighted_pilots=False, small_allocation_taps=False):
+    """Egress beats, in order, and final registers for a list of ingress beats.
+
+    weighted_pilots gives the ECO design, and both options give the metal ECO design.
+    """
     table = table or twiddle_table()
     registers = register_file(writes)
     errors = collections.Counter()
@@ -633,7 +645,7 @@ def pnc_top(ingress, writes=(), table=None, weighted_pilots=False):
         header = allocation.header
         bits = pilot_sequence(allocation.seed, header.size)
         beats = pnc_lane(allocation.beats, bits, allocation.ici_coefficients, table,
-                         weighted_pilots=weighted_pilots)
+                         weighted_pilots=weighted_pilots, small_allocation_taps=small_allocation_taps)
         beats = [beat | header.slot << 53 for beat in beats]
         if allocation.closes_symbol:
             beats[-1] |= 1 << 50
@@ -670,22 +682,27 @@ def main():
     parser.add_argument("case", help="case path without suffix, for example tests/cases/short")
     parser.add_argument("--weighted-pilots", action="store_true",
                         help="weight each pilot correlation 1-2-1 with its neighbors (the ECO)")
+    parser.add_argument("--small-allocation-taps", action="store_true",
+                        help="take zero side taps for a 96-subcarrier allocation, whatever ICI_COEF holds "
+                             "(the metal ECO, together with --weighted-pilots)")
     arguments = parser.parse_args()
     ingress = read_hex(f"{arguments.case}.in.hex")
     pairs = read_hex(f"{arguments.case}.cfg.hex")
     writes = list(zip(pairs[0::2], pairs[1::2]))
     table = twiddle_table()
-    result = pnc_top(ingress, writes, table, arguments.weighted_pilots)
+    result = pnc_top(ingress, writes, table, arguments.weighted_pilots, arguments.small_allocation_taps)
 
     # Print the shift and exponent after every pass
     for index, allocation in enumerate(result.allocations):
         header = allocation.header
+        taps = lane_ici_coefficients(allocation.ici_coefficients, header.size_code, arguments.small_allocation_taps)
         print(f"allocation {index}: slot {header.slot}, M {header.size}, G {header.groups}, "
               f"S {header.group_size}, EXP {header.exponent}, seed {allocation.seed:04x}, "
-              f"ICI_COEF {allocation.ici_coefficients:08x}")
+              f"ICI_COEF {allocation.ici_coefficients:08x}, taps {taps:08x}")
         record = []
         beats = pnc_lane(allocation.beats, pilot_sequence(allocation.seed, header.size),
-                         allocation.ici_coefficients, table, record, arguments.weighted_pilots)
+                         allocation.ici_coefficients, table, record, arguments.weighted_pilots,
+                         arguments.small_allocation_taps)
         for entry in record:
             if entry[0] == "estimate":
                 theta, theta_mean, w0 = entry[1:]

@@ -279,7 +279,8 @@ def visible_ties(base, weighted_pilots):
     return products
 
 
-@pytest.mark.parametrize("folder, weighted_pilots", [("", False), ("eco", True)], ids=["frozen", "eco"])
+@pytest.mark.parametrize("folder, weighted_pilots", [("", False), ("eco", True), ("metal", True)],
+                         ids=["frozen", "eco", "metal"])
 def test_levels_ties_round_visibly(folder, weighted_pilots):
     base = MODEL_DIRECTORY.parent / "tests" / "cases" / folder / "levels"
     products = visible_ties(base, weighted_pilots)
@@ -287,6 +288,136 @@ def test_levels_ties_round_visibly(folder, weighted_pilots):
     assert len(products) == 4
     for product, found in enumerate(products):
         assert product in found
+
+
+# Small allocation taps (metal ECO)
+
+def allocation_egress(case, weighted_pilots=True, small_allocation_taps=False, writes=None):
+    """Egress beats of each allocation of a case, and its allocations."""
+    writes = case.writes if writes is None else writes
+    result = model.pnc_top(case.ingress, writes, TABLE, weighted_pilots, small_allocation_taps)
+    beats = []
+    position = 0
+    for allocation in result.allocations:
+        beats.append(result.egress[position:position + allocation.header.size])
+        position += allocation.header.size
+    assert position == len(result.egress)
+    return result, beats
+
+
+def test_small_allocation_taps_are_zero_for_a_96_alone():
+    for size_code in model.SIZE_CODES:
+        for coefficients in (0, 0x0000_0001, 0x8000_0000, 0xFFFF_FFFF, make_vectors.SMALL_TAPS_ICI_COEF):
+            taken = model.lane_ici_coefficients(coefficients, size_code, small_allocation_taps=True)
+            assert taken == (0 if size_code == 0 else coefficients)
+            assert model.lane_ici_coefficients(coefficients, size_code) == coefficients
+
+
+def test_zero_side_taps_leave_the_center_tap_alone():
+    rng = np.random.default_rng(6)
+    Y = [(int(re), int(im)) for re, im in rng.integers(-4096, 4096, size=(96, 2))]
+    w0 = model.rot(int(rng.integers(0, model.ANGLE_TURN)))
+    Z, exponent = model.ici_canceller(Y, 3, w0, 0)
+
+    # Z[k] = sat16((w0 * Y[k] + 2**14) >>> 15) on the block read with guard 3
+    shift = model.block_count(Y) - model.ICI_GUARD
+    expected = [tuple(model.sat16((part + (1 << 14)) >> 15)
+                      for part in model.exact_cmul(w0, model.shift_sample(y, shift))) for y in Y]
+    assert Z == expected and exponent == 3 - shift
+
+
+@pytest.mark.parametrize("size", [96, 192, 384, 768])
+def test_small_allocation_taps_change_only_a_96(size):
+    case = make_vectors.Case("one", writes=[(model.ICI_COEF, make_vectors.SMALL_TAPS_ICI_COEF)])
+    make_vectors.add_modulated(case, np.random.default_rng(size), size, 0, 4, 2, eos=True)
+    eco = model.pnc_top(case.ingress, case.writes, TABLE, weighted_pilots=True)
+    metal = model.pnc_top(case.ingress, case.writes, TABLE, weighted_pilots=True, small_allocation_taps=True)
+    untapped = model.pnc_top(case.ingress, [], TABLE, weighted_pilots=True)
+    changed = sum(a != b for a, b in zip(eco.egress, metal.egress))
+    print(f"M={size}: {changed} of {size} egress beats changed by the option")
+    if size == 96:
+        assert changed > 0
+        assert metal.egress == untapped.egress
+    else:
+        assert metal.egress == eco.egress
+        assert metal.egress != untapped.egress
+
+    # ICI_COEF still reads back what was written
+    assert metal.read(model.ICI_COEF) == make_vectors.SMALL_TAPS_ICI_COEF
+
+
+@pytest.mark.parametrize("name", [build.__name__.removesuffix("_case") for build in make_vectors.CASES])
+def test_small_allocation_taps_leave_zero_ici_coef_alone(name):
+    base = make_vectors.ECO_DIRECTORY / name
+    pairs = model.read_hex(f"{base}.cfg.hex")
+    writes = list(zip(pairs[0::2], pairs[1::2]))
+    ingress = model.read_hex(f"{base}.in.hex")
+    expected = model.read_hex(f"{base}.out.hex")
+    metal = model.pnc_top(ingress, writes, TABLE, weighted_pilots=True, small_allocation_taps=True)
+    sizes = [allocation.header.size for allocation in metal.allocations]
+    if dict(writes).get(model.ICI_COEF, 0) == 0 or 96 not in sizes:
+        assert metal.egress == expected
+        return
+
+    # Only the 96s of a case with side taps change
+    assert metal.egress != expected
+    position = 0
+    for allocation in metal.allocations:
+        M = allocation.header.size
+        if M != 96:
+            assert metal.egress[position:position + M] == expected[position:position + M]
+        position += M
+
+
+def test_small_taps_case_differs_from_the_eco_at_every_96_alone():
+    case = make_vectors.small_taps_case()
+    assert dict(case.writes)[model.ICI_COEF] == make_vectors.SMALL_TAPS_ICI_COEF
+    _, eco = allocation_egress(case)
+    metal_result, metal = allocation_egress(case, small_allocation_taps=True)
+    _, untapped = allocation_egress(case, writes=[w for w in case.writes if w[0] != model.ICI_COEF])
+    sizes = [allocation.header.size for allocation in metal_result.allocations]
+    print(f"small_taps: sizes {sizes}")
+    for M, eco_beats, metal_beats, untapped_beats in zip(sizes, eco, metal, untapped):
+        if M == 96:
+            assert metal_beats != eco_beats
+            assert metal_beats == untapped_beats
+        else:
+            assert metal_beats == eco_beats
+            assert metal_beats != untapped_beats
+
+
+def test_small_taps_case_takes_every_lane_and_order():
+    case = make_vectors.small_taps_case()
+    result = model.pnc_top(case.ingress, case.writes, TABLE, weighted_pilots=True, small_allocation_taps=True)
+
+    # Take the lanes in arrival order within each symbol, as estimated_cycles does
+    lanes = {lane: [] for lane in range(4)}
+    lane = 0
+    for allocation in result.allocations:
+        lanes[lane].append(allocation.header.size)
+        lane = 0 if allocation.closes_symbol else lane + 1
+    orders = set()
+    for sizes in lanes.values():
+        assert 96 in sizes
+        orders |= set(zip(sizes, sizes[1:]))
+    print(f"small_taps: sizes by lane {lanes}")
+    assert {(M, 96) for M in (96, 192, 384, 768)} <= orders
+    assert {(96, M) for M in (192, 384, 768)} <= orders
+
+
+@pytest.mark.parametrize("part", range(4))
+def test_small_taps_case_sees_each_tap_part_of_a_96(part):
+    case = make_vectors.small_taps_case()
+    kept = make_vectors.SMALL_TAPS_ICI_COEF & (0xFF << (8 * part))
+    assert kept
+    writes = [(address, kept if address == model.ICI_COEF else data) for address, data in case.writes]
+
+    # A design that left this part of a 96's taps in place would fail every 96
+    result, metal = allocation_egress(case, small_allocation_taps=True)
+    _, leaky = allocation_egress(case, writes=writes)
+    for allocation, metal_beats, leaky_beats in zip(result.allocations, metal, leaky):
+        if allocation.header.size == 96:
+            assert metal_beats != leaky_beats
 
 
 def test_workload_reduces_phase_noise():
@@ -342,3 +473,18 @@ def test_committed_eco_vectors_are_current(tmp_path):
     # Check for committed files that the model no longer writes
     stale = sorted(path.name for path in committed.glob("*.hex") if path.name not in names)
     assert not stale, f"not written by {make_vectors.ECO_COMMAND}: {stale}"
+
+
+def test_committed_metal_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(MODEL_DIRECTORY / "make_vectors.py"), "--metal", "--output", str(tmp_path)],
+                   check=True, capture_output=True)
+    committed = make_vectors.METAL_DIRECTORY
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert {f"{build.__name__.removesuffix('_case')}.out.hex"
+            for build in make_vectors.CASES + make_vectors.METAL_CASES} <= set(names)
+    _, mismatch, missing = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
+    assert not mismatch and not missing, f"regenerate with {make_vectors.METAL_COMMAND}: {mismatch + missing}"
+
+    # Check for committed files that the model no longer writes
+    stale = sorted(path.name for path in committed.glob("*.hex") if path.name not in names)
+    assert not stale, f"not written by {make_vectors.METAL_COMMAND}: {stale}"

@@ -6,27 +6,54 @@ import pathlib
 
 ECO_RTL = "build/eco/rtl/"
 ECO_CASES = "+cases=tests/cases/eco/"
+METAL_RTL = "build/metal/rtl/"
+METAL_CASES = "+cases=tests/cases/metal/"
+
+# Cases of the metal ECO design alone, sent with short stalls in the run that already sends
+# the extra cases, because the bench takes twelve runs at most
+METAL_SHORT_STALL_CASES = ("small_taps",)
+
+# Frozen description, ECO description, patched RTL copy, cases folder, added short stall cases
+DESIGNS = (
+    ("design.json", "designs/pnc_eco.json", ECO_RTL, ECO_CASES, ()),
+    ("designs/lane.json", "designs/lane_eco.json", ECO_RTL, ECO_CASES, ()),
+    ("design.json", "designs/pnc_metal.json", METAL_RTL, METAL_CASES, METAL_SHORT_STALL_CASES),
+    ("designs/lane.json", "designs/lane_metal.json", METAL_RTL, METAL_CASES, METAL_SHORT_STALL_CASES),
+)
 
 
-def eco_description(frozen):
-    """Return the frozen description with the patched RTL copy and the ECO's cases."""
+def add_short_stall_cases(lines, cases):
+    """Append cases to the one run that lists short stall cases."""
+    if not cases:
+        return list(lines)
+    runs = [index for index, line in enumerate(lines) if "+short_stalls=" in line]
+    if len(runs) != 1:
+        raise SystemExit(f"eco_designs: {len(runs)} runs list short stall cases, one is needed to add {', '.join(cases)}")
+    words = lines[runs[0]].split()
+    words = [word + "," + ",".join(cases) if word.startswith("+short_stalls=") else word for word in words]
+    return [" ".join(words) if index == runs[0] else line for index, line in enumerate(lines)]
+
+
+def eco_description(frozen, rtl=ECO_RTL, cases=ECO_CASES, short_stall_cases=()):
+    """Return the frozen description with a patched RTL copy and that design's cases."""
     description = json.loads(json.dumps(frozen))
-    description["files"] = [ECO_RTL + name[len("rtl/"):] if name.startswith("rtl/") else name
+    description["files"] = [rtl + name[len("rtl/"):] if name.startswith("rtl/") else name
                             for name in frozen["files"]]
     bench = description["bench"]
-    bench["files"] = [ECO_RTL + name[len("rtl/"):] if name.startswith("rtl/") else name for name in bench["files"]]
-    bench["plusargs"] = [f"{line} {ECO_CASES}" for line in bench["plusargs"]]
+    bench["files"] = [rtl + name[len("rtl/"):] if name.startswith("rtl/") else name for name in bench["files"]]
+    bench["plusargs"] = [f"{line} {cases}" for line in add_short_stall_cases(bench["plusargs"], short_stall_cases)]
     return description
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the ECO's design descriptions from the frozen design's.")
+    parser = argparse.ArgumentParser(description="Write the ECO designs' descriptions from the frozen design's.")
     parser.add_argument("--check", action="store_true", help="fail if a committed description differs")
     arguments = parser.parse_args()
 
     stale = []
-    for frozen_path, eco_path in (("design.json", "designs/pnc_eco.json"), ("designs/lane.json", "designs/lane_eco.json")):
-        text = json.dumps(eco_description(json.loads(pathlib.Path(frozen_path).read_text())), indent=2) + "\n"
+    for frozen_path, eco_path, rtl, cases, short_stall_cases in DESIGNS:
+        frozen = json.loads(pathlib.Path(frozen_path).read_text())
+        text = json.dumps(eco_description(frozen, rtl, cases, short_stall_cases), indent=2) + "\n"
         if arguments.check:
             if not pathlib.Path(eco_path).exists() or pathlib.Path(eco_path).read_text() != text:
                 stale.append(eco_path)
@@ -36,7 +63,7 @@ def main():
     if stale:
         raise SystemExit(f"eco_designs: {' '.join(stale)} differ from the frozen descriptions; run python3 scripts/eco_designs.py")
     if arguments.check:
-        print("eco_designs: both ECO descriptions are current")
+        print(f"eco_designs: all {len(DESIGNS)} ECO descriptions are current ({', '.join(path for _, path, *_ in DESIGNS)})")
 
 
 if __name__ == "__main__":
