@@ -495,6 +495,23 @@ every run (design review, ECO review, E2). A test of the read port alone, with
 the group registers forced to the 19-bit extremes, would catch it, and none is
 in the repository.
 
+The metal ECO design, which also gives every 96-subcarrier allocation zero side
+taps, is tested in the same way. ``designs/lane_metal.json`` and
+``designs/pnc_metal.json`` name ``build/metal/rtl`` and add
+``+cases=tests/cases/metal/``. The model writes that folder with both of its
+options (``python3 model/make_vectors.py --metal``). Only ``sizes``, the one
+case with 96s and a nonzero ``ICI_COEF``, changes from the ECO's cases, and the
+folder adds ``small_taps``: ten 96s among larger allocations, a 96 in every
+lane, after a 96 and after every larger size, with every side tap part
+nonzero. The bench takes twelve runs at most, so ``small_taps`` is sent with
+short stalls in the ``backpressure`` run with seed 1. At commit 83368a9 the
+metal ECO design passed every run at both levels. The ECO design, on these
+cases, failed the ``sizes``, ``resets`` and seed 1 ``backpressure`` runs, and
+``small_taps`` when it was run alone (bench-02). The bench writes ``ICI_COEF``
+only before traffic and reads no registers after ``small_taps``, so a write
+that meets a header, and the read back of ``ICI_COEF`` after a 96, are not
+checked.
+
 Mutants
 -------
 

@@ -352,3 +352,14 @@ for each run marked with a name in the last column.
      -
      -
      - test notes, Mutants
+   * - bench-02
+     - 83368a9
+     - lane_metal, pnc_metal
+     - lock, design and bench of the metal ECO design on tests/cases/metal: both PASS (SIGNOFF PARTIAL); the ECO design fails sizes, backpressure seed 1 and resets on those cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-02.rst
