@@ -23,6 +23,7 @@ include tools/flow.mk
 include tools/simulation.mk
 include flow/pnc/targets.mk
 include flow/eco/targets.mk
+include flow/metal/targets.mk
 include flow/power/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
@@ -36,10 +37,10 @@ lane-equivalence:   $(LANE)/equivalence/result.txt
 # Stage inputs, hashed by content: a stage is redone when these change
 LANE_SYNTH_INPUTS     := $(LANE_VERILOG_FILES) $(LANE_SDC) flow/lane/config.mk $(SYNTH_SCRIPT) scripts/report_cells.py
 LANE_FLOORPLAN_INPUTS := $(LANE)/synth/$(DESIGN_NAME).v $(LANE_SDC) flow/lane/config.mk flow/lane/libraries.tcl \
-                         flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl
+                         flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl flow/common/spare_pool.tcl
 LANE_PLACE_INPUTS     := $(LANE)/floorplan/$(DESIGN_NAME).odb $(LANE)/synth/synchronizers.txt $(LANE_SDC) \
                          flow/lane/config.mk flow/lane/libraries.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl \
-                         flow/lane/spares.tcl flow/lane/checks.tcl
+                         flow/lane/checks.tcl
 
 $(LANE)/synth/inputs.sha256: FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_SYNTH_INPUTS) --text "$(SYNTH_VERSION)" --text "$(LIB_FILES)"
@@ -179,7 +180,7 @@ TARGETS_LANE_DEF ?= $(LANE)/final/$(DESIGN_NAME).def
 .PHONY: targets-check
 targets-check:
 	python3 scripts/check_targets.py --top $(TARGETS_TOP_DEF) --lane $(TARGETS_LANE_DEF) \
-	  --lane-floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --lane-config flow/lane/config.mk \
+	  --lane-floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --lane-config flow/lane/config.mk --top-config flow/pnc/config.mk \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef))
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks

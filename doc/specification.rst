@@ -557,3 +557,139 @@ edge only in a cycle in which it reads or writes.
   levels.
 
 The gates add nine cells to each lane and six to the top.
+
+Spare cells
+-----------
+
+Both levels carry a pool of spare cells over their whole standard-cell area,
+so that a small change after tape-out can be made by rewiring metal alone. The
+pool is about 1% of each level's cell instances: 540 spares in 27 clusters in
+the lane, and about 200 in about 23 clusters at the top.
+
+Types
+~~~~~
+
+A change to this design is most often a mask, a select or a small sum on a
+register's input, now and then a new control bit, and rarely a new gated
+clock. The weighted pilot ECO, a change of the sum kind, added mostly
+AND-OR and OR-AND gates, inverters, full adders and two-input gates (eco-03).
+The types are chosen from these, one drive strength each, so that any one of
+them can be mapped onto without resizing.
+
+============ ====== ===== ==========================================================
+Type         Lane   Top   Use
+============ ====== ===== ==========================================================
+INVx1        2      1     inversions, and an AND or OR with a NAND or NOR
+BUFx4        1      1     a long or heavily loaded ECO net
+NAND2x1      2      1     decode, any function with inverters
+NOR2x1       2      1     decode
+AND2x2       3      1     masking a register's input with a condition
+OR2x2        1      1     joining conditions
+AO21x1       1            enable and set terms
+OA21x2       1            enable and clear terms
+AO22x1       1      1     two-way select
+OA211x2      1            clear terms of a wider condition
+XOR2x2       1            sums and comparisons
+XNOR2x2      1            comparisons
+FAx1         1            a bit of an added sum
+SDFHx1       1      1     a new register bit
+ICGx1        1      1     a new clock gate
+TIELOx1      1      1     the tie cell of the cluster
+============ ====== ===== ==========================================================
+
+A lane cluster holds 20 spares and its tie cell, a top cluster 9 and its tie
+cell. The lane's datapath changes need the sum and select types, the top's
+control changes the decode types.
+
+Placement
+~~~~~~~~~
+
+Every register of a level lies within 30 um (Manhattan) of a cluster that holds
+every spare type of that level. The distance to a cluster is taken to the far
+corner of the box around its cells' centers, which bounds the distance to each
+of its spares. ``flow/common/spare_pool.tcl`` finds the rows and the keep-outs
+of the macros, their halos, the tap cells and the hard blockages by query, and
+places each cluster's cells at the free sites nearest its center, a site apart,
+widest first.
+
+In the lane, the clusters stand on a checkerboard at a 25 um pitch over the
+rows, the pin channels between the SRAMs included, which covers every point of
+a row within 25 um of a center. The 5 um left of the reach covers the cluster's
+own size and its shift to free sites, and a cluster is added wherever a
+sampled point (every 2 um along every fourth row) is still beyond 30 um. The
+lane's pool is placed at the floorplan, before any standard cell, so it counts
+in the starting utilization: 54.03% with the pool against 53.69% without. That
+is within half a point of 54%, so the lane keeps its outline and pins, and the
+die is unchanged.
+
+At the top the registers are known only after the first global placement,
+because the top's rows are the strips and channels around the lanes. The
+clusters then go one at a time where they cover the most registers still out
+of reach, until every register is within 27 um of one. The 3 um left of the
+reach covers the registers' moves in legalization, repair and the clock tree. The top's utilization is a result
+of its geometry, so the pool does not change its outline.
+
+The final layouts of both levels are held to the reach by the targets check
+(``make targets-check``), which names the register farthest from a whole
+cluster and fails beyond 30 um.
+
+Ties and treatment
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, clock and scan pins included, is tied low through the
+tie cell of its cluster, and every output is left open. Spare names begin with
+``spare_`` (``spare_c07_AND2x2_1``, with the tie ``spare_tie_c07``). The spares
+are fixed (``FIRM``) and marked dont_touch before the first global placement,
+so no later stage resizes, moves or removes them.
+
+A spare flip-flop has its clock tied low, so it is no clock sink. It is not
+stitched into a scan chain, and it has no arrival in the clock tree. The scan
+check lists the spare flip-flops apart from the chains and fails when one of
+their inputs is not tied. The clock report counts them apart from the clocked
+registers and fails when one has a clock. Flat timing leaves a spare
+flip-flop's or clock gate's tied clock pin out of its check for unclocked
+registers, and names the count. A metal ECO that takes a spare flip-flop
+connects its clock to the nearest leaf of the tree and stitches it into the
+chain it stands in.
+
+Metal ECO stage
+~~~~~~~~~~~~~~~
+
+A metal ECO lands on a level's final database and uses spare cells only. Its
+patched RTL is synthesized as the frozen lane is, and the registers whose next
+state changes are found by proof against the ECO design's synthesized netlist,
+as for the weighted pilot ECO. Each new gate of those registers' logic is mapped
+onto a spare type, and takes the free spare of that type nearest to the place
+that its connections give it. The stage then disconnects the spare's inputs
+from its tie net, connects it, and routes only the nets that it touched:
+incremental global route, the wires of each touched net destroyed, detailed
+route. No cell is added, removed, moved or resized, fill included, and the
+clock tree, pins, pin order and outline stay. The stage reports each spare that
+it used and what is left of the pool, by type.
+
+For the small allocation change, the registers are the 32 bits of the lane's
+copy of ``ICI_COEF`` (``u_lane_load.ici_taps``). Each bit's ``csr_ici`` input is
+gated by an AND2x2 with a signal that is 1 for sizes above 96, an OR2x2 of
+``in_data[52]`` and ``in_data[51]``, buffered by BUFx4 spares where its load
+needs it.
+
+Timing at the lane's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change lengthens two input paths of the lane. Both ``csr_ici`` and
+``in_data`` arrive at 55% of the period (517.6 ps) under the lane's port
+budget, so their paths inside the lane have 423.5 ps less the 28 ps
+uncertainty. The OR2x2, the buffer and the AND2x2 add about 100 ps at the slow
+corner with their wires (estimate, before layout), against a path of about
+150 ps now. The whole run of the metal ECO lane times these paths under the
+same port budgets.
+
+What the frozen check compares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's frozen check on ``lane_metal`` starts from the ECO
+lane's final layout and keeps its base layers (every cell, fill included, in
+the same place and size), pins, pin order, outline and clock tree. On
+``pnc_metal`` it starts from the ECO top's final layout and also keeps the
+netlist, because the top's own layout does not change. That check is the proof
+that the change is metal-only.

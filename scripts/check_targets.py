@@ -16,6 +16,7 @@ UTILIZATION_TOLERANCE = 0.5
 CHANNEL_MAX = 12.0
 TARGET_ASPECT = 1.6
 LANES = 4
+SPARE_REACH = 30.0
 
 # The specification asks for about 1.6:1, taken here as within 5%
 ASPECT_TOLERANCE = 0.05
@@ -26,6 +27,8 @@ CLOCK_CORNER_SHARE = 0.02
 
 STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(SL|L|R|SRAM)$")
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+REGISTER_CELLS = ("SDF", "DFF")
+SPARE_NAME = re.compile(r"^spare_(?:tie_)?(c\d+)(?:_(\w+?)_\d+)?$")
 TOP_SIDES = (("in_", "west"), ("out_", "east"), ("csr_", "south"), ("scan_", "south"))
 
 # Edge of a cell's north side after placement in each DEF orientation
@@ -99,6 +102,62 @@ def check_utilization(checker, floorplan, final, sizes, margin):
                   f"utilization: lane {figures[0]:.2f}% after the scan swap (target {TARGET_UTILIZATION:g}%)")
     print(f"utilization: lane {figures[1]:.2f}% in the final layout, fill and taps left out")
     checker.check(floorplan.die == final.die, "utilization: lane outline the same in the floorplan and the final layout")
+
+
+def read_spare_cells(path, name):
+    """The spare types and counts of one cluster from a make include, continued lines joined."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    match = re.search(rf"^\s*(?:export\s+)?{name}\s*[:?]?=\s*(.*)$", text, re.M)
+    if not match:
+        sys.exit(f"check_targets: no {name} in {path}")
+    words = match.group(1).split()
+    return {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+
+
+def check_spare_pool(checker, design, sizes, level, expected):
+    """Every cluster holds every spare type, and every register lies within the reach of a cluster."""
+    clusters = collections.defaultdict(lambda: collections.defaultdict(list))
+    registers = []
+    for name, component in design.components.items():
+        match = STANDARD_CELL.match(component["master"])
+        if not match or component["location"] is None:
+            continue
+        width, height = sizes[component["master"]]["size"]
+        center = (component["location"][0] + width / 2, component["location"][1] + height / 2)
+        spare = SPARE_NAME.match(name)
+        if spare:
+            clusters[spare.group(1)][spare.group(2)].append(center)
+        elif match.group(1).startswith(REGISTER_CELLS):
+            registers.append((name, center))
+    if not clusters:
+        checker.check(False, f"spares: {level} has no spare cells")
+        return
+
+    # Each cluster's types and counts, against the flow's settings
+    whole = {}
+    for cluster, types in sorted(clusters.items()):
+        counts = {cell: len(places) for cell, places in types.items() if cell != "tie"}
+        if counts != expected or len(types.get("tie", [])) != 1:
+            checker.check(False, f"spares: {level} cluster {cluster} holds {counts}, not {expected} and a tie cell")
+            continue
+        places = [place for places in types.values() for place in places]
+        whole[cluster] = (min(x for x, y in places), min(y for x, y in places),
+                          max(x for x, y in places), max(y for x, y in places))
+    spare_count = sum(len(places) for types in clusters.values() for cell, places in types.items() if cell != "tie")
+    print(f"spares: {level} {len(clusters)} clusters, {spare_count} spare cells, {len(whole)} clusters with every type")
+
+    # The distance from a register to a cluster is taken to the far corner of the box of its cells' centers
+    def distance(point, box):
+        return max(abs(point[0] - box[0]), abs(point[0] - box[2])) + max(abs(point[1] - box[1]), abs(point[1] - box[3]))
+
+    if not registers or not whole:
+        checker.check(False, f"spares: {level} has no registers or no whole cluster to measure")
+        return
+    farthest = max(((min(distance(center, box) for box in whole.values()), name) for name, center in registers))
+    checker.check(farthest[0] <= SPARE_REACH,
+                  f"spares: {level} {len(registers)} registers, the farthest {farthest[0]:.2f} um from a whole cluster "
+                  f"({farthest[1]}, at most {SPARE_REACH:g} um)")
 
 
 def lane_boxes(top, lane_master, lane_size):
@@ -180,6 +239,7 @@ def main():
     parser.add_argument("--lane", required=True, help="the lane's final DEF")
     parser.add_argument("--lane-floorplan", required=True, help="the lane's DEF after the floorplan and the scan swap")
     parser.add_argument("--lane-config", required=True, help="the lane's flow settings (make include)")
+    parser.add_argument("--top-config", required=True, help="the top's flow settings (make include)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
     args = parser.parse_args()
 
@@ -208,6 +268,10 @@ def main():
     # Pin sides
     check_top_pins(checker, top)
     check_lane_pins(checker, lane, boxes, rows)
+
+    # Spare pools
+    check_spare_pool(checker, lane, sizes, "lane", read_spare_cells(args.lane_config, "SPARE_CELLS"))
+    check_spare_pool(checker, top, sizes, "top", read_spare_cells(args.top_config, "PNC_SPARE_CELLS"))
 
     # Die aspect
     width, height = top.die[2] - top.die[0], top.die[3] - top.die[1]

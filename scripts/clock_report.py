@@ -11,6 +11,12 @@ def read_arrivals(path):
     with open(path, newline="") as stream:
         lines = [line for line in stream if not line.startswith("#")]
     for row in csv.DictReader(lines, delimiter="\t"):
+        # A spare flip-flop's clock is tied, so it must have no arrival
+        if row["kind"] == "spare":
+            if row["late_ps"] != "-" or row["early_ps"] != "-":
+                raise ValueError(f"spare flip-flop {row['pin']} has a clock arrival in {path}")
+            rows.append((row["pin"], row["kind"], None))
+            continue
         rows.append((row["pin"], row["kind"], float(row["late_ps"])))
     if not rows:
         raise ValueError(f"{path} holds no arrivals")
@@ -27,6 +33,8 @@ def collect(top_path, lane_path):
     groups = {}
 
     # Top registers and SRAMs count from the top's clock pin
+    spares = {"top": sum(kind == "spare" for pin, kind, late in top),
+              "lane": sum(kind == "spare" for pin, kind, late in lane)}
     for pin, kind, late in top:
         if kind in ("register", "sram"):
             groups.setdefault(f"top {kind}s", []).append((pin, late))
@@ -37,8 +45,9 @@ def collect(top_path, lane_path):
         raise ValueError(f"{top_path} holds no lane clock pins")
     for instance, pin_late in lane_pins:
         for pin, kind, late in lane:
-            groups.setdefault(f"{instance} {kind}s", []).append((f"{instance}/{pin}", pin_late + late))
-    return groups, lane_pins
+            if kind != "spare":
+                groups.setdefault(f"{instance} {kind}s", []).append((f"{instance}/{pin}", pin_late + late))
+    return groups, lane_pins, spares
 
 
 def main():
@@ -53,11 +62,15 @@ def main():
     for corner, top_path, lane_path in args.corner:
         print(f"clock report: {corner} corner from {top_path} and {lane_path}")
         try:
-            groups, lane_pins = collect(top_path, lane_path)
+            groups, lane_pins, spares = collect(top_path, lane_path)
         except (OSError, KeyError, ValueError) as error:
             failures.append(f"{corner}: cannot read the arrivals ({error})")
             print(f"clock report: {corner}: cannot read the arrivals ({error})")
             continue
+
+        # Spare flip-flops, whose clocks are tied
+        print(f"clock report: {corner} spare flip-flops with tied clocks, not counted: {spares['top']} at the top, "
+              f"{spares['lane']} in each lane")
 
         # Lane clock pins
         for instance, late in lane_pins:

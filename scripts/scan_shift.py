@@ -30,6 +30,7 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^INV")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE")
+SPARE_PREFIX = "spare_"
 CONSTANT = re.compile(r"^\d*'[bdho][0-9a-fxz_]+$", re.I)
 
 
@@ -229,7 +230,12 @@ class Netlist:
         return path
 
     def scan_flops(self):
-        return sorted(name for name, (cell, _) in self.instances.items() if SCAN_CELL.match(cell))
+        return sorted(name for name, (cell, _) in self.instances.items()
+                      if SCAN_CELL.match(cell) and not name.startswith(SPARE_PREFIX))
+
+    def spares(self, pattern):
+        return sorted(name for name, (cell, _) in self.instances.items()
+                      if pattern.match(cell) and name.startswith(SPARE_PREFIX))
 
 
 def trace_chain(netlist, chain, lane_chains):
@@ -321,9 +327,32 @@ def trace_scan_enable(netlist, net):
         return f"driven by {cell} {name} pin {pin}"
 
 
+def check_spares(netlist, label):
+    """Spare flip-flops and clock gates stay out of the chains, with every input on a tie cell."""
+    spares = netlist.spares(SCAN_CELL) + netlist.spares(CLOCK_GATE_CELL)
+    failures = []
+    for name in spares:
+        cell, connections = netlist.instances[name]
+        for pin, net in sorted(connections.items()):
+            if (name, pin) not in netlist.loads.get(net, []):
+                continue
+            driver = netlist.drivers.get(net)
+            if not driver or driver[0] == "assign" or not TIE_CELL.match(netlist.instances[driver[0]][0]):
+                failures.append(f"  spare {name} ({cell})  USED  pin {pin} on net {net}, not on a tie cell")
+    print(f"scan shift: {label}: {len(netlist.spares(SCAN_CELL))} spare flip-flops and "
+          f"{len(netlist.spares(CLOCK_GATE_CELL))} spare clock gates, outside the chains, "
+          f"{len(spares) - len({line.split()[1] for line in failures})} with every input tied")
+    for line in failures:
+        print(line)
+    if failures:
+        return [f"{label}: {len(failures)} spare pins off their tie cells; a spare in use must join a chain and the tree"]
+    return []
+
+
 def check_clock_gates(netlist, label):
     """Every clock gate's SE comes from scan_en through buffers or an even number of inverters."""
-    gates = sorted(name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE_CELL.match(cell))
+    gates = sorted(name for name, (cell, _) in netlist.instances.items()
+                   if CLOCK_GATE_CELL.match(cell) and not name.startswith(SPARE_PREFIX))
     if not gates:
         print(f"scan shift: {label}: no clock gate in {netlist.path}")
         return [f"{label}: no clock gate found, so no test enable could be checked"]
@@ -422,6 +451,9 @@ def check_coverage(netlist, results, label):
         faults.append(f"{label}: {repeated} flops stand on more than one chain")
     if missing:
         faults.append(f"{label}: {len(missing)} scan flops are on no chain, such as {missing[0]}")
+    spares = sorted(flop for flop in local if flop.startswith(SPARE_PREFIX))
+    if spares:
+        faults.append(f"{label}: {len(spares)} spare flip-flops stand on a chain, such as {spares[0]}")
     return faults
 
 
@@ -512,11 +544,14 @@ def main():
         faults += [f"top chain {chain}: {result['error']}" for chain, result in chains.items() if "error" in result]
         faults += check_coverage(top, chains, "top")
 
-    # Check the test enable of every clock gate
+    # Check the test enable of every clock gate, and that the spares stay tied
     faults += check_clock_gates(lane, "lane")
+    faults += check_spares(lane, "lane")
     if top:
-        lane_gates = sum(1 for cell, _ in lane.instances.values() if CLOCK_GATE_CELL.match(cell))
+        lane_gates = sum(1 for name, (cell, _) in lane.instances.items()
+                         if CLOCK_GATE_CELL.match(cell) and not name.startswith(SPARE_PREFIX))
         faults += check_clock_gates(top, "top")
+        faults += check_spares(top, "top")
         faults += check_lane_scan_enables(top, lane_gates)
 
     chain_count = len(chains)

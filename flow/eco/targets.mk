@@ -85,10 +85,12 @@ LANE_ECO_EDIT_INPUTS := $(LANE)/final/$(DESIGN_NAME).odb $(LANE_ECO)/cones/cones
 $(LANE_ECO)/eco/inputs.sha256: $(LANE_ECO)/cones/cones.tcl FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ECO_EDIT_INPUTS) $(LANE_LAYOUT_TEXT)
 
-# Fillers come out within 2 um of each new cell, and a new cell may move 20 um to find room
+# Fillers come out within 4 um of each new cell, a new cell may move 20 um to find room, and a
+# cone cell takes a spare only within 10 um of its place
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_CONES = $(LANE_ECO)/cones/cones.tcl
-$(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_FILL_MARGIN = 2
+$(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_FILL_MARGIN = 4
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_MAX_DISPLACEMENT = 20
+$(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_SPARE_REACH = 10
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: $(LANE_ECO)/eco/inputs.sha256
 	@echo "lane-eco: the ECO on $(LANE)/final/$(DESIGN_NAME).odb"
 	$(call run_layout,flow/lane_eco/eco.tcl,$(@D),$(LANE)/final/$(DESIGN_NAME).odb)

@@ -47,6 +47,15 @@ puts $stream "pin\tkind\tlate_ps\tearly_ps"
 set late_arrivals {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"] {
   set late [get_property $pin arrival_max_rise]
+
+  # List a spare flip-flop apart, without an arrival, and stop if one is clocked
+  if {[string match spare_* [get_full_name $pin]]} {
+    if {$late > -1e6} {
+      error "abstract: spare flip-flop [get_full_name $pin] is clocked"
+    }
+    puts $stream [format "%s	spare	-	-" [get_full_name $pin]]
+    continue
+  }
   lappend late_arrivals $late
   puts $stream [format "%s\tregister\t%.2f\t%.2f" [get_full_name $pin] $late [get_property $pin arrival_min_rise]]
 }

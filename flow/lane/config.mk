@@ -47,15 +47,22 @@ export MACRO_HALO           = 1.08
 export TAPCELL_DISTANCE     = 25
 export PIN_LAYER            = M5
 
+# Spare cell pool: clusters of every type on a checkerboard over the rows, placed at the floorplan
+# so that they count in the starting utilization; every register within the reach of a cluster
+export SPARE_CELLS          = INVx1 2 BUFx4 1 NAND2x1 2 NOR2x1 2 AND2x2 3 OR2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 \
+                              OA211x2 1 XOR2x2 1 XNOR2x2 1 FAx1 1 SDFHx1 1 ICGx1 1
+export SPARE_POINTS         = rows
+export SPARE_REACH          = 30
+export SPARE_PITCH          = 25
+export SPARE_SAMPLE_STEP    = 2
+export SPARE_SAMPLE_ROWS    = 4
+
 # Scan
 export SCAN_CHAINS          = 4
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
 export PLACE_DENSITY        = 0.62
-export SPARE_UNIT           = u_phase_estimator
-export SPARE_CELLS          = NAND2x1 10 NOR2x1 10 INVx1 8 XOR2x1 6 FAx1 4 BUFx2 4
-export SPARE_CELLS_PER_ROW  = 7
 
 # Corners for the clock tree and later repairs, the SRAMs' typical view in both
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -77,6 +77,20 @@ foreach entry $row {
   }
 }
 
+# Add the spare pool's area, counting the clusters that a checkerboard over the frozen core places
+# Each cluster holds a tie cell and every spare type, a site apart.
+set cluster_width [expr {[[$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]] getWidth] / double($dbu) + $site_width}]
+foreach {cell number} $::env(SPARE_CELLS) {
+  set master [$db findMaster ${cell}_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  set cluster_width [expr {$cluster_width + $number * ([$master getWidth] / double($dbu) + $site_width)}]
+}
+lassign $::env(CORE_FROZEN_SIZE) frozen_width frozen_height
+set pitch $::env(SPARE_PITCH)
+set cluster_estimate [expr {int(ceil(($frozen_width / $pitch + 1) * ($frozen_height / $pitch + 1) / 2.0))}]
+set spare_area [expr {$cluster_estimate * $cluster_width * $row_height}]
+set cell_area [expr {$cell_area + $spare_area}]
+puts [format "floorplan: spare pool of about %d clusters, %.1f um2" $cluster_estimate $spare_area]
+
 # Derive the core from the utilization and the aspect that the top's die needs
 # The row may not be narrower than its macros, and any width beyond that widens the pin channels.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
@@ -89,7 +103,6 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 # Keep the frozen outline while the utilization in it stays within its band of the target
 # The top and the other carriers expect the lane's outline and pins, so a small change of
 # the cell area leaves them as they are.
-lassign $::env(CORE_FROZEN_SIZE) frozen_width frozen_height
 set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_width * $frozen_height)}]
 if {abs($frozen_utilization - $::env(CORE_UTILIZATION)) <= $::env(CORE_UTILIZATION_BAND)} {
   set core_width $frozen_width
@@ -252,7 +265,10 @@ place_pin_group out_*  0.63 0.99
 # Build the power grid
 source flow/lane/pdn.tcl
 
-# Measure the utilization after the swap, taps left out
+# Place the spare pool
+source flow/common/spare_pool.tcl
+
+# Measure the utilization after the swap and with the spares, taps left out
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -262,8 +278,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_area [expr {$core_width * $core_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+  $utilization $cell_area $macro_area $core_area]
+if {$core_width == $frozen_width && $core_height == $frozen_height
+    && abs($utilization - $::env(CORE_UTILIZATION)) > $::env(CORE_UTILIZATION_BAND)} {
+  error "floorplan: the frozen core was kept, but its utilization with the spares is outside the band"
+}
 
 # Save the stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

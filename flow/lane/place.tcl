@@ -16,9 +16,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "place: first global placement done"
 
-# Stitch the chains and add the spare cells
+# Stitch the chains
 source flow/lane/scan_stitch.tcl
-source flow/lane/spares.tcl
 global_connect
 
 # Place again from there

@@ -13,9 +13,15 @@ proc report_corners {stage} {
 # Report the clock arrival at the registers and at each SRAM, late at the slow corner
 proc report_clock_arrivals {stage} {
   set arrivals {}
+  set spares 0
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    if {[string match spare_* [get_full_name $pin]]} {
+      incr spares
+      continue
+    }
     lappend arrivals [get_property $pin arrival_max_rise]
   }
+  puts "$stage: $spares spare flip-flops with tied clocks left out of the arrivals"
   set arrivals [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%s: registers clocked from %.1f to %.1f ps, mean %.1f ps" $stage \

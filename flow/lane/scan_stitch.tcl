@@ -7,7 +7,7 @@ set chain_count $::env(SCAN_CHAINS)
 # Collect the scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

@@ -126,25 +126,28 @@ foreach entry $cone_registers {
 }
 puts "eco: [dict size $new_nets] new nets, [dict size $leaf_nets] leaf nets"
 
-# Spread the new cells by their connections, from the middle of the spares
+# Spread the new cells by their connections, from the middle of their fixed ends
 set spares [dict create]
-set spare_x 0.0
-set spare_y 0.0
-set spare_count 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![string match spare_tie_* [$inst getName]]} {
     dict lappend spares [[$inst getMaster] getName] $inst
-    lassign [center $inst] x y
-    set spare_x [expr {$spare_x + $x}]
-    set spare_y [expr {$spare_y + $y}]
-    incr spare_count
   }
 }
-set spare_x [expr {$spare_x / $spare_count}]
-set spare_y [expr {$spare_y / $spare_count}]
+set start_x 0.0
+set start_y 0.0
+set start_count 0
+dict for {key points} $fixed_points {
+  foreach point $points {
+    set start_x [expr {$start_x + [lindex $point 0]}]
+    set start_y [expr {$start_y + [lindex $point 1]}]
+    incr start_count
+  }
+}
+set start_x [expr {$start_x / $start_count}]
+set start_y [expr {$start_y / $start_count}]
 set position [dict create]
 foreach cell $cone_cells {
-  dict set position [lindex $cell 0] [list $spare_x $spare_y]
+  dict set position [lindex $cell 0] [list $start_x $start_y]
 }
 for {set round 0} {$round < 40} {incr round} {
   set centers [dict create]
@@ -173,35 +176,30 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
-# Use the spares of the same master, nearest cell first
+# Use a spare of the same master where one stands within reach of the cell's place
+# The reach keeps the cone beside its own logic and leaves the rest of the pool for later changes.
+set spare_reach [expr {$::env(ECO_SPARE_REACH) * [$block getDbUnitsPerMicron]}]
 set spare_used [dict create]
-set distances {}
 foreach cell $cone_cells {
   lassign $cell name master
-  if {[dict exists $spares $master]} {
-    lassign [dict get $position $name] x y
-    lappend distances [list [expr {hypot($x - $spare_x, $y - $spare_y)}] $name $master]
-  }
-}
-foreach entry [lsort -real -index 0 $distances] {
-  lassign $entry distance name master
-  set free [dict get $spares $master]
-  if {[llength $free] == 0} {
+  if {![dict exists $spares $master]} {
     continue
   }
   lassign [dict get $position $name] x y
   set best ""
   set best_distance 0
-  foreach spare $free {
+  foreach spare [dict get $spares $master] {
     lassign [center $spare] spare_cell_x spare_cell_y
-    set spare_distance [expr {hypot($x - $spare_cell_x, $y - $spare_cell_y)}]
-    if {$best eq "" || $spare_distance < $best_distance} {
+    set spare_distance [expr {abs($x - $spare_cell_x) + abs($y - $spare_cell_y)}]
+    if {$spare_distance <= $spare_reach && ($best eq "" || $spare_distance < $best_distance)} {
       set best $spare
       set best_distance $spare_distance
     }
   }
-  dict set spares $master [lsearch -all -inline -not -exact $free $best]
-  dict set spare_used $name $best
+  if {$best ne ""} {
+    dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+    dict set spare_used $name $best
+  }
 }
 puts "eco: [dict size $spare_used] cone cells go to spares"
 

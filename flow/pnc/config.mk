@@ -61,6 +61,11 @@ export PNC_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Placement
 export PNC_PLACE_DENSITY    = 0.55
 
+# Spare cell pool: control types, clusters placed after the first global placement where the registers are
+PNC_SPARE_CELLS             = INVx1 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1 SDFHx1 1 ICGx1 1
+PNC_SPARE_REACH             = 27
+PNC_SPARE_PITCH             = 22
+
 # Corners for the clock tree and later stages, each with the lane's view of that corner
 export PNC_LANE_FAST_LIB    ?= $(BUILD)/lane/pnc_lane_fast.lib
 export PNC_LANE_ARRIVALS    ?= $(BUILD)/lane/abstract/slow/clock_arrivals.tsv

@@ -42,8 +42,11 @@ repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 global_connect
 
-# Legalize, then check the placement and the grid
+# Legalize, then place the spare pool on free sites where the registers now stand
+# A first global placement puts some registers over the lanes, so the pool waits for legal places.
 detailed_placement
+source flow/common/spare_pool.tcl
+global_connect
 check_placement -verbose
 puts "place: legal placement"
 foreach supply {VDD VSS} {

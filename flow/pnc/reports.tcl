@@ -38,6 +38,14 @@ proc write_clock_arrivals {stage} {
   set register_pins [clock_register_pins]
   set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
   set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == pnc_lane"] -filter "name == clk"]
+  set spare_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+  set spare_pins [lsearch -all -inline -glob [lmap pin $spare_pins {get_full_name $pin}] spare_*]
+  set spare_pins [lmap name $spare_pins {get_pins $name}]
+  foreach pin $spare_pins {
+    if {[lsearch -exact [lmap other $register_pins {get_full_name $other}] [get_full_name $pin]] >= 0} {
+      error "spare flip-flop [get_full_name $pin] is clocked"
+    }
+  }
   foreach corner {slow fast} {
     set file_name $::env(RESULTS_DIR)/clock_arrivals_$corner.tsv
     set stream [open $file_name w]
@@ -49,8 +57,13 @@ proc write_clock_arrivals {stage} {
         puts $stream [format "%s\t%s\t%.2f\t%.2f" [get_full_name $pin] $kind $late $early]
       }
     }
+
+    # List the spare flip-flops apart: their clocks are tied, so they have no arrival
+    foreach pin $spare_pins {
+      puts $stream [format "%s\tspare\t-\t-" [get_full_name $pin]]
+    }
     close $stream
-    puts "$stage: clock arrivals of [llength $register_pins] registers, [llength $sram_pins] SRAMs and [llength $lane_pins] lanes in $file_name"
+    puts "$stage: clock arrivals of [llength $register_pins] registers, [llength $sram_pins] SRAMs and [llength $lane_pins] lanes, and [llength $spare_pins] spare flip-flops without a clock, in $file_name"
   }
 }
 

@@ -159,7 +159,7 @@ foreach {clock chain_numbers} [list clk $::env(PNC_SCAN_CLK_CHAINS) reg_clk $::e
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -65,7 +65,7 @@ PNC_SYNTH_INPUTS     := $(PNC_VERILOG_FILES) $(PNC_SDC) flow/pnc/config.mk tools
 PNC_FLOORPLAN_INPUTS := $(PNC)/synth/$(PNC_DESIGN_NAME).v $(PNC_SDC) $(PNC_FLOW_SCRIPTS) $(PNC_LANE_LEF) $(PNC_LANE_LIB) \
                         flow/pnc/floorplan.py flow/pnc/floorplan.tcl flow/pnc/pdn.tcl flow/pnc/scan_swap.tcl
 PNC_PLACE_INPUTS     := $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb $(PNC_SDC) $(PNC_FLOW_SCRIPTS) $(PNC_LANE_LIB) \
-                        flow/pnc/place.tcl flow/pnc/scan_stitch.tcl
+                        flow/pnc/place.tcl flow/pnc/scan_stitch.tcl flow/common/spare_pool.tcl
 
 $(PNC)/synth/inputs.sha256: FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_SYNTH_INPUTS) --text "$(SYNTH_VERSION)" --text "$(LIB_FILES)"
@@ -92,6 +92,10 @@ $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb: $(PNC)/floorplan/inputs.sha256
 	$(call run_layout,flow/pnc/floorplan.tcl,$(@D),$(PNC)/synth/$(PNC_DESIGN_NAME).v)
 
 # Global placement around the fixed lanes, scan chains, repair
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_CELLS = $(PNC_SPARE_CELLS)
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_POINTS = registers
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_REACH = $(PNC_SPARE_REACH)
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_PITCH = $(PNC_SPARE_PITCH)
 $(PNC)/place/$(PNC_DESIGN_NAME).odb: $(PNC)/place/inputs.sha256
 	@echo "pnc-place: global placement of $(PNC_DESIGN_NAME)"
 	$(call run_layout,flow/pnc/place.tcl,$(@D),$(PNC)/floorplan/$(PNC_DESIGN_NAME).odb)

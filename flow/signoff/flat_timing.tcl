@@ -147,12 +147,19 @@ lappend clock_pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "is
 foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
   set_mode $mode
   set unclocked 0
+  set spares 0
   foreach pin $clock_pins {
     if {[llength [get_property $pin clocks]] == 0} {
-      incr unclocked
+      # A spare flip-flop's clock is tied low until an ECO takes it
+      if {[regexp {(^|/)spare_[^/]*/CLK$} [get_full_name $pin]]} {
+        incr spares
+      } else {
+        incr unclocked
+      }
     }
   }
-  puts "flat: $mode: $unclocked of [llength $clock_pins] register and SRAM clock pins without a clock"
+  puts "flat: $mode: $spares spare flip-flops with tied clocks"
+  puts "flat: $mode: $unclocked of [expr {[llength $clock_pins] - $spares}] register and SRAM clock pins without a clock"
   if {$unclocked} {
     lappend failures "$mode: $unclocked register and SRAM clock pins without a clock"
   }
