@@ -375,3 +375,70 @@ hold at FF. The worst read paths from an SRAM keep +242.5 ps (lane) and
 +201.2 ps (top) before the gate's delay. The ECO's patch still applies. The
 floorplan notes counted the top's SRAM rows 40 ps later than they are
 clocked, where the flow uses 30 ps. That is corrected there.
+
+Spare pool and metal ECO review
+-------------------------------
+
+Release 1.2 adds a pool of spare cells to both levels and lands the small
+allocation change on the ECO lane in metal alone (specification, "Spare cells"
+and "Small allocation taps (metal ECO)"). The plan was reviewed by a reviewer
+who had no part in it, from the requirements, the specification, the flow
+scripts, the first patch and the new lane's floorplan and final layouts. The
+reviewer timed the changed registers' paths on the lane's final parasitics at
+SS, with the plan's gates added as what-if edits, and measured the pool's
+coverage on both levels' DEFs. The table gives the three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The first patch cleared the taps in the header's own cycle, from
+       ``in_data[52:51]``. The worst path into ``ici_taps`` already runs from
+       ``in_valid`` through the header enable with 69.5 ps of slack (269 ps
+       from the pin), and the plan's OR2x2, BUFx4 and AND2x2 sat on paths
+       from the same ports. Even with every spare within 50 um the best form
+       read -62 ps (estimate), and the stage's own first run read -343 ps at
+       global route.
+     - serious
+     - The patch clears the taps in the cycle after the header, from the
+       ``beat_header`` and ``size_code`` registers, and the stage gates only
+       the registers' hold enable, so the clear's paths have a whole period
+       and the port path gains one AND2x2.
+     - the metal stage's slack at global route; the whole run of
+       ``lane_metal`` with the port budgets; bench cases of the metal design
+     - open
+   * - S2
+     - The nearest free spare had no distance bound. With 3 AND2x2 a cluster,
+       the 32 gates of the first form came from 12 clusters, up to 183 um
+       from their registers, with about 488 um of wire on the size signal,
+       and 12 clusters were left without a whole set for the next change.
+     - serious
+     - The new form takes 4 to 5 spares, and the stage stops and names the
+       spare when the nearest free one stands more than 40 um from the cells
+       that it drives.
+     - the stage's spare report (``metal_spares.rpt``)
+     - open
+   * - S3
+     - The targets check sorted spares into clusters by name, so a spare that
+       an ECO had rewired still counted as free, and it could not show what
+       an ECO leaves of the pool.
+     - minor
+     - The metal stage reports the free spares by type, taking a spare as free
+       only while every input is on its cluster's tie net.
+     - the metal stage's log (``pool left``)
+     - open
+
+The reviewer also found consistent the lane's coverage (8,412 registers and
+clock gates, the farthest 27.38 um from a whole cluster), the top's (26.95 um
+in both its placed and final layouts, so nothing moved beyond the 3 um margin),
+the lane's starting utilization of 54.03%, the tie nets' loads (47 pins, 25 to
+34 fF, no limit broken), and the weighted pilot ECO's reach, which touches only
+clusters away from the changed registers. The sign-off command treats the spare
+flip-flops' tied clock pins as tied and does not count them as unclocked.

@@ -293,10 +293,10 @@ The metal ECO design changes one value of pass 6. For an allocation of 96
 subcarriers (``SIZE`` 0) the side taps are zero whatever ``ICI_COEF`` holds, so
 ``C_M1 = C_P1 = 0`` and ``Z[k] = sat16((w0 * Y[k] + 2**14) >>> 15)``. Every
 larger allocation takes ``C_M1`` and ``C_P1`` from ``ICI_COEF`` as above. The
-lane clears its copy of the taps when it takes the header of a 96-subcarrier
-allocation, in the cycle in which it would otherwise sample ``ICI_COEF``, so
-the pass takes the same number of cycles and ``ICI_COEF`` still reads back what
-software wrote. The change is made on top of the weighted pilot correlation, so
+lane samples ``ICI_COEF`` with every header as before, and clears its copy of
+the taps in the next cycle when the allocation has 96 subcarriers. The taps are
+read only in pass 6, so the pass takes the same number of cycles, and
+``ICI_COEF`` still reads back what software wrote. The change is made on top of the weighted pilot correlation, so
 the metal ECO design has both.
 
 Three designs are built from one RTL tree:
@@ -668,21 +668,28 @@ clock tree, pins, pin order and outline stay. The stage reports each spare that
 it used and what is left of the pool, by type.
 
 For the small allocation change, the registers are the 32 bits of the lane's
-copy of ``ICI_COEF`` (``u_lane_load.ici_taps``). Each bit's ``csr_ici`` input is
-gated by an AND2x2 with a signal that is 1 for sizes above 96, an OR2x2 of
-``in_data[52]`` and ``in_data[51]``, buffered by BUFx4 spares where its load
-needs it.
+copy of ``ICI_COEF`` (``u_lane_load.ici_taps``). Each bit holds its value through
+the hold term of its next-state gate, the AND of its own output and the hold
+enable. The stage finds that term in each register's fan-in cone, and gates
+the hold enable with the clear's complement on an AND2x2, one for each net that
+carries the hold enable to these registers. The complement, the OR of
+``beat_header``'s inverted output and a NAND2 of both inverted bits of
+``size_code``, takes one OR2x2 and one NAND2x1. Each spare must stand within
+40 um of the cells that it drives, or the stage stops and names it.
 
 Timing at the lane's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change lengthens two input paths of the lane. Both ``csr_ici`` and
-``in_data`` arrive at 55% of the period (517.6 ps) under the lane's port
-budget, so their paths inside the lane have 423.5 ps less the 28 ps
-uncertainty. The OR2x2, the buffer and the AND2x2 add about 100 ps at the slow
-corner with their wires (estimate, before layout), against a path of about
-150 ps now. The whole run of the metal ECO lane times these paths under the
-same port budgets.
+Both ``csr_ici`` and ``in_data`` arrive at 55% of the period (517.6 ps) under the
+lane's port budget, and the worst path into ``ici_taps`` runs from ``in_valid``
+through the header enable with 69.5 ps of slack in the lane's final layout
+(about 269 ps from the pin). A first form of the change, which gated each
+``csr_ici`` bit with a condition formed from ``in_data[52:51]``, put two to four
+more gates on these paths, and the nearest free spares of 12 clusters then gave
+-343 ps at global route. The clear therefore comes from registers, a cycle
+after the header, so its own paths have a whole period. One AND2x2 joins the
+hold enable's path from ``in_valid``, and the whole run of the metal ECO lane
+times that path under the same port budgets.
 
 What the frozen check compares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -232,7 +232,7 @@ eco-targets-check: $(LANE_ECO)/final/changes.rpt
 	@grep '^bound: ' $(LANE_ECO)/final/changes.rpt
 	@grep -q '^srams: 9, names, places and orientations same' $(LANE_ECO)/final/changes.rpt
 
-# Hand-off views of both levels, frozen and ECO: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC
+# Hand-off views of both levels, frozen, ECO and metal ECO: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC
 HANDOFF := $(BUILD)/handoff
 
 # Copy views into a hand-off folder: $(1) folder, $(2) level name, $(3) GDS, $(4) LEF, $(5) Liberty prefix, $(6) netlist, $(7) SPEF
@@ -256,7 +256,7 @@ LANE_HANDOFF_LIBS := $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 PNC_HANDOFF_LIBS  := $(WC_NLDM_LIB_FILES) $(PNC_MACRO_LIB)
 
 .PHONY: handoff
-handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract
+handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract lane-metal-abstract pnc-metal pnc-metal-abstract
 	@rm -rf $(HANDOFF)
 	$(call handoff_views,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).gds,$(LANE)/$(DESIGN_NAME).lef,$(LANE)/$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).v,$(LANE)/final/$(DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
@@ -266,6 +266,10 @@ handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract
 	$(call handoff_sdc,$(HANDOFF)/eco/lane,$(DESIGN_NAME),$(LANE_ECO)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
 	$(call handoff_views,$(HANDOFF)/eco/pnc,$(PNC_DESIGN_NAME),$(PNC_ECO)/$(PNC_DESIGN_NAME).gds,$(PNC_ECO)/$(PNC_DESIGN_NAME).lef,$(PNC_ECO)/$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).v,$(PNC)/final/$(PNC_DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/eco/pnc,$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_ECO)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_ECO)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
+	$(call handoff_views,$(HANDOFF)/metal/lane,$(DESIGN_NAME),$(LANE_METAL)/final/$(DESIGN_NAME).gds,$(LANE_METAL)/$(DESIGN_NAME).lef,$(LANE_METAL)/$(DESIGN_NAME),$(LANE_METAL)/final/$(DESIGN_NAME).v,$(LANE_METAL)/final/$(DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/metal/lane,$(DESIGN_NAME),$(LANE_METAL)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
+	$(call handoff_views,$(HANDOFF)/metal/pnc,$(PNC_DESIGN_NAME),$(PNC_METAL)/$(PNC_DESIGN_NAME).gds,$(PNC_METAL)/$(PNC_DESIGN_NAME).lef,$(PNC_METAL)/$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).v,$(PNC)/final/$(PNC_DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/metal/pnc,$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_METAL)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_METAL)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
 	@! grep -l 'signoff\|at_mean_arrival' $(HANDOFF)/*/*/*.sdc
 	@echo "handoff: views in $(HANDOFF)"
 	@ls $(HANDOFF)/*/*

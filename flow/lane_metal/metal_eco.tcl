@@ -110,141 +110,183 @@ proc connect_pin {inst pin net} {
   lappend touched_nets [$net getName]
 }
 
-# Find the port behind a net, seen through buffers
-proc source_port {net} {
-  foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "INPUT"} {
-      return [$term getName]
-    }
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
-        return [source_port [[$driver findITerm A] getNet]]
-      }
-      return ""
-    }
-  }
-  return ""
-}
-
-# Find the net of an input port behind the buffer that the clock tree stage put on it
-proc port_net {name} {
-  global block
-  set net [[$block findBTerm $name] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
-}
-
-# Find, in a register's fan-in cone, the gate pin that the gated port reaches
-# The walk stops at registers and ports, and at the first pin whose net comes from a port of the pattern.
-proc gated_pin {register pattern} {
-  set found {}
-  set queue [list [[$register findITerm D] getNet]]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
+# Find the cell behind a net, seen through buffers and inverters, and count the inversions
+proc source_cell {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
     foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} {
-        continue
-      }
-      set driver [$term getInst]
-      if {[[$driver getMaster] isSequential]} {
-        continue
-      }
-      foreach input [$driver getITerms] {
-        set input_net [$input getNet]
-        if {![$input isInputSignal] || $input_net eq "NULL"} {
-          continue
-        }
-        if {[string match $pattern [source_port $input_net]]} {
-          lappend found $input
-        } elseif {[llength [$input_net getBTerms]] == 0} {
-          lappend queue $input_net
-        }
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [list $driver $inversions]
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  if {[llength $found] != 1} {
-    error "metal: [llength $found] pins of [$register getName]'s cone take a port like $pattern, where one was expected"
-  }
-  return [lindex $found 0]
 }
 
-# Gate each register's port input with an AND2 on the nearest free spare
-# The new logic of the small allocation change: the register takes the gated port's bit ANDed
-# with the condition, an OR2 of the condition ports, which is 1 for every size above 96.
-set report [open $::env(RESULTS_DIR)/metal_spares.rpt w]
-puts $report "# spare\ttype\tfunction"
-set gates {}
+# Find a register's hold term: the AND group of its next-state gate that takes the register's own output
+# The group is the gate's pins of one letter (A1 A2 A3, or B1 B2). The other pins of the group carry
+# the hold enable, and the clear joins it there.
+proc hold_enable_pin {register} {
+  set net [[$register findITerm D] getNet]
+  lassign [source_cell $net] gate inversions
+  if {$gate eq "" || [[$gate getMaster] isSequential]} {
+    error "metal: no gate drives [$register getName]/D"
+  }
+  set feedback ""
+  foreach term [$gate getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [lindex [source_cell [$term getNet]] 0] eq $register} {
+      set feedback $term
+    }
+  }
+  if {$feedback eq ""} {
+    error "metal: [$gate getName] before [$register getName]/D takes no output of the register"
+  }
+  set group [string index [[$feedback getMTerm] getName] 0]
+  set partners {}
+  foreach term [$gate getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isInputSignal] && $term ne $feedback && [string index $pin 0] eq $group} {
+      lappend partners $term
+    }
+  }
+  if {[llength $partners] != 1} {
+    error "metal: the hold term of [$register getName] in [$gate getName] has [llength $partners] other pins, where one was expected"
+  }
+  return [lindex $partners 0]
+}
+
+# Find a register's inverted output net by the register's name without its synthesis suffix
+proc register_output {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[regsub {\$.*$} [string map {\\ ""} [$inst getName]] ""] eq $name && [[$inst getMaster] isSequential]} {
+      return [[$inst findITerm QN] getNet]
+    }
+  }
+  error "metal: no register $name"
+}
+
+# Take the spare nearest to a point, within the reach of the cells that it drives
+set spare_reach [expr {$::env(METAL_SPARE_REACH) * $dbu}]
+proc take_near {type x y} {
+  global spare_reach dbu
+  set spare [take_spare $type $x $y]
+  lassign [center $spare] spare_x spare_y
+  set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  if {$distance > $spare_reach} {
+    error [format "metal: the nearest free %s, %s, stands %.1f um from its place" $type [$spare getName] \
+      [expr {$distance / double($dbu)}]]
+  }
+  return $spare
+}
+
+# Group the hold enable pins of the changed registers by their net
+set enables [dict create]
 foreach register $registers {
-  set pin [gated_pin $register $::env(METAL_GATED_PORTS)]
-  set port_net [$pin getNet]
-  lassign [center [$pin getInst]] x y
-  set gate [take_spare AND2x2 $x $y]
-  set gated_net [odb::dbNet_create $block "metal_gated_[llength $gates]"]
-  $pin disconnect
-  $pin connect $gated_net
-  lappend touched_nets [$port_net getName]
-  connect_pin $gate A $port_net
-  connect_pin $gate Y $gated_net
-  lappend gates $gate
-  puts $report "[$gate getName]\tAND2x2\t[source_port $port_net] into [[$pin getInst] getName]/[[$pin getMTerm] getName], for [$register getName]"
+  set pin [hold_enable_pin $register]
+  dict lappend enables [[$pin getNet] getName] $pin
 }
+puts "metal: hold enables of [llength $registers] registers on [dict size $enables] nets"
 
-# Buffer the condition in each cluster that holds gates, on that cluster's BUFx4
-set clusters [dict create]
-foreach gate $gates {
-  regexp {^spare_(c[0-9]+)_} [$gate getName] -> cluster
-  dict lappend clusters $cluster $gate
-}
-set buffers {}
-set condition_net [odb::dbNet_create $block "metal_size_above_96"]
-dict for {cluster members} $clusters {
-  set x 0
-  set y 0
-  foreach gate $members {
-    lassign [center $gate] gate_x gate_y
-    incr x $gate_x
-    incr y $gate_y
-  }
-  set buffer [take_spare BUFx4 [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-  set branch_net [odb::dbNet_create $block "metal_size_above_96_$cluster"]
-  connect_pin $buffer A $condition_net
-  connect_pin $buffer Y $branch_net
-  foreach gate $members {
-    connect_pin $gate B $branch_net
-  }
-  lappend buffers $buffer
-  puts $report "[$buffer getName]\tBUFx4\tcondition to [llength $members] gates in cluster $cluster"
-}
-
-# Form the condition on the OR2 nearest the buffers
+# Form the clear, beat_header high with the size code 0, and its complement
+# The registers give inverted outputs, so the size code is 0 when both inverted bits are 1.
+lassign $::env(METAL_CLEAR_REGISTERS) header_name size_high_name size_low_name
+set header_inverted [register_output $header_name]
+set size_high_inverted [register_output $size_high_name]
+set size_low_inverted [register_output $size_low_name]
 set x 0
 set y 0
-foreach buffer $buffers {
-  lassign [center $buffer] buffer_x buffer_y
-  incr x $buffer_x
-  incr y $buffer_y
+set count 0
+dict for {name pins} $enables {
+  foreach pin $pins {
+    lassign [center [$pin getInst]] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    incr count
+  }
 }
-set condition [take_spare OR2x2 [expr {$x / [llength $buffers]}] [expr {$y / [llength $buffers]}]]
-lassign $::env(METAL_CONDITION_PORTS) first_port second_port
-connect_pin $condition A [port_net $first_port]
-connect_pin $condition B [port_net $second_port]
-connect_pin $condition Y $condition_net
-puts $report "[$condition getName]\tOR2x2\t$first_port or $second_port, size above 96"
+set size_check [take_near NAND2x1 [expr {$x / $count}] [expr {$y / $count}]]
+lassign [center $size_check] size_x size_y
+set size_net [odb::dbNet_create $block "metal_size_not_96"]
+connect_pin $size_check A $size_high_inverted
+connect_pin $size_check B $size_low_inverted
+connect_pin $size_check Y $size_net
+set report [open $::env(RESULTS_DIR)/metal_spares.rpt w]
+puts $report "# spare\ttype\tfunction"
+puts $report "[$size_check getName]\tNAND2x1\tsize code not 0, from the inverted outputs of $size_high_name and $size_low_name"
+set clear_net ""
+set keep_net ""
+proc clear_net {} {
+  global clear_net block header_inverted size_net size_x size_y report header_name
+  if {$clear_net eq ""} {
+    set clear [take_near NOR2x1 $size_x $size_y]
+    set clear_net [odb::dbNet_create $block "metal_small_clear"]
+    connect_pin $clear A $header_inverted
+    connect_pin $clear B $size_net
+    connect_pin $clear Y $clear_net
+    puts $report "[$clear getName]\tNOR2x1\tclear: $header_name high and the size code 0"
+  }
+  return $clear_net
+}
+proc keep_net {} {
+  global keep_net block header_inverted size_net size_x size_y report header_name
+  if {$keep_net eq ""} {
+    set keep [take_near OR2x2 $size_x $size_y]
+    set keep_net [odb::dbNet_create $block "metal_small_keep"]
+    connect_pin $keep A $header_inverted
+    connect_pin $keep B $size_net
+    connect_pin $keep Y $keep_net
+    puts $report "[$keep getName]\tOR2x2\tno clear: $header_name low or the size code not 0"
+  }
+  return $keep_net
+}
+
+# Gate each hold enable with the clear's complement, a few pins on each AND2
+# The enable's own buffers drive the gates. An AND2x2 took 82 ps at SS to drive 16 registers'
+# pins, and a gate ahead of BUFx4 spares took more, so each AND2x2 drives at most 6 pins, the
+# pins of one enable net split into equal groups along x.
+set gates {}
+dict for {name pins} $enables {
+  set enable_net [$block findNet $name]
+  set ordered [lsort -integer -command {apply {{a b} {
+    expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}
+  }}} $pins]
+  set group_count [expr {([llength $ordered] + 5) / 6}]
+  set group_size [expr {([llength $ordered] + $group_count - 1) / $group_count}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [center [$pin getInst]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set gate [take_near AND2x2 [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set gated_net [odb::dbNet_create $block "metal_hold_[llength $gates]"]
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $gated_net
+    }
+    connect_pin $gate A $enable_net
+    connect_pin $gate B [keep_net]
+    connect_pin $gate Y $gated_net
+    lappend gates $gate
+    puts $report "[$gate getName]\tAND2x2\thold enable $name to [llength $group] registers, gated by the clear"
+  }
+  lappend touched_nets $name
+}
 close $report
-set used_count [expr {[llength $gates] + [llength $buffers] + 1}]
-puts "metal: $used_count spares used: [llength $gates] AND2x2, [llength $buffers] BUFx4, 1 OR2x2, listed in $::env(RESULTS_DIR)/metal_spares.rpt"
+
+set used_count [expr {[llength $gates] + 1 + ($clear_net ne "") + ($keep_net ne "")}]
+puts "metal: $used_count spares used, [llength $gates] gates on the hold enables, listed in $::env(RESULTS_DIR)/metal_spares.rpt"
 
 # Report what is left of the pool
 set left 0
@@ -282,7 +324,8 @@ foreach register $registers {
   set hold  [expr {min($hold, [get_property $pin slack_min])}]
 }
 puts [format "metal: changed registers: setup %.1f ps, hold %.1f ps" $setup $hold]
-report_checks -path_delay max -scenes slow -through [get_nets metal_size_above_96] -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -through [get_nets metal_hold_*] -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -through [get_nets metal_size_not_96] -format full_clock_expanded -digits 1
 
 # Save the stage
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb

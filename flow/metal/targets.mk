@@ -34,7 +34,8 @@ $(LANE_METAL)/changed/changed_registers.txt: $(LANE_METAL)/changed/inputs.sha256
 	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --work $(@D)/proof --report $@
 
 # The change on the ECO lane's final layout, on spare cells alone, routed globally
-# The small allocation change gates each changed register's ICI_COEF bit with the size code's OR.
+# The small allocation change gates the changed registers' hold enable with a clear formed from the
+# header and size registers; a spare may stand at most 40 um from the cells that it drives.
 LANE_METAL_EDIT_INPUTS := $(LANE_ECO)/final/$(DESIGN_NAME).odb $(LANE_METAL)/changed/changed_registers.txt $(LANE_SDC) \
                           flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_metal/metal_eco.tcl
 
@@ -42,8 +43,8 @@ $(LANE_METAL)/eco/inputs.sha256: $(LANE_METAL)/changed/changed_registers.txt $(L
 	@python3 scripts/input_hash.py $@ $(LANE_METAL_EDIT_INPUTS) $(LANE_LAYOUT_TEXT)
 
 $(LANE_METAL)/eco/$(DESIGN_NAME).odb: export METAL_CHANGED = $(LANE_METAL)/changed/changed_registers.txt
-$(LANE_METAL)/eco/$(DESIGN_NAME).odb: export METAL_GATED_PORTS = csr_ici*
-$(LANE_METAL)/eco/$(DESIGN_NAME).odb: export METAL_CONDITION_PORTS = in_data[51] in_data[52]
+$(LANE_METAL)/eco/$(DESIGN_NAME).odb: export METAL_CLEAR_REGISTERS = u_lane_load.beat_header u_lane_load.size_code[1] u_lane_load.size_code[0]
+$(LANE_METAL)/eco/$(DESIGN_NAME).odb: export METAL_SPARE_REACH = 40
 $(LANE_METAL)/eco/$(DESIGN_NAME).odb: $(LANE_METAL)/eco/inputs.sha256
 	@echo "lane-metal: the metal ECO on $(LANE_ECO)/final/$(DESIGN_NAME).odb"
 	$(call run_layout,flow/lane_metal/metal_eco.tcl,$(@D),$(LANE_ECO)/final/$(DESIGN_NAME).odb)
