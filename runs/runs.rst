@@ -363,3 +363,25 @@ for each run marked with a name in the last column.
      -
      -
      - bench-02.rst
+   * - timing-01
+     - d6bd5b6, c34e067
+     - lane
+     - final layouts of releases 1.0 and 1.1 timed as the sign-off timer reads them: worst path moved from the ingress registers (in_valid) to the radix-3 core and the CORDICs
+     - +36.0, +28.2
+     - 0
+     - not compared
+     -
+     -
+     - die 21,066.7
+     - timing-01.rst
+   * - timing-02
+     - c34e067
+     - lane
+     - setup of the final lane in the layout tool against the sign-off timer (1,965 endpoints more than 1 ps apart with joint input timing, 265 port paths without); trial build with the stages timing inputs alone, slack check PASS
+     - +28.2, +32.6
+     - 0
+     - +9.0, +8.7 (FF)
+     -
+     -
+     - die 21,066.7
+     - timing-02.rst
