@@ -240,6 +240,7 @@ signoff:
 	$(call signoff_step,lane-metal,$(MAKE) --no-print-directory lane-metal lane-metal-abstract)
 	$(call signoff_step,lane-metal-equivalence,$(MAKE) --no-print-directory lane-metal-equivalence)
 	$(call signoff_step,pnc-metal,$(MAKE) --no-print-directory pnc-metal pnc-metal-abstract)
+	$(call signoff_step,metal-top-unchanged,cmp $(BUILD)/pnc_eco/$(PNC_DESIGN_NAME).def $(BUILD)/pnc_metal/$(PNC_DESIGN_NAME).def)
 	$(call signoff_level,lane_metal)
 	$(call signoff_level,pnc_metal)
 	$(call signoff_step,metal-flat-timing,$(MAKE) --no-print-directory metal-flat-timing)

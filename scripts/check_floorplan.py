@@ -197,6 +197,14 @@ def trace_chains(design, sizes, synchronizers, checker):
     pin_net = {name: pin["net"] for name, pin in design.pins.items()}
     scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
 
+    # Spare flip-flops stay off the chains, every input on their cluster's tie net
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spares
+    untied = sorted(name for name in spares
+                    if not all(input_net.get((name, pin), "").startswith("spare_tie_") for pin in ("CLK", "D", "SE", "SI")))
+    checker.check(not untied, f"spares: {len(spares)} spare flip-flops off the chains, "
+                  f"{len(spares) - len(untied)} with every input tied" + (f" (not {untied[0]})" if untied else ""))
+
     def scan_inputs(net, seen):
         """SI pins reached from a net, through buffers and inverters."""
         found = []

@@ -127,7 +127,7 @@ def check_spare_pool(checker, design, sizes, level, expected):
         center = (component["location"][0] + width / 2, component["location"][1] + height / 2)
         spare = SPARE_NAME.match(name)
         if spare:
-            clusters[spare.group(1)][spare.group(2)].append(center)
+            clusters[spare.group(1)][spare.group(2) or "tie"].append(center)
         elif match.group(1).startswith(REGISTER_CELLS):
             registers.append((name, center))
     if not clusters:

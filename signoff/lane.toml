@@ -63,3 +63,11 @@ build = "python3 tests/faults/scan_enable_off.py build/lane/final/pnc_lane.v bui
 command = "make lane-scan-check LANE_TEST_NETLIST=build/lane/final/pnc_lane.v NETLIST_CHECKS=build/faults"
 says = "clock gates with SE off scan_en"
 needs = ["build/lane/final/pnc_lane.v"]
+
+# Spare flip-flop taken off its tie cell, in the build's own copy of the netlist
+[[fault]]
+name = "spare_in_use"
+build = "python3 tests/faults/spare_in_use.py build/lane/final/pnc_lane.v build/lane/final/pnc_lane.v"
+command = "make lane-scan-check LANE_TEST_NETLIST=build/lane/final/pnc_lane.v NETLIST_CHECKS=build/faults"
+says = "spare pins off their tie cells"
+needs = ["build/lane/final/pnc_lane.v"]

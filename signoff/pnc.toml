@@ -144,3 +144,11 @@ name = "late_sram_clock"
 build = "python3 tests/faults/late_sram_clock.py build/pnc/final/clock_arrivals_slow.tsv build/pnc/final/clock_arrivals_slow.tsv"
 command = "python3 scripts/clock_report.py --max-insertion 595 --max-skew 100 --corner slow build/pnc/final/clock_arrivals_slow.tsv build/lane/abstract/slow/clock_arrivals.tsv --corner fast build/pnc/final/clock_arrivals_fast.tsv build/lane/abstract/fast/clock_arrivals.tsv"
 says = "clock report: FAIL, slow: insertion 615.0 ps over 595 ps"
+
+# Spare flip-flop with a clock arrival, in the build's own copy of the lane's arrivals
+[[fault]]
+name = "clocked_spare"
+build = "python3 tests/faults/clocked_spare.py build/lane/abstract/slow/clock_arrivals.tsv build/lane/abstract/slow/clock_arrivals.tsv"
+command = "python3 scripts/clock_report.py --max-insertion 595 --max-skew 100 --corner slow build/pnc/final/clock_arrivals_slow.tsv build/lane/abstract/slow/clock_arrivals.tsv --corner fast build/pnc/final/clock_arrivals_fast.tsv build/lane/abstract/fast/clock_arrivals.tsv"
+says = "has a clock arrival"
+needs = ["build/lane/abstract/slow/clock_arrivals.tsv"]
