@@ -31,6 +31,9 @@ export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 FLAT_TIMING = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES)
 export FLAT_TIMING_SETUP := tools/flat_timing_setup.tcl
 
+# The lane's layout stages read the same setting
+export LAYOUT_TIMING_SETUP := tools/layout_timing_setup.tcl
+
 # Layout script $(1) into folder $(2), from the previous stage's result $(3)
 define run_layout
 	@mkdir -p $(2)
