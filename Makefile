@@ -83,10 +83,10 @@ lane-cts:   $(LANE)/cts/$(DESIGN_NAME).odb
 lane-route: $(LANE)/route/$(DESIGN_NAME).odb
 lane-final: $(LANE)/final/$(DESIGN_NAME).gds
 
-LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl
-LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl
+LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl $(LAYOUT_TIMING_SETUP)
+LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl $(LAYOUT_TIMING_SETUP)
 LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
-                     flow/lane/extract.tcl flow/common/stream_gds.py
+                     flow/lane/extract.tcl flow/common/stream_gds.py $(LAYOUT_TIMING_SETUP)
 LANE_LAYOUT_TEXT  := --text "$(PNR_VERSION)" --text "$(SLOW_LIB_FILES) $(FAST_LIB_FILES)" --text "$(CTS_ARGS)"
 
 $(LANE)/cts/inputs.sha256: $(LANE)/place/$(DESIGN_NAME).odb FORCE

@@ -80,7 +80,7 @@ $(LANE_ECO)/cones/cones.tcl: $(LANE_ECO)/cones/inputs.sha256
 
 # The cones on the frozen lane's final layout: spares first, then new cells beside them, routed globally
 LANE_ECO_EDIT_INPUTS := $(LANE)/final/$(DESIGN_NAME).odb $(LANE_ECO)/cones/cones.tcl $(LANE_SDC) flow/lane/config.mk \
-                        flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_eco/eco.tcl
+                        flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_eco/eco.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE_ECO)/eco/inputs.sha256: $(LANE_ECO)/cones/cones.tcl FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ECO_EDIT_INPUTS) $(LANE_LAYOUT_TEXT)
@@ -97,7 +97,7 @@ $(LANE_ECO)/eco/$(DESIGN_NAME).odb: $(LANE_ECO)/eco/inputs.sha256
 
 # Detailed route, final database, DEF, netlists and parasitics, then the GDS as the frozen lane's
 LANE_ECO_FINAL_INPUTS := $(LANE_ECO)/eco/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl \
-                         flow/lane/reports.tcl flow/lane_eco/final.tcl flow/lane/extract.tcl flow/common/stream_gds.py
+                         flow/lane/reports.tcl flow/lane_eco/final.tcl flow/lane/extract.tcl flow/common/stream_gds.py $(LAYOUT_TIMING_SETUP)
 
 $(LANE_ECO)/final/inputs.sha256: $(LANE_ECO)/eco/$(DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ECO_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)" --text "$(PNC_VIA_RESISTANCE)"

@@ -16,3 +16,8 @@ foreach lib_file $::env(SLOW_LIB_FILES) {
 foreach lib_file $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib_file
 }
+
+# Read the timer's own settings
+if {[info exists ::env(LAYOUT_TIMING_SETUP)]} {
+  source $::env(LAYOUT_TIMING_SETUP)
+}

@@ -37,7 +37,7 @@ $(LANE_METAL)/changed/changed_registers.txt: $(LANE_METAL)/changed/inputs.sha256
 # The small allocation change gates the changed registers' hold enable with a clear formed from the
 # header and size registers; a spare may stand at most 40 um from the cells that it drives.
 LANE_METAL_EDIT_INPUTS := $(LANE_ECO)/final/$(DESIGN_NAME).odb $(LANE_METAL)/changed/changed_registers.txt $(LANE_SDC) \
-                          flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_metal/metal_eco.tcl
+                          flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_metal/metal_eco.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE_METAL)/eco/inputs.sha256: $(LANE_METAL)/changed/changed_registers.txt $(LANE_ECO)/final/$(DESIGN_NAME).gds FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_METAL_EDIT_INPUTS) $(LANE_LAYOUT_TEXT)
@@ -51,7 +51,7 @@ $(LANE_METAL)/eco/$(DESIGN_NAME).odb: $(LANE_METAL)/eco/inputs.sha256
 
 # Detailed route, final database, DEF, netlists and parasitics, then the GDS, as for the ECO lane
 LANE_METAL_FINAL_INPUTS := $(LANE_METAL)/eco/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl \
-                           flow/lane/reports.tcl flow/lane_eco/final.tcl flow/lane/extract.tcl flow/common/stream_gds.py
+                           flow/lane/reports.tcl flow/lane_eco/final.tcl flow/lane/extract.tcl flow/common/stream_gds.py $(LAYOUT_TIMING_SETUP)
 
 $(LANE_METAL)/final/inputs.sha256: $(LANE_METAL)/eco/$(DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_METAL_FINAL_INPUTS) $(LANE_LAYOUT_TEXT) --text "$(GDS_FILES)" --text "$(PNC_VIA_RESISTANCE)"
