@@ -115,3 +115,12 @@ $(BUILD)/lane_metal/equivalence/result.txt: $(BUILD)/lane_metal/equivalence/inpu
 	  -e "s|LIBERTY_FILES|$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES)))|" $(LANE_EQUIV_JOB) > $(@D)/job/job.yaml
 	cd $$(realpath $(@D)/job) && $(EQUIV) --config job.yaml 2>&1 | tee ../eqcheck.log | awk '/search is at work|Verdict/ {print; fflush()}'
 	@echo "equivalent: $(BUILD)/lane_metal/final/$(DESIGN_NAME).v" > $@
+
+# Setup slack of the final lane in the layout tool with and without joint inputs, against the sign-off timer's run
+.PHONY: lane-joint-inputs
+lane-joint-inputs: $(LANE)/final/$(DESIGN_NAME).gds
+	@mkdir -p $(LANE)/joint_inputs
+	COMPARE_DESIGN=$(LANE)/final/$(DESIGN_NAME).odb COMPARE_SPEF=$(LANE)/final/$(DESIGN_NAME).spef \
+	  COMPARE_SIGNOFF_TSV=$(BUILD)/signoff/lane/timing/func/SS/sta.tsv COMPARE_OUT=$(LANE)/joint_inputs \
+	  $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) tools/joint_input_compare.tcl 2>&1 \
+	  | tee $(LANE)/joint_inputs/joint_input_compare.log | grep --line-buffered -e '^joint inputs:' -e 'Error'
