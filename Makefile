@@ -116,6 +116,16 @@ $(LANE)/final/$(DESIGN_NAME).gds: $(LANE)/final/inputs.sha256
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
 
+# Worst setup paths of the final lane at the slow corner, as the sign-off command's timer reads them
+# Give WORST_PATHS_COMPARE the endpoints of an earlier run to read each old endpoint's slack here.
+.PHONY: lane-worst-paths
+lane-worst-paths: $(LANE)/final/$(DESIGN_NAME).gds
+	@mkdir -p $(LANE)/worst_paths
+	WORST_PATHS_DEF=$(LANE)/final/$(DESIGN_NAME).def WORST_PATHS_SPEF=$(LANE)/final/$(DESIGN_NAME).spef \
+	  WORST_PATHS_OUT=$(LANE)/worst_paths WORST_PATHS_COMPARE=$(WORST_PATHS_COMPARE) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl 2>&1 \
+	  | tee $(LANE)/worst_paths/worst_paths.log | grep --line-buffered -e '^worst paths:' -e 'Error'
+
 # Picture of the placed lane
 lane-image: $(LANE)/place/$(DESIGN_NAME).odb
 	IMAGE_DEF=$(LANE)/place/$(DESIGN_NAME).def IMAGE_FILE=$(LANE)/place/$(DESIGN_NAME).png IMAGE_POWER=false \
