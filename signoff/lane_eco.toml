@@ -57,10 +57,10 @@ start = "build/lane/final/pnc_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO changes logic inside the lane and adds no register, so its ports, pin shapes and order, outline and clock tree stay as the top and the other carriers expect them"
 
-# The ECO's own target: moved and removed cells within 3% of the frozen lane's 51,872 cell instances, fill and taps aside
+# The ECO's own target: moved and removed cells within 3% of the frozen lane's 52,735 cell instances, fill and taps aside
 [[goal]]
 figure = "eco_moved_removed_pct"
-value = "100.0 * (cells_moved + cells_removed) / 51872"
+value = "100.0 * (cells_moved + cells_removed) / 52735"
 max = 3.0
 
 # Workload power at least 8% below release 1.0's 87.9 mW

@@ -121,7 +121,7 @@ lane-eco-abstract: $(LANE_ECO)/$(DESIGN_NAME).lef $(foreach corner,slow typical 
 
 LANE_ECO_VIEW_SOURCE     := $(LANE_ECO)/final/$(DESIGN_NAME).odb
 LANE_ECO_ABSTRACT_INPUTS := $(LANE_ECO_VIEW_SOURCE) $(LANE_ECO)/final/$(DESIGN_NAME).spef $(LANE_SDC) flow/lane/config.mk \
-                            flow/lane/abstract.tcl
+                            flow/lane/abstract.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE_ECO)/abstract/%/inputs.sha256: $(LANE_ECO)/final/changes.rpt FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ECO_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"

@@ -23,6 +23,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Read the timer's own settings, so that the views time as the stages and the sign-off timer do
+if {[info exists ::env(LAYOUT_TIMING_SETUP)]} {
+  source $::env(LAYOUT_TIMING_SETUP)
+}
+
 # Read the lane's extracted wires, or estimate them where the stage has none
 source $::env(SET_RC_TCL)
 if {$::env(LANE_VIEW_PARASITICS) ne ""} {

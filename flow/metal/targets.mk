@@ -70,7 +70,7 @@ lane-metal-abstract: $(LANE_METAL)/$(DESIGN_NAME).lef $(foreach corner,slow typi
 
 LANE_METAL_VIEW_SOURCE     := $(LANE_METAL)/final/$(DESIGN_NAME).odb
 LANE_METAL_ABSTRACT_INPUTS := $(LANE_METAL_VIEW_SOURCE) $(LANE_METAL)/final/$(DESIGN_NAME).spef $(LANE_SDC) flow/lane/config.mk \
-                              flow/lane/abstract.tcl
+                              flow/lane/abstract.tcl $(LAYOUT_TIMING_SETUP)
 
 .SECONDARY: $(foreach corner,slow typical fast,$(LANE_METAL)/abstract/$(corner)/inputs.sha256)
 

@@ -19,7 +19,7 @@ LANE_VIEW_SOURCE     ?= $(firstword $(wildcard $(LANE)/final/$(DESIGN_NAME).odb)
 # Exported from here, a make that ran before the lane was extracted passed an empty value to every make it
 # called, and the views of a build from an empty build/ were timed on estimated wires.
 LANE_VIEW_PARASITICS ?= $(wildcard $(basename $(LANE_VIEW_SOURCE)).spef)
-LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl
+LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE)/abstract/%/inputs.sha256: $(LANE_VIEW_SOURCE) FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
