@@ -256,3 +256,16 @@ Placement timing is taken at the slow corner with the lane's slow timing
 view. Setup repair at placement leaves logic and pin order as synthesis made
 them. The worst setup slack is +39.4 ps (``scan_out[10]``, from ``u_lane2``
 across ``u_lane0``), with no failing endpoint.
+
+Spare cells
+-----------
+
+The top's spare pool (specification, "Spare cells") is placed after the
+placement is legal, because a first global placement puts some registers over
+the lanes. Its clusters go one at a time where they cover the most registers
+still beyond 27 um, on free sites, until every register is within reach. The
+placement of release 1.2 took 25 clusters of 9 spares and a TIELOx1, 225
+spares in all, and the farthest register lies 26.27 um from a whole cluster
+(pnc-10). The 3 um left of the 30 um reach covers the moves of later repair and
+the clock tree, and the targets check measures it again on the final layout.
+

@@ -8,9 +8,9 @@ description, and the function in the specification.
 Views and files
 ---------------
 
-``make handoff`` collects the views of both levels, for the frozen design and
-for the ECO, in ``build/handoff/frozen`` and ``build/handoff/eco``, each with
-a folder ``lane`` and a folder ``pnc``.
+``make handoff`` collects the views of both levels, for the frozen design, the
+ECO and the metal ECO, in ``build/handoff/frozen``, ``build/handoff/eco`` and
+``build/handoff/metal``, each with a folder ``lane`` and a folder ``pnc``.
 
 =========================== ==================================================
 View                        What it rests on
@@ -37,8 +37,10 @@ SDC, one a mode             the constraints read against the built tree and
 =========================== ==================================================
 
 The RTL is in ``rtl/common``, ``rtl/lane`` and ``rtl/top``, listed in
-``design.json`` in compile order. The ECO's RTL is the patch in ``eco/``,
-which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The
+``design.json`` in compile order. The ECO's RTL is the weighted pilot patch in
+``eco/``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``, and the
+metal ECO's adds the small allocation patch on top of it (``make metal-rtl``,
+``build/metal/rtl``). The
 constraints are ``constraints/pnc_func.sdc`` and
 ``constraints/pnc_shift.sdc``, in ps and fF. The SRAMs are the ASAP7 fakeram
 macros, whose Liberty views are typical only. Every timing figure that rests
@@ -48,12 +50,43 @@ Rebuilding
 ----------
 
 ``make signoff`` rebuilds both levels from an empty ``build/``, then the ECO
-on the frozen lane's final database, runs the sign-off command on ``lane``,
-``pnc``, ``lane_eco`` and ``pnc_eco``, runs the project's own checks on the
-netlists of both designs and collects the hand-off views. Every stage runs
+on the frozen lane's final database and the metal ECO on the ECO lane's, runs
+the sign-off command on ``lane``, ``pnc``, ``lane_eco``, ``pnc_eco``,
+``lane_metal`` and ``pnc_metal``, runs the project's own checks on the netlists
+of all three designs and collects the hand-off views. Every stage runs
 again only when the content of its inputs changes, and the frozen design's
 database comes out the same at the same thread count (``NUM_CORES``, 4 by
 default), so you pin it when you compare builds.
+
+
+Metal ECO
+---------
+
+The metal ECO design is the ECO design with the small allocation change
+(specification, "Small allocation taps (metal ECO)"), made on the ECO lane's
+final layout by rewiring spare cells in metal alone. No cell was added,
+removed, moved or resized, so every base layer of the lane is that of the ECO
+lane, and the top's own layout is the ECO top's. What you receive for it:
+
+=============== ==============================================================
+View            Against the ECO design
+=============== ==============================================================
+GDS             new at both levels: the lane's metal layers differ on the 16
+                nets that the change touched, and the top's GDS holds the new
+                lane
+LEF             unchanged at both levels, pins, shapes and obstructions
+                (``lef_compare.txt``)
+Liberty         new at both levels, from the new lane's extraction
+Netlist         new for the lane (eight spares connected), unchanged for the
+                top
+SPEF            new for the lane, unchanged for the top
+SDC             unchanged
+=============== ==============================================================
+
+A later change of this kind takes spares from the pool that is left: 531 of
+540 in the lane, every type in every cluster that the change did not reach,
+and all 225 at the top. The metal stage's report (``metal_spares.rpt``) lists
+each spare in use and its function.
 
 Placement rules
 ---------------

@@ -82,6 +82,32 @@ Die                             140 x 92 um   140.94 x 149.31 um
 The first synthesis of the lane gave 48,398 cells, against the planned 27,000 to
 30,000, so the lane grows to about 141 x 149 um at the same width.
 
+
+Spare cells
+-----------
+
+The spare pool (specification, "Spare cells") is placed at the floorplan,
+after the power grid and before any standard cell, so that its area counts in
+the starting utilization. Its 27 clusters stand on a checkerboard at a 25 um
+pitch over every row, the pin channels between the SRAMs included, 25 from the
+checkerboard and 2 where sampled points were still beyond 30 um. Each holds 20
+spares and a TIELOx1 in a box about 2 um wide and three rows tall.
+
+=============================== =================== ===================
+Figure                          Release 1.1         Release 1.2
+=============================== =================== ===================
+Spare cells                     42, in one place    540 in 27 clusters
+Starting utilization            53.69%              54.03%
+Core                            176.796 x 115.560   176.796 x 115.560
+Farthest register from a whole  not measured        26.95 um
+cluster
+=============================== =================== ===================
+
+The pool adds 65.1 um2 of cells. The utilization stays within half a point
+of 54%, so the floorplan keeps the frozen core, and the outline and pins are
+those of release 1.1. The farthest register is the targets check's figure on
+the final layout (lane-06).
+
 Pins
 ----
 

@@ -564,7 +564,7 @@ Spare cells
 Both levels carry a pool of spare cells over their whole standard-cell area,
 so that a small change after tape-out can be made by rewiring metal alone. The
 pool is about 1% of each level's cell instances: 540 spares in 27 clusters in
-the lane, and about 200 in about 23 clusters at the top.
+the lane, and 225 in 25 clusters at the top (runs lane-06 and pnc-10).
 
 Types
 ~~~~~

@@ -190,6 +190,49 @@ check on a clean copy, which must pass. You can run the entries alone with
 lane entry in 70 s, most of it the clean copy's scan shift, and the top entry
 in 3 s.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare pool (specification, "Spare cells") holds scan flip-flops and clock
+gates whose every input is tied low, and the project's checks treat them
+apart:
+
+========================= =====================================================
+Check                     Spare flip-flops and clock gates
+========================= =====================================================
+Scan shift                kept off the chains and counted apart; every input
+                          must be driven by a tie cell, or the check fails and
+                          says that a spare in use must join a chain and the
+                          tree. A spare on a chain fails too.
+Floorplan check (CI)      spare flip-flops off the chains, every input on a
+                          ``spare_tie_*`` net
+Clock report              spare rows carry no arrival and are counted apart;
+                          one with an arrival fails the report
+Flow arrival reports      spare flip-flops left out of the arrivals, counted
+Flat timing               a spare's tied clock pin is counted apart from the
+                          register and SRAM clock pins without a clock
+Targets check             every cluster holds every type and one tie cell, and
+                          every register lies within 30 um of a whole cluster
+========================= =====================================================
+
+On the final netlists of release 1.2 the scan check reported 27 spare
+flip-flops and 27 spare clock gates in the lane and 25 and 25 at the top, all
+tied. Two more faults are planted on every whole run. ``spare_in_use`` in
+``signoff/lane.toml`` moves the ``D`` pin of the first spare flip-flop from its
+tie net to ``scan_en`` (``tests/faults/spare_in_use.py``), and the scan check
+must print "spare pins off their tie cells". It was seen to print "spare
+spare_c00_SDFHx1_0 (SDFHx1_ASAP7_75t_R) USED pin D on net scan_en, not on a tie
+cell". ``clocked_spare`` in ``signoff/pnc.toml`` gives the first spare row of
+the lane's slow arrivals the first register's arrival
+(``tests/faults/clocked_spare.py``), and the clock report must print "has a
+clock arrival". It was seen to print "clock report: FAIL, slow: cannot read the
+arrivals (spare flip-flop spare_c00_SDFHx1_0/CLK has a clock arrival in ...)".
+The targets check's cluster count was seen to fail once, on a bug of its own
+that read the tie cell as a type without a name, before it was fixed. It has
+not been seen to fail on a register beyond 30 um, and it counts a spare that
+an ECO has rewired as still in its cluster, so the metal stage's log
+(``pool left``) is the figure for what a change leaves of the pool.
+
 Testbench
 ---------
 

@@ -385,3 +385,36 @@ for each run marked with a name in the last column.
      -
      - die 21,066.7
      - timing-02.rst
+   * - lane-06
+     - b6e1bd9
+     - lane
+     - sign-off, whole run PASS (29 checks); spare pool of 540 at the floorplan, 54.03%; stages and views time gate inputs one at a time
+     - +42.6
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - lane-06.rst
+   * - eco-04
+     - b6e1bd9
+     - lane_eco
+     - sign-off, whole run PASS (29 checks); 1 spare and 775 new cells, 0.432% moved and removed
+     - +18.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - eco-04.rst
+   * - metal-01
+     - b6e1bd9
+     - lane_metal
+     - sign-off, whole run PASS (29 checks); 8 spares rewired, 16 nets rerouted, base layers unchanged; first form -343 ps at global route
+     - +12.3
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - metal-01.rst
