@@ -413,7 +413,7 @@ coverage on both levels' DEFs. The table gives the three findings.
        and the port path gains one AND2x2.
      - the metal stage's slack at global route; the whole run of
        ``lane_metal`` with the port budgets; bench cases of the metal design
-     - open
+     - closed: +0.2 ps at the changed registers at global route, whole run PASS at +12.3 ps with the port budgets (metal-01)
    * - S2
      - The nearest free spare had no distance bound. With 3 AND2x2 a cluster,
        the 32 gates of the first form came from 12 clusters, up to 183 um
@@ -424,7 +424,7 @@ coverage on both levels' DEFs. The table gives the three findings.
        spare when the nearest free one stands more than 40 um from the cells
        that it drives.
      - the stage's spare report (``metal_spares.rpt``)
-     - open
+     - closed: 8 spares in clusters c17, c21 and c22; the bound stopped a first arrangement at 52.9 um (metal-01)
    * - S3
      - The targets check sorted spares into clusters by name, so a spare that
        an ECO had rewired still counted as free, and it could not show what
@@ -433,7 +433,7 @@ coverage on both levels' DEFs. The table gives the three findings.
      - The metal stage reports the free spares by type, taking a spare as free
        only while every input is on its cluster's tie net.
      - the metal stage's log (``pool left``)
-     - open
+     - closed: 531 of 540 left in the lane (metal-01); the targets check still counts by name (test notes, Spare cells)
 
 The reviewer also found consistent the lane's coverage (8,412 registers and
 clock gates, the farthest 27.38 um from a whole cluster), the top's (26.95 um

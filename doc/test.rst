@@ -700,3 +700,11 @@ bound mutant 17, and CORDIC 0's angle mutant points at line 592 of
 also took a mutant on the new SRAM clock gates, the gated clock inverted at a
 macro's clock pin (lane 16, top 24), and the bench caught both in the
 ``registers`` and ``malformed`` runs.
+
+In release 1.2 the lane's draws on the frozen, ECO and metal ECO RTL pass their
+bars, with the same lane survivors (0, 5, 6 and control 104 and 107; runs
+lane-06, eco-04 and metal-01). The top's draw on the metal ECO's RTL left
+3, 17, 23, 25, 28 and control 102 alive, the survivors of the table, so the
+metal top's mutation row is pending with the same argument as the frozen and
+ECO tops' rows. Its mutants run took 377 s on the working build of commit
+a3caccd.

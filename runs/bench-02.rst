@@ -86,3 +86,11 @@ value after a 96 has passed: the bench reads ``.csr.hex`` files only for
 the metal cases. The report names every run ``...,cases=`` without the folder,
 so the folder was read from the runs' ``.cmd`` files. Coverage, mutants and
 gate simulation of the metal ECO design were not run.
+
+The small allocation patch was then changed to clear the taps a cycle after
+the header (design review, S1). The cases are unchanged, because the taps are
+read only in pass 6. The new patch passed every bench run of both levels: in
+the whole run of ``signoff/lane_metal.toml`` (metal-01, ``PASS bench 15 of
+15``) and in the ``--record`` run of ``signoff/pnc_metal.toml`` on its figure
+checks (bench among them). The ECO design's failure above rests on the cases
+alone and was not run again.
