@@ -3,9 +3,9 @@ Release notes
 
 Each release is named by its commit. To rebuild a release, check out its
 commit in a clean clone and run ``make signoff``, which rebuilds every level
-from an empty ``build/``, the ECO included, runs the sign-off command on all
-four levels and every check of the project's own, and collects the hand-off
-views. For release 1.0::
+from an empty ``build/``, both ECO designs included, runs the sign-off command
+on all six levels and every check of the project's own, and collects the
+hand-off views. Releases 1.0 and 1.1 have four levels. For release 1.0::
 
     git checkout d6bd5b6
     make signoff
@@ -170,11 +170,12 @@ Test command
   check
 * the early constraint checks of both levels
 * the ECO's function checks (lock, design and bench of ``lane_eco`` and
-  ``pnc_eco``)
+  ``pnc_eco``) and the metal ECO's (``lane_metal`` and ``pnc_metal``)
 
-The ECO's coverage and mutants are left out of CI, because they repeat the
-frozen design's on an RTL that differs in one read port and would add some 10
-minutes.
+The coverage and mutants of both ECO designs are left out of CI, because they
+repeat the frozen design's on an RTL that differs in a read port and one
+register's load, and would add some 20 minutes. The whole runs of release 1.2
+ran them (*Tests*, "Mutants").
 
 Stage targets
 -------------
