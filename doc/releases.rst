@@ -13,7 +13,9 @@ hand-off views. Releases 1.0 and 1.1 have four levels. For release 1.0::
 ================ ============ =====================================================
 Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 ================ ============ =====================================================
-1.2              not released
+1.2              75405d1      ``lane``, ``lane_eco`` and ``lane_metal`` SIGNOFF PASS,
+                              the three tops SIGNOFF OPEN on the mutation check, and
+                              ``pnc_metal`` also on the frozen check (run signoff-05)
 1.1              c34e067      ``lane`` and ``lane_eco`` SIGNOFF PASS, ``pnc`` and
                               ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
                               (run signoff-04)
@@ -25,8 +27,107 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 Release 1.2
 -----------
 
-Release 1.2 is not released. Its commit, verdicts and figures go here once its
-``make signoff`` run is recorded.
+Release 1.2 is commit 75405d1. It adds a pool of spare cells over both
+levels and lands a second change, the small allocation taps, on the ECO
+design in metal alone. The function, outline, pins and every target of
+release 1.1 hold, and releases 1.0 and 1.1 stay buildable from their commits.
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of 75405d1 (run signoff-05)
+rebuilt the frozen design, the ECO and the metal ECO and gave these verdicts:
+
+============== ===================================================== ==========
+Level          Verdict of the sign-off command                       Signed off
+============== ===================================================== ==========
+``lane``       SIGNOFF PASS, 30 checks passed                        yes
+``lane_eco``   SIGNOFF PASS, 30 checks passed                        yes
+``lane_metal`` SIGNOFF PASS, 30 checks passed                        yes
+``pnc``        SIGNOFF OPEN, 30 passed, the mutation check open      no
+``pnc_eco``    SIGNOFF OPEN, 30 passed, the mutation check open      no
+``pnc_metal``  SIGNOFF OPEN, 29 passed, the mutation and frozen      no
+               checks open
+============== ===================================================== ==========
+
+Every check of the project's own passed on all three designs, the metal top's
+DEF equals the ECO top's byte for byte, and the hand-off views were collected.
+The run took 136 minutes. The release runs (``--release``) of release 1.2 were
+not run, for lack of time after this run, so none is recorded.
+
+Changes
+~~~~~~~
+
+* A spare pool stands over both levels (specification, "Spare cells"): 540
+  spares in 27 clusters in the lane, placed at the floorplan, and 225 in 25
+  clusters at the top, placed after legalization. Every register lies within
+  30 um of a cluster that holds every type (26.95 um in the lane, 26.27 um at
+  the top). The lane's starting utilization is 54.03%, so its outline, pins and
+  the die are those of release 1.1 (runs lane-06 and pnc-10).
+* Spare flip-flops and clock gates keep tied clocks and stay off the chains.
+  The scan check, the floorplan check, the clock report, the flow's arrival
+  reports and flat timing list them apart and fail on one in use, and two new
+  faults are planted on every whole run (*Tests*, "Spare cells").
+* The metal ECO design (levels ``lane_metal`` and ``pnc_metal``) zeroes the ICI
+  canceller's side taps of every 96-subcarrier allocation. Its patch clears the
+  lane's copy of ``ICI_COEF`` a cycle after a 96-subcarrier header, and its
+  stage rewires eight spares of the ECO lane's final layout and reroutes the 16
+  nets that it touches. The sign-off command's frozen check finds the base
+  layers, pins, pin order, outline and clock tree unchanged (run metal-01).
+  The plan was reviewed first (design review, "Spare pool and metal ECO
+  review").
+* The ECO design keeps only its own patch. The weighted pilot ECO lands again on
+  the release 1.2 lane and takes one spare (run eco-04).
+* The lane's layout stages and views time a gate's inputs one at a time, as
+  the sign-off timer does. With the tool's default they read 1,965 of 17,286
+  endpoints more than 1 ps away from the sign-off timer (run timing-02). The
+  lane's setup slack is +42.6 ps, against +28.2 ps in release 1.1. The worst
+  paths of releases 1.0, 1.1 and 1.2 are named in runs timing-01 and lane-06.
+
+Power
+~~~~~
+
+Workload power at the typical corner, against the goal of 8% below release
+1.0 at each level:
+
+============== ====================== ====================== ================
+Level          Release 1.1            Release 1.2            Goal
+============== ====================== ====================== ================
+``lane``       75.95 mW (lane-05)     76.22 mW (lane-06)     at most 80.8 mW
+``lane_eco``   75.96 mW (eco-03)      76.23 mW (eco-04)      at most 80.8 mW
+``lane_metal``                        76.23 mW (metal-01)    at most 80.8 mW
+``pnc``        394.67 mW (pnc-09)     395.85 mW (pnc-10)     at most 422.6 mW
+``pnc_eco``    394.73 mW (eco-03)     395.88 mW (pnc-10)     at most 422.6 mW
+``pnc_metal``                         395.88 mW (pnc-10)     at most 422.6 mW
+============== ====================== ====================== ================
+
+Open items
+~~~~~~~~~~
+
+* The three tops' mutation checks catch 25 of 30 mutants against a bar of 26,
+  with the survivors of releases 1.0 and 1.1 (*Tests*, "Mutants").
+* The metal top's frozen check is open on a fault of the sign-off command,
+  which refuses a start equal to the final layout. ``make signoff`` compares
+  the two DEFs in its place, and the lane's frozen check proves the change
+  metal-only.
+* The release runs of the six levels were not run.
+
+Weaknesses
+~~~~~~~~~~
+
+* The top's layout stages keep the layout tool's joint input timing, which was
+  compared with the sign-off timer in the lane alone.
+* The targets check counts a spare that an ECO has rewired as still in its
+  cluster, so the metal stage's log gives what a change leaves of the pool.
+* The bench writes ``ICI_COEF`` only before traffic, so a write that meets a
+  96-subcarrier header, and the read back after a 96, are not checked.
+* The ECO lane's setup slack is +18.2 ps, on the weighted sum from
+  ``u_pilot_correlator.read_index[0]`` to ``u_phase_estimator.cordic_x[17]``,
+  whose repair stops at the flow's 10 ps margin. The metal ECO lane's is
+  +12.3 ps, from ``in_valid`` through a spare AND2x2 on the hold enable into
+  ``u_lane_load.ici_taps[8]``, which no resizing can improve.
+* The SRAM views are typical only and the kit has no SRAM layouts, so every
+  figure that involves the SRAMs is an estimate.
 
 Release 1.1
 -----------

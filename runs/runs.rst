@@ -418,3 +418,25 @@ for each run marked with a name in the last column.
      - 0
      - die 21,066.7
      - metal-01.rst
+   * - pnc-10
+     - b6e1bd9
+     - pnc
+     - figure checks with --record PASS; spare pool of 225 after legalization
+     - +65.0
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - pnc-10.rst
+   * - signoff-05
+     - 75405d1
+     - all six
+     - make signoff from a clean clone: three lanes PASS, three tops OPEN (mutants; pnc_metal also frozen, a fault of the command)
+     - +42.6
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - die 128,610
+     - signoff-05.rst
