@@ -14,12 +14,8 @@ SLVT_MAX_PERCENT = 32.0
 TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
 CHANNEL_MAX = 12.0
-TARGET_ASPECT = 1.6
 LANES = 4
 SPARE_REACH = 30.0
-
-# The specification asks for about 1.6:1, taken here as within 5%
-ASPECT_TOLERANCE = 0.05
 
 # The clock generator sits beside the southwest corner, so clk must be the pin nearest that corner,
 # and within 2% of the die's width of it
@@ -172,20 +168,33 @@ def lane_boxes(top, lane_master, lane_size):
     return boxes
 
 
+def neighbours(boxes):
+    """The nearest lane north and east of each lane, where their outlines overlap across the gap."""
+    north, east = {}, {}
+    for name, ((x0, y0, x1, y1), _) in boxes.items():
+        above = [(other[0][1] - y1, other_name) for other_name, other in boxes.items()
+                 if other_name != name and other[0][1] >= y1 - 0.01 and other[0][0] < x1 and other[0][2] > x0]
+        right = [(other[0][0] - x1, other_name) for other_name, other in boxes.items()
+                 if other_name != name and other[0][0] >= x1 - 0.01 and other[0][1] < y1 and other[0][3] > y0]
+        if above:
+            north[name] = min(above)
+        if right:
+            east[name] = min(right)
+    return north, east
+
+
 def check_channels(checker, boxes):
-    """Channels between the lanes of the 2x2 grid."""
+    """Channels between neighbouring lanes, across the grid or along the column."""
     if len(boxes) != LANES:
         checker.check(False, f"channels: {len(boxes)} lanes found, {LANES} expected")
         return None
-    by_y = sorted(boxes, key=lambda name: boxes[name][0][1])
-    south, north = sorted(by_y[:2], key=lambda name: boxes[name][0][0]), sorted(by_y[2:], key=lambda name: boxes[name][0][0])
-    for west, east in (south, north):
-        gap = boxes[east][0][0] - boxes[west][0][2]
-        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {west} and {east} (at most {CHANNEL_MAX:g} um)")
-    for lower, upper in zip(south, north):
-        gap = boxes[upper][0][1] - boxes[lower][0][3]
-        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {lower} and {upper} (at most {CHANNEL_MAX:g} um)")
-    return set(south), set(north)
+    north, east = neighbours(boxes)
+    checker.check(len(north) + len(east) >= LANES - 1, f"channels: {len(north) + len(east)} between {LANES} lanes")
+    for name, (gap, other) in sorted(east.items()):
+        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {name} and {other} (at most {CHANNEL_MAX:g} um)")
+    for name, (gap, other) in sorted(north.items()):
+        checker.check(0 < gap <= CHANNEL_MAX, f"channels: {gap:.3f} um between {name} and {other} (at most {CHANNEL_MAX:g} um)")
+    return north
 
 
 def check_top_pins(checker, top):
@@ -219,18 +228,21 @@ def check_top_pins(checker, top):
                   f"nearest pin {nearest} (within {limit:.2f} um)")
 
 
-def check_lane_pins(checker, lane, boxes, rows):
-    """Every signal pin of the lane on one edge, which faces the central channel in every placement."""
+def check_lane_pins(checker, lane, boxes, north):
+    """Every signal pin of the lane on one edge, which faces another lane's pins across a channel."""
     pins = signal_pins(lane)
     sides = collections.Counter(pin_side(pin, lane.die) for pin in pins.values())
     checker.check(set(sides) == {"north"}, f"pins: lane pins by edge {dict(sides)}, all on the north edge")
-    if rows is None:
+    if north is None:
         return
-    south, north = rows
+    south = {other: name for name, (_, other) in north.items()}
     for name, (_, orient) in sorted(boxes.items()):
         facing = NORTH_EDGE_AFTER.get(orient)
-        wanted = "north" if name in south else "south"
-        checker.check(facing == wanted, f"pins: {name} ({orient}) has its pins on its {facing} edge, facing the central channel")
+        partner = (north.get(name) or (None, None))[1] if facing == "north" else south.get(name)
+        partner_facing = NORTH_EDGE_AFTER.get(boxes[partner][1]) if partner else None
+        checker.check(partner is not None and partner_facing != facing,
+                      f"pins: {name} ({orient}) has its pins on its {facing} edge, facing {partner} "
+                      f"with its pins on its {partner_facing} edge")
 
 
 def main():
@@ -241,6 +253,8 @@ def main():
     parser.add_argument("--lane-config", required=True, help="the lane's flow settings (make include)")
     parser.add_argument("--top-config", required=True, help="the top's flow settings (make include)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--aspect-range", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="the die's width over its height, lowest and highest")
     args = parser.parse_args()
 
     checker = Checker()
@@ -263,11 +277,11 @@ def main():
     check_utilization(checker, floorplan, lane, sizes, float(settings["CORE_MARGIN"]))
 
     # Channels between the lanes
-    rows = check_channels(checker, boxes)
+    north = check_channels(checker, boxes)
 
     # Pin sides
     check_top_pins(checker, top)
-    check_lane_pins(checker, lane, boxes, rows)
+    check_lane_pins(checker, lane, boxes, north)
 
     # Spare pools
     check_spare_pool(checker, lane, sizes, "lane", read_spare_cells(args.lane_config, "SPARE_CELLS"))
@@ -276,8 +290,9 @@ def main():
     # Die aspect
     width, height = top.die[2] - top.die[0], top.die[3] - top.die[1]
     aspect = width / height
-    checker.check(abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
-                  f"aspect: die {width:.3f} x {height:.3f} um, {aspect:.2f}:1 (about {TARGET_ASPECT:g}:1, within {100 * ASPECT_TOLERANCE:g}%)")
+    low, high = args.aspect_range
+    checker.check(low <= aspect <= high,
+                  f"aspect: die {width:.3f} x {height:.3f} um, width to height {aspect:.3f} (from {low:g} to {high:g})")
 
     print(f"check_targets: {checker.failures} failed")
     sys.exit(1 if checker.failures else 0)

@@ -7,6 +7,11 @@ export PNC_LANE_LEF        ?= $(BUILD)/lane/pnc_lane.lef
 export PNC_LANE_LIB        ?= $(BUILD)/lane/pnc_lane_slow.lib
 export PNC_MACRO_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export PNC_MACRO_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export PNC_LANE_GDS          ?= $(LANE)/final/$(DESIGN_NAME).gds
+export PNC_LANE_TYPICAL_LIB  ?= $(LANE)/$(DESIGN_NAME)_typical.lib
+
+# Synthesized netlist that the floorplan starts from
+export PNC_NETLIST          ?= $(PNC)/synth/$(PNC_DESIGN_NAME).v
 
 # Routing layers: signals on M2 to M7, power up to M9
 export PNC_MIN_ROUTING_LAYER = M2
@@ -36,6 +41,13 @@ export PNC_LANE_CHANNEL     = 10
 export PNC_NORTH_GAP        = 1.08
 export PNC_LANE_HALO        = 1.08
 
+# Die width over height: about 1.6:1, taken as within 5%
+export PNC_ASPECT_RANGE     = 1.52 1.68
+
+# Lanes in a 2x2 grid, each pair of rows facing the channel between them
+export PNC_LANE_COLUMNS     = 2
+export PNC_LANE_ROWS        = 2
+
 # East column: three reorder macros across, two high, around two pin channels
 # The shared channel holds the hold buffers of two macros' inputs under M7 straps 5.4 um apart.
 # At 7.56 um it overflowed by one track at the south macros' inner corner.
@@ -43,6 +55,15 @@ export PNC_MACRO_PIN_CHANNEL = 8.64
 export PNC_MACRO_BACK_GAP   = 1.08
 export PNC_EAST_GAP         = 2.16
 export PNC_MACRO_HALO       = 1.08
+
+# Three reorder macros across and two high, the rows flush with the lane grid's ends
+export PNC_MACRO_COLUMNS    = 3
+export PNC_MACRO_ROWS       = 2
+export PNC_MACRO_ROW_GAP    = spread
+
+# Upper straps, in um: VSS and VDD pairs 5.4 um apart, each strap 0.4 um from its pair's middle
+export PNC_STRAP_PITCH      = 5.4
+export PNC_STRAP_PAIR_HALF  = 0.4
 
 # Pins
 export PNC_PIN_LAYER_SIDE   = M4

@@ -114,29 +114,71 @@ proc pins_middle {terms} {
   return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
 }
 
-# Find the split at the middle of the four lane clock pins
-lassign [pins_middle $lane_pins] split_x split_y
-set side_pins [dict create west {} east {}]
+# Pair the lane clock pins by the channel that they face
+# Two lanes that face one channel have their clock pins a channel's width apart.
+set pairs {}
 foreach term $lane_pins {
   lassign [pins_middle [list $term]] x y
-  dict lappend side_pins [expr {$x < $split_x ? "west" : "east"}] $term
+  set found -1
+  foreach index [lsearch -all $pairs *] {
+    lassign [pins_middle [lindex $pairs $index]] pair_x pair_y
+    if {abs($x - $pair_x) + abs($y - $pair_y) < 2 * $::env(PNC_LANE_CHANNEL)} {
+      set found $index
+    }
+  }
+  if {$found < 0} {
+    lappend pairs [list $term]
+  } else {
+    lset pairs $found [concat [lindex $pairs $found] [list $term]]
+  }
+}
+set pair_middles [lmap pair $pairs {pins_middle $pair}]
+puts "cts: [llength $pairs] pairs of lane clock pins at [join [lmap middle $pair_middles {format (%.2f,%.2f) {*}$middle}] {, }]"
+
+# Return 1 if an upright run at x between two heights crosses a lane
+proc crosses_lane {x y_from y_to} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "pnc_lane"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] &&
+        max($y_from, $y_to) * $dbu > [$box yMin] && min($y_from, $y_to) * $dbu < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put the split at the middle of the pairs, or on the trunk where an upright run from there would cross a lane
+# Each branch runs upright from the split to its pair's height, then along the pair's channel to its middle,
+# so that every branch has the same length and its buffers stand on rows.
+lassign [pins_middle $lane_pins] split_x split_y
+set ys [lmap middle $pair_middles {lindex $middle 1}]
+set split_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+foreach middle $pair_middles {
+  if {[crosses_lane $split_x $split_y [lindex $middle 1]]} {
+    set split_x $::env(PNC_TRUNK_X)
+  }
 }
 puts [format "cts: split at (%.2f, %.2f)" $split_x $split_y]
 
-# Run the trunk from the clock pin up the west column and along the central channel to the split
+# Run the trunk from the clock pin up the west column, and along a channel to the split
 set port_box [lindex [[lindex [[$block findBTerm $::env(PNC_CLOCK_PORT)] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set row_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.3}]
 set trunk_net [add_clock_chain trunk $clock_net [list \
   [list $pin_x $row_y] [list $::env(PNC_TRUNK_X) $row_y] [list $::env(PNC_TRUNK_X) $split_y] [list $split_x $split_y]]]
 
-# Split west and east to the lanes, at equal distances, each branch ending between its two lanes' pins
+# Branch to each pair, ending between its two lane clock pins
 set branch_ends {}
-foreach side {west east} {
-  set pins [dict get $side_pins $side]
-  lassign [pins_middle $pins] end_x end_y
-  set branch_net [add_clock_chain $side $trunk_net [list [list $split_x $split_y] [list $end_x $split_y]]]
-  foreach term $pins {
+set index 0
+foreach pair $pairs middle $pair_middles {
+  lassign $middle end_x end_y
+  set branch_net [add_clock_chain lanes[incr index] $trunk_net \
+    [list [list $split_x $split_y] [list $split_x $end_y] [list $end_x $end_y]]]
+  foreach term $pair {
     $term connect $branch_net
   }
   lappend branch_ends [[$branch_net getFirstOutput] getInst]
@@ -331,7 +373,7 @@ global_connect
 estimate_parasitics -placement
 
 # Keep the trunk, the branches, the pads and the SRAM buffers as they stand
-set hand_buffers [get_cells {clkbuf_trunk_* clkbuf_west_* clkbuf_east_* clkbuf_top_* clkbuf_gates_* clkbuf_sram_* clkpad*}]
+set hand_buffers [get_cells {clkbuf_trunk_* clkbuf_lanes* clkbuf_top_* clkbuf_gates_* clkbuf_sram_* clkpad*}]
 set_dont_touch $hand_buffers
 set_dont_touch [get_cells [lmap gate [dict values $sram_gates] {$gate getName}]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $hand_buffers -filter "direction == output"]]

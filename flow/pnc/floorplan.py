@@ -53,6 +53,10 @@ def snap(value, step):
     return round(value / step) * step
 
 
+def setting_text(name):
+    return os.environ[name].strip()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--lane-lef', required=True)
@@ -71,75 +75,120 @@ def main():
     pin_channel = setting('PNC_MACRO_PIN_CHANNEL')
     back_gap = setting('PNC_MACRO_BACK_GAP')
     east_gap = setting('PNC_EAST_GAP')
+    lane_columns = int(setting('PNC_LANE_COLUMNS'))
+    lane_rows = int(setting('PNC_LANE_ROWS'))
+    macro_columns = int(setting('PNC_MACRO_COLUMNS'))
+    macro_rows = int(setting('PNC_MACRO_ROWS'))
+    row_gap = setting_text('PNC_MACRO_ROW_GAP')
+    if lane_columns * lane_rows != 4 or lane_rows % 2:
+        sys.exit('floorplan.py: %d x %d lanes; four lanes in rows that pair up are needed' % (lane_columns, lane_rows))
+    if macro_columns * macro_rows != 6:
+        sys.exit('floorplan.py: %d x %d reorder macros; six are needed' % (macro_columns, macro_rows))
 
-    # Size the east column: pin channel, two macros back to back, shared pin channel, one macro
-    east_column = pin_channel + 3 * macro_width + back_gap + pin_channel + east_gap
+    # Give each macro column its pin side: even columns face west, odd ones stand back to back with them
+    # A column that faces west takes the pin channel ahead of it, one that faces east the channel after it.
+    gaps_after = []
+    for column in range(macro_columns):
+        if column == macro_columns - 1:
+            gaps_after.append(pin_channel if column % 2 else 0.0)
+        else:
+            gaps_after.append(back_gap if column % 2 == 0 else pin_channel)
+    east_column = pin_channel + macro_columns * macro_width + sum(gaps_after) + east_gap
 
     # Build the core around the lane grid, rounded up to whole sites and rows
     grid_x = snap(west_column, SITE_WIDTH)
     grid_y = snap(south_strip, ROW_HEIGHT)
-    second_x = snap_up(grid_x + lane_width + channel, SITE_WIDTH)
-    second_y = snap_up(grid_y + lane_height + channel, ROW_HEIGHT)
-    grid_right = second_x + lane_width
-    grid_top = second_y + lane_height
+    column_x = [grid_x]
+    for column in range(1, lane_columns):
+        column_x.append(snap_up(column_x[-1] + lane_width + channel, SITE_WIDTH))
+    row_y = [grid_y]
+    for row in range(1, lane_rows):
+        row_y.append(snap_up(row_y[-1] + lane_height + channel, ROW_HEIGHT))
+    grid_right = column_x[-1] + lane_width
+    grid_top = row_y[-1] + lane_height
     core_width = snap_up(grid_right + east_column, SITE_WIDTH)
     core_height = snap_up(grid_top + north_gap, ROW_HEIGHT)
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
 
-    # Place the lanes: south row upright, north row mirrored so that every lane's pins face the channel
-    lanes = [
-        ('SW', margin + grid_x, margin + grid_y, 'R0'),
-        ('SE', margin + second_x, margin + grid_y, 'R0'),
-        ('NW', margin + grid_x, margin + second_y, 'MX'),
-        ('NE', margin + second_x, margin + second_y, 'MX'),
-    ]
+    # Place the lanes row by row from the southwest: even rows upright, odd rows mirrored top to bottom
+    # Each pair of rows faces one channel with its pins, and no lane is flipped left to right.
+    lanes = []
+    for row in range(lane_rows):
+        for column in range(lane_columns):
+            name = 'R%dC%d' % (row, column)
+            lanes.append((name, margin + column_x[column], margin + row_y[row], 'MX' if row % 2 else 'R0'))
 
-    # Place the reorder macros: the north row upright, the south row mirrored, read data pins toward the middle gap
+    # Place the reorder macros, row by row from the south and west to east in each row
     # The read data pins lie at the low end of an upright macro's pin edge, and the read path (the macro's read,
-    # then the six-way merge into the reader) is the one that needs the short wires.
-    column_x = margin + grid_right + pin_channel
-    macro_x = [column_x, column_x + macro_width + back_gap, column_x + 2 * macro_width + back_gap + pin_channel]
-    macro_x = [snap_up(x - margin, SITE_WIDTH) + margin for x in macro_x]
-    south_y = margin + grid_y
-    north_y = margin + snap(grid_top - macro_height, ROW_HEIGHT)
+    # then the six-way merge into the reader) is the one that needs the short wires. So rows in the south half
+    # are mirrored top to bottom and the others upright, which turns every row's read data pins toward the
+    # middle of the block. Rows spread over the lane grid's height, or stack with a gap around its middle.
+    macro_x = []
+    x = margin + grid_right + pin_channel
+    for column in range(macro_columns):
+        macro_x.append(snap_up(x - margin, SITE_WIDTH) + margin)
+        x += macro_width + gaps_after[column]
+    if row_gap == 'spread':
+        gap = (grid_top - grid_y - macro_rows * macro_height) / (macro_rows - 1)
+        block_y = grid_y
+    else:
+        gap = float(row_gap)
+        block_y = (grid_y + grid_top) / 2 - (macro_rows * macro_height + (macro_rows - 1) * gap) / 2
     macros = []
-    for x, orient in zip(macro_x, ['MX', 'R180', 'MX']):
-        macros.append((x, south_y, orient))
-    for x, orient in zip(macro_x, ['R0', 'MY', 'R0']):
-        macros.append((x, north_y, orient))
+    for row in range(macro_rows):
+        y = margin + snap(block_y + row * (macro_height + gap), ROW_HEIGHT)
+        mirrored = row < macro_rows // 2
+        for column in range(macro_columns):
+            faces_east = column % 2 == 1
+            orient = {(False, False): 'R0', (False, True): 'MY', (True, False): 'MX', (True, True): 'R180'}[
+                (mirrored, faces_east)]
+            macros.append((macro_x[column], y, orient))
 
     # Put the lanes' scan ports straight below the lanes' own scan pins, one stretch for each column of lanes
     # A lane's chains end at its channel edge, and the wire to the south edge crosses a lane, where no buffer stands.
     scan_first, scan_last = lef_pin_span(arguments.lane_lef, 'pnc_lane', 'scan_')
     scan_columns = []
-    for lane_x in [margin + grid_x, margin + second_x]:
+    for x in column_x:
+        lane_x = margin + x
         scan_columns.append((lane_x, lane_x + scan_first - 2.0, lane_x + scan_last + 2.0))
 
-    # Lay out the other pins: ingress west and egress east around the channel, the rest south from the west end
-    channel_y = margin + grid_y + lane_height + (second_y - grid_y - lane_height) / 2
+    # Lay out the other pins: ingress west and egress east around the grid's middle, over half its height,
+    # the rest south from the west end. The top's own scan ports take the stretch after the first lane column's.
+    middle_y = margin + (grid_y + grid_top) / 2
     span = (grid_top - grid_y) / 4
     south_x = margin + grid_x
+    top_scan_end = scan_columns[1][1] - 2.0 if len(scan_columns) > 1 else margin + grid_right
     pins = [
-        ('in_*', 'west', channel_y - span, channel_y + span),
-        ('out_*', 'east', channel_y - span, channel_y + span),
+        ('in_*', 'west', middle_y - span, middle_y + span),
+        ('out_*', 'east', middle_y - span, middle_y + span),
         ('clk', 'south', margin + 1.0, margin + 2.0),
         ('rst_n', 'south', margin + 2.0, margin + 3.0),
         ('reg_clk', 'south', margin + 3.0, margin + 4.0),
         ('reg_rst_n', 'south', margin + 4.0, margin + 5.0),
         ('csr_*', 'south', south_x, scan_columns[0][1] - 2.0),
-        ('scan_*', 'south', scan_columns[0][2] + 2.0, scan_columns[1][1] - 2.0),
+        ('scan_*', 'south', scan_columns[0][2] + 2.0, top_scan_end),
     ]
 
-    # Mark the split of the clock trunk at the centre of the lane grid, and measure the branches to the lane clock pins
-    split_x = margin + (grid_x + grid_right) / 2
-    split_y = channel_y
+    # Measure the clock trunk from the pin up the west column to the lanes' middle, and east to the grid's middle
+    # The clock tree script finds the split and the branches from the lane clock pins themselves.
     clock_x, clock_y = lef_pin_center(arguments.lane_lef, 'pnc_lane', 'clk')
-    branches = []
+    split_x = margin + (grid_x + grid_right) / 2 if lane_columns > 1 else setting('PNC_TRUNK_X')
+    pin_ys = []
     for name, x, y, orient in lanes:
-        pin_y = y + (lane_height - clock_y if orient == 'MX' else clock_y)
-        branches.append(abs(x + clock_x - split_x) + abs(pin_y - split_y))
+        pin_ys.append(y + (lane_height - clock_y if orient == 'MX' else clock_y))
+    split_y = (min(pin_ys) + max(pin_ys)) / 2
     trunk = (split_y - margin) + (split_x - margin - 1.5)
+    branches = []
+    for (name, x, y, orient), pin_y in zip(lanes, pin_ys):
+        branches.append(abs(x + clock_x - split_x) + abs(pin_y - split_y))
+
+    # Put a VSS and VDD pair of the upper straps across the middle of the first lane column
+    # The drop analysis takes a lane's current at the middle of each M6 supply pin.
+    strap_pitch = setting('PNC_STRAP_PITCH')
+    pair_half = setting('PNC_STRAP_PAIR_HALF')
+    lane_middle = margin + grid_x + lane_width / 2
+    strap_offset = (lane_middle - pair_half - margin) % strap_pitch
 
     # Write the geometry for the floorplan script
     with open(arguments.output, 'w') as out:
@@ -164,21 +213,28 @@ def main():
         for group in pins:
             out.write('  {%s %s %.3f %.3f}\n' % group)
         out.write('}\n')
-        out.write('set central_channel {%.3f %.3f %.3f %.3f}\n'
-                  % (margin + grid_x, margin + grid_y + lane_height, margin + grid_right, margin + second_y))
-        out.write('set clock_split {%.3f %.3f}\n' % (split_x, split_y))
+        out.write('set strap_offset %.3f\n' % strap_offset)
 
     # Report the main figures
     print('floorplan.py: lane %.3f x %.3f um, reorder macro %.3f x %.3f um'
           % (lane_width, lane_height, macro_width, macro_height))
+    print('floorplan.py: %d x %d lanes, %d x %d reorder macros with %s um between rows'
+          % (lane_columns, lane_rows, macro_columns, macro_rows, '%.2f' % gap))
     print('floorplan.py: west column %.2f, lane grid %.2f x %.2f, east column %.2f, south strip %.2f um'
           % (grid_x, grid_right - grid_x, grid_top - grid_y, core_width - grid_right, grid_y))
-    print('floorplan.py: die %.3f x %.3f um, aspect %.2f, %.0f um2'
-          % (die_width, die_height, die_width / die_height, die_width * die_height))
+    for index in range(1, len(column_x)):
+        print('floorplan.py: channel %.2f um between lane columns %d and %d'
+              % (column_x[index] - column_x[index - 1] - lane_width, index - 1, index))
+    for index in range(1, len(row_y)):
+        print('floorplan.py: channel %.2f um between lane rows %d and %d'
+              % (row_y[index] - row_y[index - 1] - lane_height, index - 1, index))
+    print('floorplan.py: die %.3f x %.3f um, width to height %.3f, height to width %.3f, %.0f um2'
+          % (die_width, die_height, die_width / die_height, die_height / die_width, die_width * die_height))
     print('floorplan.py: clock trunk %.1f um from the pin to the split at %.2f %.2f um'
           % (trunk, split_x, split_y))
     print('floorplan.py: branches to the lane clock pins %s um'
           % ', '.join('%s %.1f' % (lane[0], length) for lane, length in zip(lanes, branches)))
+    print('floorplan.py: upper straps from %.3f um, a pair across x = %.3f um' % (strap_offset, lane_middle))
 
 
 if __name__ == '__main__':

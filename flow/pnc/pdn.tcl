@@ -16,12 +16,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # Add M7 straps over the whole die, which reach the lanes' M6 supply pins, and M8 and M9 across it
 # Each lane draws about 125 mA through its M6 pins, which lie 5.4 um apart. The upper straps keep that
-# pitch, so that the west and east lanes, 35 pitches apart, meet the grid at the same places.
+# pitch, so that lanes whose columns stand a whole number of pitches apart meet the grid at the same places.
 # The drop analysis takes a lane's current at the middle of each pin, where 1.6 um of the lane's
-# 0.288 um M6 cost 8 mV. So each VSS strap has its VDD strap 0.256 um beside it, and the offset puts
-# one such pair across the middle of both lane columns (x = 102.58 and 291.56 um), 0.4 um from it on
-# either side. The grid builder sets the first strap's center at the offset from the core's edge.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 3.89
+# 0.288 um M6 cost 8 mV. So each VSS strap has its VDD strap 0.256 um beside it, and the floorplan's
+# offset puts one such pair across the middle of the first lane column, 0.4 um from it on either side.
+# The grid builder sets the first strap's center at the offset from the core's edge.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $::env(PNC_STRAP_PITCH) -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 

@@ -1,8 +1,13 @@
 # Top build
 
-PNC := $(BUILD)/pnc
+PNC ?= $(BUILD)/pnc
 
 include flow/pnc/config.mk
+
+# A derivative of the top reads its own settings after the top's, and lays out into its own folder
+ifneq ($(PNC_VARIANT_CONFIG),)
+include $(PNC_VARIANT_CONFIG)
+endif
 
 # Top sources: the common wrappers, the top's modules, and the lane for its ports alone
 export PNC_VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/pnc_lane.sv
@@ -59,10 +64,10 @@ pnc-floorplan: $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb
 pnc-place:     $(PNC)/place/$(PNC_DESIGN_NAME).odb
 
 # Stage inputs, hashed by content: a stage is redone when these change
-PNC_FLOW_SCRIPTS := flow/pnc/config.mk flow/pnc/libraries.tcl
+PNC_FLOW_SCRIPTS := flow/pnc/config.mk $(PNC_VARIANT_CONFIG) flow/pnc/libraries.tcl
 
 PNC_SYNTH_INPUTS     := $(PNC_VERILOG_FILES) $(PNC_SDC) flow/pnc/config.mk tools/pnc_synth.tcl
-PNC_FLOORPLAN_INPUTS := $(PNC)/synth/$(PNC_DESIGN_NAME).v $(PNC_SDC) $(PNC_FLOW_SCRIPTS) $(PNC_LANE_LEF) $(PNC_LANE_LIB) \
+PNC_FLOORPLAN_INPUTS := $(PNC_NETLIST) $(PNC_SDC) $(PNC_FLOW_SCRIPTS) $(PNC_LANE_LEF) $(PNC_LANE_LIB) \
                         flow/pnc/floorplan.py flow/pnc/floorplan.tcl flow/pnc/pdn.tcl flow/pnc/scan_swap.tcl
 PNC_PLACE_INPUTS     := $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb $(PNC_SDC) $(PNC_FLOW_SCRIPTS) $(PNC_LANE_LIB) \
                         flow/pnc/place.tcl flow/pnc/scan_stitch.tcl flow/common/spare_pool.tcl
@@ -70,7 +75,7 @@ PNC_PLACE_INPUTS     := $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb $(PNC_SDC) $(PNC
 $(PNC)/synth/inputs.sha256: FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_SYNTH_INPUTS) --text "$(SYNTH_VERSION)" --text "$(LIB_FILES)"
 
-$(PNC)/floorplan/inputs.sha256: $(PNC)/synth/$(PNC_DESIGN_NAME).v $(PNC_LANE_LEF) $(PNC_LANE_LIB) FORCE
+$(PNC)/floorplan/inputs.sha256: $(PNC_NETLIST) $(PNC_LANE_LEF) $(PNC_LANE_LIB) FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_FLOORPLAN_INPUTS) --text "$(PNR_VERSION)" --text "$(LIB_FILES)"
 
 $(PNC)/place/inputs.sha256: $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb $(PNC_LANE_LIB) FORCE
@@ -89,7 +94,7 @@ $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb: $(PNC)/floorplan/inputs.sha256
 	@mkdir -p $(@D)
 	python3 flow/pnc/floorplan.py --lane-lef $(PNC_LANE_LEF) --macro-lef $(PNC_MACRO_LEF) \
 	  --output $(@D)/geometry.tcl | tee $(@D)/geometry.log
-	$(call run_layout,flow/pnc/floorplan.tcl,$(@D),$(PNC)/synth/$(PNC_DESIGN_NAME).v)
+	$(call run_layout,flow/pnc/floorplan.tcl,$(@D),$(PNC_NETLIST))
 
 # Global placement around the fixed lanes, scan chains, repair
 $(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_CELLS = $(PNC_SPARE_CELLS)
@@ -104,16 +109,17 @@ $(PNC)/place/$(PNC_DESIGN_NAME).odb: $(PNC)/place/inputs.sha256
 .PHONY: pnc-cts pnc-route pnc-final
 pnc-cts:   $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC)/cts/clock_report.txt
 pnc-route: $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/clock_report.txt
-pnc-final: $(PNC)/final/$(PNC_DESIGN_NAME).gds $(PNC)/final/clock_report.txt $(LANE)/$(DESIGN_NAME)_typical.lib
+pnc-final: $(PNC)/final/$(PNC_DESIGN_NAME).gds $(PNC)/final/clock_report.txt $(PNC_LANE_TYPICAL_LIB)
 
 # The lane's layout is hashed but not made here, since its stages are built on their own
 PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pnc/reports.tcl \
-                      flow/pnc/extract.tcl $(PNC_LAYER_RC) $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB)
+                      flow/pnc/extract.tcl $(PNC_LAYER_RC) $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB) \
+                      $(LAYOUT_TIMING_SETUP)
 PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
 PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
 PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl
 PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
-PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).gds flow/common/stream_gds.py
+PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC_LANE_GDS) flow/common/stream_gds.py
 EXTRACT_VERSION    := $(shell openroad -version 2>/dev/null | head -n 1)
 PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(EXTRACT_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
 
@@ -155,10 +161,10 @@ $(PNC)/final/$(PNC_DESIGN_NAME).odb: $(PNC)/final/inputs.sha256
 
 # GDS with the cells' layouts, the reorder SRAMs' where the kit has them, and the finished lane's
 $(PNC)/final/$(PNC_DESIGN_NAME).gds: $(PNC)/final/gds.sha256
-	@echo "pnc-final: streaming $(PNC_DESIGN_NAME) with $(LANE)/final/$(DESIGN_NAME).gds"
+	@echo "pnc-final: streaming $(PNC_DESIGN_NAME) with $(PNC_LANE_GDS)"
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $(PNC)/final/$(PNC_DESIGN_NAME).def --out $@ \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef)) \
-	  $(foreach gds,$(GDS_FILES) $(PNC_MACRO_GDS) $(LANE)/final/$(DESIGN_NAME).gds,--gds $(gds)) \
+	  $(foreach gds,$(GDS_FILES) $(PNC_MACRO_GDS) $(PNC_LANE_GDS),--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
 
 # Insertion delay and skew over every flip-flop and SRAM of both levels, against the specification's limits
@@ -173,7 +179,7 @@ pnc-abstract: $(PNC)/$(PNC_DESIGN_NAME).lef $(foreach corner,slow typical fast,$
 
 export PNC_VIEW_PARASITICS = $(PNC)/final/$(PNC_DESIGN_NAME).spef
 PNC_ABSTRACT_INPUTS := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC_VIEW_PARASITICS) $(PNC_SDC) flow/pnc/config.mk \
-                       flow/pnc/abstract.tcl $(PNC_LANE_LEF)
+                       flow/pnc/abstract.tcl $(PNC_LANE_LEF) $(LAYOUT_TIMING_SETUP)
 
 $(PNC)/abstract/%/inputs.sha256: $(PNC)/final/$(PNC_DESIGN_NAME).odb FORCE
 	@python3 scripts/input_hash.py $@ $(PNC_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
@@ -190,8 +196,8 @@ $(PNC_SLOW_VIEWS) &: $(PNC)/abstract/slow/inputs.sha256 $(PNC_LANE_LIB)
 
 # Typical corner
 $(PNC)/$(PNC_DESIGN_NAME)_typical.lib: export ABSTRACT_CORNER = typical
-$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: export ABSTRACT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PNC_MACRO_LIB) $(LANE)/$(DESIGN_NAME)_typical.lib
-$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: $(PNC)/abstract/typical/inputs.sha256 $(LANE)/$(DESIGN_NAME)_typical.lib
+$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: export ABSTRACT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PNC_MACRO_LIB) $(PNC_LANE_TYPICAL_LIB)
+$(PNC)/$(PNC_DESIGN_NAME)_typical.lib: $(PNC)/abstract/typical/inputs.sha256 $(PNC_LANE_TYPICAL_LIB)
 	@echo "pnc-abstract: typical view of $(PNC_DESIGN_NAME)"
 	$(call run_layout,flow/pnc/abstract.tcl,$(PNC)/abstract/typical,$(PNC)/final/$(PNC_DESIGN_NAME).odb)
 	cp $(PNC)/abstract/typical/$(PNC_DESIGN_NAME)_typical.lib $@
