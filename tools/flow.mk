@@ -120,7 +120,20 @@ $(BUILD)/lane_metal/equivalence/result.txt: $(BUILD)/lane_metal/equivalence/inpu
 .PHONY: lane-joint-inputs
 lane-joint-inputs: $(LANE)/final/$(DESIGN_NAME).gds
 	@mkdir -p $(LANE)/joint_inputs
-	COMPARE_DESIGN=$(LANE)/final/$(DESIGN_NAME).odb COMPARE_SPEF=$(LANE)/final/$(DESIGN_NAME).spef \
+	COMPARE_CORNERS=flow/lane/corners.tcl COMPARE_SDC=$(SDC_FILE) \
+	  COMPARE_DESIGN=$(LANE)/final/$(DESIGN_NAME).odb COMPARE_SPEF=$(LANE)/final/$(DESIGN_NAME).spef \
 	  COMPARE_SIGNOFF_TSV=$(BUILD)/signoff/lane/timing/func/SS/sta.tsv COMPARE_OUT=$(LANE)/joint_inputs \
 	  $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) tools/joint_input_compare.tcl 2>&1 \
 	  | tee $(LANE)/joint_inputs/joint_input_compare.log | grep --line-buffered -e '^joint inputs:' -e 'Error'
+
+# The same comparison on the final top, with the lanes' slow views, against the top's sign-off timing
+# tools/ is read before the top's targets, so the final top is not a prerequisite here: make pnc-final first.
+.PHONY: pnc-joint-inputs
+pnc-joint-inputs:
+	@mkdir -p $(PNC)/joint_inputs
+	COMPARE_CORNERS=flow/pnc/corners.tcl COMPARE_SDC=$(PNC_SDC) \
+	  COMPARE_DESIGN=$(PNC)/final/$(PNC_DESIGN_NAME).odb COMPARE_SPEF=$(PNC)/final/$(PNC_DESIGN_NAME).spef \
+	  COMPARE_SIGNOFF_TSV=$(PNC_JOINT_SIGNOFF_TSV) COMPARE_OUT=$(PNC)/joint_inputs \
+	  $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) tools/joint_input_compare.tcl 2>&1 \
+	  | tee $(PNC)/joint_inputs/joint_input_compare.log | grep --line-buffered -e '^joint inputs:' -e 'Error'
+PNC_JOINT_SIGNOFF_TSV ?= $(BUILD)/signoff/pnc/timing/func/SS/sta.tsv

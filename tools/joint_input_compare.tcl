@@ -1,10 +1,10 @@
 # Joint input timing against the sign-off timer
 
-# Read the final lane as the final stage times it
-source flow/lane/corners.tcl
+# Read the final layout as its final stage times it
+source $::env(COMPARE_CORNERS)
 read_db $::env(COMPARE_DESIGN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(COMPARE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 foreach corner {slow fast} {
@@ -50,6 +50,8 @@ proc worst {slacks count} {
 }
 
 # Time every endpoint with joint inputs, the tool's default, then one input at a time
+# The corners script may already have set the level's own setting, so both readings are set here.
+set_joint_inputs 1
 set joint [all_slacks]
 puts "joint inputs: [dict size $joint] setup endpoints timed with joint inputs"
 set_joint_inputs 0
