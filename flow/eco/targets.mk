@@ -195,7 +195,7 @@ $(PNC_ECO)/clock_report.txt: $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE_ECO)/abs
 pnc-eco-abstract: $(foreach corner,slow typical fast,$(PNC_ECO)/$(PNC_DESIGN_NAME)_$(corner).lib)
 
 PNC_ECO_ABSTRACT_INPUTS := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC)/final/$(PNC_DESIGN_NAME).spef $(PNC_SDC) \
-                           flow/pnc/config.mk flow/pnc/abstract.tcl $(LANE_ECO)/$(DESIGN_NAME).lef
+                           flow/pnc/config.mk flow/pnc/abstract.tcl $(LANE_ECO)/$(DESIGN_NAME).lef $(LAYOUT_TIMING_SETUP)
 
 # Keep the hashes, which make would otherwise remove as intermediate files of the pattern rule
 .SECONDARY: $(foreach corner,slow typical fast,$(PNC_ECO)/abstract/$(corner)/inputs.sha256)

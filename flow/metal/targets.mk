@@ -146,7 +146,7 @@ $(PNC_METAL)/clock_report.txt: $(PNC)/final/$(PNC_DESIGN_NAME).odb $(LANE_METAL)
 pnc-metal-abstract: $(foreach corner,slow typical fast,$(PNC_METAL)/$(PNC_DESIGN_NAME)_$(corner).lib)
 
 PNC_METAL_ABSTRACT_INPUTS := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC)/final/$(PNC_DESIGN_NAME).spef $(PNC_SDC) \
-                             flow/pnc/config.mk flow/pnc/abstract.tcl $(LANE_METAL)/$(DESIGN_NAME).lef
+                             flow/pnc/config.mk flow/pnc/abstract.tcl $(LANE_METAL)/$(DESIGN_NAME).lef $(LAYOUT_TIMING_SETUP)
 
 .SECONDARY: $(foreach corner,slow typical fast,$(PNC_METAL)/abstract/$(corner)/inputs.sha256)
 

@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Read the timer's own settings, so that the views time as the stages and the sign-off timer do
+if {[info exists ::env(LAYOUT_TIMING_SETUP)]} {
+  source $::env(LAYOUT_TIMING_SETUP)
+}
+
 # Read the top's extracted wires
 read_spef $::env(PNC_VIEW_PARASITICS)
 puts "abstract: parasitics from $::env(PNC_VIEW_PARASITICS)"

@@ -23,3 +23,8 @@ foreach lib_file $::env(BC_NLDM_LIB_FILES) {
 read_liberty -corner fast $::env(PNC_MACRO_LIB)
 read_liberty -corner fast $::env(PNC_LANE_FAST_LIB)
 puts "corners: lane views $::env(PNC_LANE_LIB) and $::env(PNC_LANE_FAST_LIB)"
+
+# Read the timer's own settings
+if {[info exists ::env(LAYOUT_TIMING_SETUP)]} {
+  source $::env(LAYOUT_TIMING_SETUP)
+}
