@@ -24,6 +24,7 @@ include tools/simulation.mk
 include flow/pnc/targets.mk
 include flow/eco/targets.mk
 include flow/metal/targets.mk
+include flow/column/targets.mk
 include flow/power/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
@@ -260,6 +261,13 @@ signoff:
 	$(call signoff_step,metal-lane-reset-check,$(MAKE) --no-print-directory metal-lane-reset-check)
 	$(call signoff_step,metal-pnc-reset-check,$(MAKE) --no-print-directory metal-pnc-reset-check)
 	$(call signoff_step,metal-targets-check,$(MAKE) --no-print-directory metal-targets-check)
+	$(call signoff_step,pnc-column,$(MAKE) --no-print-directory pnc-column pnc-column-abstract)
+	$(call signoff_level,pnc_column)
+	$(call signoff_step,column-flat-timing,$(MAKE) --no-print-directory column-flat-timing)
+	$(call signoff_step,column-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_column/final/clock_report.txt)
+	$(call signoff_step,column-pnc-scan-check,$(MAKE) --no-print-directory column-pnc-scan-check)
+	$(call signoff_step,column-pnc-reset-check,$(MAKE) --no-print-directory column-pnc-reset-check)
+	$(call signoff_step,column-targets-check,$(MAKE) --no-print-directory column-targets-check)
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"
 	@cat $(SIGNOFF_SUMMARY)

@@ -256,7 +256,8 @@ LANE_HANDOFF_LIBS := $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 PNC_HANDOFF_LIBS  := $(WC_NLDM_LIB_FILES) $(PNC_MACRO_LIB)
 
 .PHONY: handoff
-handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract lane-metal-abstract pnc-metal pnc-metal-abstract
+handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract lane-metal-abstract pnc-metal pnc-metal-abstract \
+         pnc-column pnc-column-abstract
 	@rm -rf $(HANDOFF)
 	$(call handoff_views,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).gds,$(LANE)/$(DESIGN_NAME).lef,$(LANE)/$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).v,$(LANE)/final/$(DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
@@ -270,6 +271,8 @@ handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract l
 	$(call handoff_sdc,$(HANDOFF)/metal/lane,$(DESIGN_NAME),$(LANE_METAL)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
 	$(call handoff_views,$(HANDOFF)/metal/pnc,$(PNC_DESIGN_NAME),$(PNC_METAL)/$(PNC_DESIGN_NAME).gds,$(PNC_METAL)/$(PNC_DESIGN_NAME).lef,$(PNC_METAL)/$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).v,$(PNC)/final/$(PNC_DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/metal/pnc,$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_METAL)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_METAL)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
+	$(call handoff_views,$(HANDOFF)/column/pnc,$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).gds,$(PNC_COLUMN)/$(PNC_DESIGN_NAME).lef,$(PNC_COLUMN)/$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).v,$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/column/pnc,$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_METAL)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_METAL)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
 	@! grep -l 'signoff\|at_mean_arrival' $(HANDOFF)/*/*/*.sdc
 	@echo "handoff: views in $(HANDOFF)"
 	@ls $(HANDOFF)/*/*
