@@ -229,13 +229,20 @@ Address Name         Type Reset      Contents
 
 Unused bits read 0. The RW registers take effect for every allocation whose
 ``FIRST`` beat is accepted after the write completes (a lane samples
-``ICI_COEF`` and its seed when the header arrives). A write that completes while
-a header is arriving may or may not apply to that allocation.
+``ICI_COEF`` and its seed when the header arrives). A write completes when
+``csr_ack`` rises. A write that completes while a header is arriving may or may
+not apply to that allocation.
 
 In the metal ECO design a 96-subcarrier allocation (``SIZE`` 0) is corrected
 with both side taps at zero, whatever ``ICI_COEF`` holds, and ``ICI_COEF``
-still reads back the value written. The frozen and ECO designs use
-``ICI_COEF`` for every size.
+still reads back the value written. An ``ICI_COEF`` write that completes while
+a 96-subcarrier header arrives therefore leaves that allocation's side taps at
+zero in either order. The order is free only in which later allocation first
+uses the new value. An allocation of another size whose header arrives with the
+write takes the old or the new value, as above, and every allocation whose
+``FIRST`` beat is accepted after the write completes takes the new one. A read
+of ``ICI_COEF`` after the write returns the value written. The frozen and ECO
+designs use ``ICI_COEF`` for every size.
 
 Requests that meet on one resource
 ----------------------------------
@@ -252,6 +259,12 @@ Case                                                            Outcome
                                                                 already have been applied. You must issue it again
 a write to ``STATUS`` while a ``clk`` reset sets ``CLK_RESET``  the bit ends set if the reset is seen after the write
 a write to ``PILOT_SEEDk`` while slot k's header arrives        the order is free: either seed may apply
+a write to ``ICI_COEF`` while a header arrives                  the order is free: either value may apply, except in the
+                                                                next row
+the same with a 96-subcarrier header, in the metal ECO design   the allocation's side taps are zero in either order, and a
+                                                                read after the write returns the value written. The order
+                                                                is free only in which later allocation first uses the new
+                                                                value
 a counter increment and a read of it in one cycle               the read returns either value
 =============================================================== ===============================================================
 
