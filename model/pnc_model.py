@@ -3,6 +3,7 @@
 import argparse
 import collections
 import dataclasses
+import os
 import sys
 
 # Sizes and formats
@@ -562,6 +563,15 @@ class TopResult:
         return self.registers.get(address & 0xFFFC, 0)
 
 
+def write_register(registers, address, data):
+    """Apply one write to the RW registers; other addresses ignore it."""
+    address &= 0xFFFC
+    if address in PILOT_SEED:
+        registers[address] = data & 0x7FFF
+    elif address == ICI_COEF:
+        registers[address] = data & 0xFFFFFFFF
+
+
 def register_file(writes):
     """Register values after the writes, in order, from their reset values."""
     registers = {ID: ID_VALUE, STATUS: 0, ICI_COEF: 0,
@@ -569,21 +579,23 @@ def register_file(writes):
     for address in PILOT_SEED:
         registers[address] = PILOT_SEED_RESET
     for address, data in writes:
-        address &= 0xFFFC
-        if address in PILOT_SEED:
-            registers[address] = data & 0x7FFF
-        elif address == ICI_COEF:
-            registers[address] = data & 0xFFFFFFFF
+        write_register(registers, address, data)
     return registers
 
 
-def pnc_top(ingress, writes=(), table=None, weighted_pilots=False, small_allocation_taps=False):
+def pnc_top(ingress, writes=(), table=None, weighted_pilots=False, small_allocation_taps=False,
+            timed_writes=()):
     """Egress beats, in order, and final registers for a list of ingress beats.
 
-    weighted_pilots gives the ECO design, and both options give the metal ECO design.
+    writes are applied before the traffic, and each of timed_writes, an (ingress beat index,
+    address, data) triple, just before its beat. weighted_pilots gives the ECO design, and both
+    options give the metal ECO design.
     """
     table = table or twiddle_table()
     registers = register_file(writes)
+    pending = collections.defaultdict(list)
+    for index, address, data in timed_writes:
+        pending[index].append((address, data))
     errors = collections.Counter()
     accepted = []
     open_symbol = []
@@ -595,7 +607,9 @@ def pnc_top(ingress, writes=(), table=None, weighted_pilots=False, small_allocat
             open_symbol[-1].closes_symbol = True
             open_symbol.clear()
 
-    for beat in ingress:
+    for index, beat in enumerate(ingress):
+        for address, data in pending.pop(index, ()):
+            write_register(registers, address, data)
         first = (beat >> 48) & 1
         last = (beat >> 49) & 1
         eos = (beat >> 50) & 1
@@ -637,6 +651,9 @@ def pnc_top(ingress, writes=(), table=None, weighted_pilots=False, small_allocat
             framing |= bool(last)
         if framing:
             errors["FRAMING"] += 1
+
+    if pending:
+        raise ValueError(f"timed writes after the last ingress beat, at beats {sorted(pending)}")
 
     # Run every accepted allocation through its lane
     egress = []
@@ -689,8 +706,14 @@ def main():
     ingress = read_hex(f"{arguments.case}.in.hex")
     pairs = read_hex(f"{arguments.case}.cfg.hex")
     writes = list(zip(pairs[0::2], pairs[1::2]))
+
+    # Apply a case's timed writes, each just before its beat
+    timed = []
+    if os.path.exists(f"{arguments.case}.writes.hex"):
+        words = read_hex(f"{arguments.case}.writes.hex")
+        timed = [(index, address, data) for index, _, address, data in zip(*[iter(words)] * 4)]
     table = twiddle_table()
-    result = pnc_top(ingress, writes, table, arguments.weighted_pilots, arguments.small_allocation_taps)
+    result = pnc_top(ingress, writes, table, arguments.weighted_pilots, arguments.small_allocation_taps, timed)
 
     # Print the shift and exponent after every pass
     for index, allocation in enumerate(result.allocations):
