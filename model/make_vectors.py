@@ -26,6 +26,14 @@ SIZES_ICI_COEF = 0xFD05_03FA
 # Side taps of the small_taps case: C_M1 = -128 + 63j and C_P1 = 127 - 65j, every part nonzero
 SMALL_TAPS_ICI_COEF = 0xBF7F_3F80
 
+# ICI_COEF writes of the ici_header case, each timed against the FIRST beat of a 96
+# An offset counts clk cycles from the write's completion to the acceptance of that beat, so
+# a negative offset puts the header first. From -42 to -40 the header reaches its lane within
+# a cycle of the written value, as a probe of the RTL showed. The values follow the configured
+# one in turn.
+ICI_HEADER_CONFIGURED = 0x9C3B_C561
+ICI_HEADER_OFFSETS = (-56, -42, -41, -40, -1, 0, 1, 8)
+
 
 @dataclasses.dataclass
 class Reference:
@@ -42,6 +50,7 @@ class Case:
     references: list = dataclasses.field(default_factory=list)
     paced: bool = False
     register_reads: bool = False
+    timed_writes: list = dataclasses.field(default_factory=list)
 
     def seed_of(self, slot):
         seeds = dict(self.writes)
@@ -549,11 +558,66 @@ def small_taps_case():
     return case
 
 
+def tap_values(rng, count, previous):
+    """ICI_COEF values with every part nonzero, each part differing from the value before."""
+    values = []
+    for _ in range(count):
+        while True:
+            parts = rng.integers(-128, 128, 4)
+            old = [model.sext(previous >> (8 * i), 8) for i in range(4)]
+            if all(parts != 0) and all(abs(parts) >= 16) and all(parts != old):
+                break
+        previous = sum((int(part) & 0xFF) << (8 * i) for i, part in enumerate(parts))
+        values.append(previous)
+    return values
+
+
+def ici_header_case():
+    """ICI_COEF writes that complete around the FIRST beat of a 96, each followed by a 192 (metal ECO)."""
+
+    # A symbol holds a 192, a 96 with a write, a 192 that takes its value, and a 96 with a
+    # write, and a lone 192 ends the case. The 96s go to lanes 1 and 3, which have finished
+    # their last 96 by then, so each header enters its lane at once. The bench sends each
+    # 192's header only after the write before it has completed, so no write meets any
+    # header but its 96's, and only the order of a 96 and its write is free.
+    case = Case("ici_header", writes=seed_writes(SEEDS) + [(model.ICI_COEF, ICI_HEADER_CONFIGURED)],
+                register_reads=True)
+    rng = np.random.default_rng(9696)
+    values = iter(tap_values(rng, len(ICI_HEADER_OFFSETS), ICI_HEADER_CONFIGURED))
+    offsets = iter(ICI_HEADER_OFFSETS)
+    symbols = [(192, 96, 192, 96)] * (len(ICI_HEADER_OFFSETS) // 2) + [(192,)]
+    index = 0
+    for sizes in symbols:
+        for slot, M in enumerate(sizes):
+            if M == 96:
+                case.timed_writes.append((len(case.ingress), next(offsets), model.ICI_COEF, next(values)))
+            G, S = bank_schedule.PILOT_PATTERNS[index % 6]
+            add_modulated(case, rng, M, slot, G, S, eos=slot == len(sizes) - 1, order=4 if index % 2 else 16)
+            index += 1
+    return case
+
+
+def model_writes(case):
+    """Timed writes of a case as the model takes them, each just before its beat."""
+    return [(index, address, data) for index, _, address, data in case.timed_writes]
+
+
+def check_free_orders(case, table, weighted_pilots, small_allocation_taps, egress):
+    """Require the same egress when a timed write lands just after the header that it meets."""
+    for position, (index, _, address, data) in enumerate(case.timed_writes):
+        moved = model_writes(case)
+        moved[position] = (index + 1, address, data)
+        result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps, moved)
+        if result.egress != egress:
+            raise RuntimeError(f"{case.name}: the egress depends on the order of timed write {position} "
+                               f"and the header at ingress beat {index}")
+
+
 CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed_case, growth_case, short_case,
          slots_case, levels_case, orders_case, four_writers_case)
 
 # Cases of the metal ECO design alone, written only with --metal
-METAL_CASES = (small_taps_case,)
+METAL_CASES = (small_taps_case, ici_header_case)
 
 # Cases whose stimulus is searched with the lane model, and so with the pilot option
 # The small allocation taps option cannot change a search: the peaks run with ICI_COEF
@@ -614,6 +678,14 @@ def write_registers(path, command, case, kind, pairs):
             file.write(f"{address:04x} {data:08x}\n")
 
 
+def write_timed(path, command, case, kind, writes):
+    with open(path, "w") as file:
+        file.write(header_line(command, case, kind))
+        file.write(f"{len(writes):08x}\n")
+        for index, offset, address, data in writes:
+            file.write(f"{index:08x} {offset & 0xFFFFFFFF:08x} {address:04x} {data:08x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=pathlib.Path,
@@ -651,7 +723,8 @@ def main():
 
         # Run the model on the case
         model.saturations.clear()
-        result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps)
+        result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps,
+                               model_writes(case))
         cycles = estimated_cycles(case, result)
         errors = result.read(model.ERRORS)
         print(f"{case.name}: {len(case.ingress)} beats in, {len(result.egress)} out, "
@@ -661,6 +734,10 @@ def main():
         if cycles > CYCLE_BUDGET:
             print(f"{case.name}: over the budget of {CYCLE_BUDGET} cycles")
             failed = True
+        if case.timed_writes:
+            check_free_orders(case, table, weighted_pilots, small_allocation_taps, result.egress)
+            print(f"{case.name}: {len(case.timed_writes)} timed writes, egress the same in either order "
+                  f"of each write and its header", flush=True)
 
         # Write its files
         base = output / case.name
@@ -672,6 +749,9 @@ def main():
                          model.ALLOCATIONS, model.SYMBOLS, model.ERRORS)
             write_registers(f"{base}.csr.hex", command, case, "expected register reads after traffic",
                             [(address, result.read(address)) for address in addresses])
+        if case.timed_writes:
+            write_timed(f"{base}.writes.hex", command, case, "register writes timed against ingress beats",
+                        case.timed_writes)
     return 1 if failed else 0
 
 

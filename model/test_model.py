@@ -292,10 +292,11 @@ def test_levels_ties_round_visibly(folder, weighted_pilots):
 
 # Small allocation taps (metal ECO)
 
-def allocation_egress(case, weighted_pilots=True, small_allocation_taps=False, writes=None):
+def allocation_egress(case, weighted_pilots=True, small_allocation_taps=False, writes=None, timed_writes=None):
     """Egress beats of each allocation of a case, and its allocations."""
     writes = case.writes if writes is None else writes
-    result = model.pnc_top(case.ingress, writes, TABLE, weighted_pilots, small_allocation_taps)
+    timed_writes = make_vectors.model_writes(case) if timed_writes is None else timed_writes
+    result = model.pnc_top(case.ingress, writes, TABLE, weighted_pilots, small_allocation_taps, timed_writes)
     beats = []
     position = 0
     for allocation in result.allocations:
@@ -418,6 +419,79 @@ def test_small_taps_case_sees_each_tap_part_of_a_96(part):
     for allocation, metal_beats, leaky_beats in zip(result.allocations, metal, leaky):
         if allocation.header.size == 96:
             assert metal_beats != leaky_beats
+
+
+# ICI_COEF writes that meet a 96's header (metal ECO)
+
+def header_allocations(result):
+    """Index of each allocation by the ingress beat of its header."""
+    positions = {}
+    position = 0
+    for number, allocation in enumerate(result.allocations):
+        positions[position] = number
+        position += len(allocation.beats)
+    return positions
+
+
+def test_ici_header_case_times_its_writes_at_96_headers():
+    case = make_vectors.ici_header_case()
+    result, _ = allocation_egress(case, small_allocation_taps=True)
+    assert len(case.ingress) == sum(len(allocation.beats) for allocation in result.allocations)
+    headers = header_allocations(result)
+    sizes = [allocation.header.size for allocation in result.allocations]
+    print(f"ici_header: sizes {sizes}, offsets {[offset for _, offset, _, _ in case.timed_writes]}")
+
+    # Writes before, at and after a header, each at a 96 and followed by a larger allocation
+    offsets = [offset for _, offset, _, _ in case.timed_writes]
+    assert any(offset > 1 for offset in offsets)
+    assert any(-1 <= offset <= 1 for offset in offsets)
+    assert any(offset < -1 for offset in offsets)
+    for index, _, address, _ in case.timed_writes:
+        number = headers[index]
+        assert address == model.ICI_COEF
+        assert sizes[number] == 96
+        assert sizes[number + 1] > 96
+
+    # Every part of every value nonzero and changed by each write, and the last one read back
+    previous = dict(case.writes)[model.ICI_COEF]
+    for _, _, _, value in case.timed_writes:
+        for part in range(4):
+            assert (value >> (8 * part)) & 0xFF != 0
+            assert (value >> (8 * part)) & 0xFF != (previous >> (8 * part)) & 0xFF
+        previous = value
+    assert result.read(model.ICI_COEF) == case.timed_writes[-1][3]
+
+
+@pytest.mark.parametrize("taken", ["value before the write", "value written"])
+def test_ici_header_case_fails_a_96_with_either_value(taken):
+    case = make_vectors.ici_header_case()
+    result, metal = allocation_egress(case, small_allocation_taps=True)
+    headers = header_allocations(result)
+
+    # The ECO design takes the value before the write when the write lands after the header
+    timed = make_vectors.model_writes(case)
+    if taken == "value before the write":
+        timed = [(index + 1, address, data) for index, address, data in timed]
+    _, eco = allocation_egress(case, timed_writes=timed)
+    untapped_writes = [(address, 0 if address == model.ICI_COEF else data) for address, data in case.writes]
+    _, untapped = allocation_egress(case, writes=untapped_writes, timed_writes=[])
+    for index, _, _, _ in case.timed_writes:
+        number = headers[index]
+        assert metal[number] == untapped[number]
+        assert metal[number] != eco[number]
+
+
+def test_ici_header_case_fails_a_lane_that_keeps_the_value_before_a_write():
+    case = make_vectors.ici_header_case()
+    result, metal = allocation_egress(case, small_allocation_taps=True)
+    headers = header_allocations(result)
+    starts = sorted(headers)
+    for position, (index, _, address, data) in enumerate(case.timed_writes):
+        larger = starts[starts.index(index) + 1]
+        late = make_vectors.model_writes(case)
+        late[position] = (larger + 1, address, data)
+        _, stale = allocation_egress(case, small_allocation_taps=True, timed_writes=late)
+        assert stale[headers[larger]] != metal[headers[larger]]
 
 
 def test_workload_reduces_phase_noise():
