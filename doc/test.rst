@@ -551,9 +551,50 @@ short stalls in the ``backpressure`` run with seed 1. At commit 83368a9 the
 metal ECO design passed every run at both levels. The ECO design, on these
 cases, failed the ``sizes``, ``resets`` and seed 1 ``backpressure`` runs, and
 ``small_taps`` when it was run alone (bench-02). The bench writes ``ICI_COEF``
-only before traffic and reads no registers after ``small_taps``, so a write
-that meets a header, and the read back of ``ICI_COEF`` after a 96, are not
-checked.
+only before traffic and reads no registers after ``small_taps``.
+
+Timed register writes
+~~~~~~~~~~~~~~~~~~~~~
+
+An ``ICI_COEF`` write that completes while a 96-subcarrier header arrives
+leaves that allocation's side taps at zero in the metal ECO design, and a read
+after the write returns the value written (interface description, Register
+port). The top-level bench cannot send such a write, so a second bench,
+``tests/timed_writes/timed_write_tb.sv``, sends the metal case ``ici_header``.
+It places the ``FIRST`` beat of each of eight 96s at a set offset from the
+completion of an ``ICI_COEF`` write, from 56 ``clk`` cycles before it to 8
+after it, reads ``ICI_COEF`` back after each write, and holds every other
+header until no write is in flight. The 192 after each 96 must take the value
+written. The case's description in ``tests/cases/metal`` gives the rules. You
+run it with::
+
+    make metal-rtl
+    tests/timed_writes/run_timed_writes.sh designs/pnc_metal.json build/timed_writes/pnc_metal
+
+Given ``designs/lane_metal.json``, the script builds the lane's sources with
+the bench's top-level sources, which is the same RTL. Each call runs the case
+at three ``reg_clk`` phases. At commit 19cccd8 (bench-03):
+
+=============================== ================ ====================================================
+Design description              Result           First report
+=============================== ================ ====================================================
+``designs/pnc_metal.json``      3 of 3 pass      two writes complete before their header, two within
+                                                 a ``clk`` cycle of it and four after it, in each run
+``designs/lane_metal.json``     3 of 3 pass      the same
+``designs/pnc_eco.json``        0 of 3 pass      "case ici_header egress beat 192: got
+                                                 0x0221997c3e3c7150, expected 0x01a1997c430444b0",
+                                                 the first beat of the first 96
+=============================== ================ ====================================================
+
+A probe of the RTL, outside the bench, showed the written value reaching the
+lanes about 38 ``clk`` cycles before the write completes, and a header
+reaching its lane 3 cycles after the port takes it. In the run at the first
+phase, the 96s at -42, -41 and -40 therefore reached their lane one cycle
+before, one cycle after and two cycles after the new value. The bench fails a
+run in which a 96's beats stall, so every 96 enters its lane without waiting.
+The sign-off command does not run this bench, because its configurations
+list no second bench (``[[extra_bench]]``), so CI runs it after the metal
+ECO's function checks. It runs on the RTL only, not on netlists.
 
 Mutants
 -------
