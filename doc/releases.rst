@@ -272,6 +272,8 @@ Test command
 * the early constraint checks of both levels
 * the ECO's function checks (lock, design and bench of ``lane_eco`` and
   ``pnc_eco``) and the metal ECO's (``lane_metal`` and ``pnc_metal``)
+* the timed ``ICI_COEF`` write bench on the metal ECO design
+  (``tests/timed_writes``)
 
 The coverage and mutants of both ECO designs are left out of CI, because they
 repeat the frozen design's on an RTL that differs in a read port and one
