@@ -440,3 +440,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - signoff-05.rst
+   * - bench-03
+     - 19cccd8
+     - lane_metal, pnc_metal
+     - design and bench of the metal ECO design: both PASS (SIGNOFF PARTIAL, lock not applicable in this checkout); timed ICI_COEF write bench on ici_header: 3 of 3 at both levels, the ECO design 0 of 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-03.rst
