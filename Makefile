@@ -191,7 +191,7 @@ TARGETS_LANE_DEF ?= $(LANE)/final/$(DESIGN_NAME).def
 .PHONY: targets-check
 targets-check:
 	python3 scripts/check_targets.py --top $(TARGETS_TOP_DEF) --lane $(TARGETS_LANE_DEF) \
-	  --lane-floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --lane-config flow/lane/config.mk --top-config flow/pnc/config.mk --aspect-range $(PNC_ASPECT_RANGE) \
+	  --lane-floorplan $(LANE)/floorplan/$(DESIGN_NAME).def --lane-config flow/lane/config.mk --top-config flow/pnc/config.mk --aspect-range $(PNC_ASPECT_RANGE) --north-scan-lanes $(PNC_SCAN_NORTH_LANES) \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef))
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks

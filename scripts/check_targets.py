@@ -26,6 +26,8 @@ PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 REGISTER_CELLS = ("SDF", "DFF")
 SPARE_NAME = re.compile(r"^spare_(?:tie_)?(c\d+)(?:_(\w+?)_\d+)?$")
 TOP_SIDES = (("in_", "west"), ("out_", "east"), ("csr_", "south"), ("scan_", "south"))
+SCAN_PORT = re.compile(r"^scan_(?:in|out)\[(\d+)\]$")
+CHAINS_PER_LANE = 4
 
 # Edge of a cell's north side after placement in each DEF orientation
 NORTH_EDGE_AFTER = {"N": "north", "FN": "north", "S": "south", "FS": "south"}
@@ -197,7 +199,15 @@ def check_channels(checker, boxes):
     return north
 
 
-def check_top_pins(checker, top):
+def wanted_side(name, prefix, side, north_lanes):
+    """The edge of a top pin: its group's, or the north edge for the scan ports of the lanes named."""
+    match = SCAN_PORT.match(name)
+    if prefix == "scan_" and match and int(match.group(1)) // CHAINS_PER_LANE in north_lanes:
+        return "north"
+    return side
+
+
+def check_top_pins(checker, top, north_lanes):
     """Sides of the top's pins, and clk at the southwest corner."""
     pins = signal_pins(top)
     die = top.die
@@ -206,13 +216,15 @@ def check_top_pins(checker, top):
     for prefix, side in TOP_SIDES:
         for name, pin in pins.items():
             if name.startswith(prefix):
-                counts[prefix] += 1
-                if pin_side(pin, die) != side:
+                counts[prefix, wanted_side(name, prefix, side, north_lanes)] += 1
+                if pin_side(pin, die) != wanted_side(name, prefix, side, north_lanes):
                     misplaced[prefix].append(f"{name} on the {pin_side(pin, die)} edge")
     for prefix, side in TOP_SIDES:
         wrong = misplaced[prefix]
-        checker.check(counts[prefix] > 0 and not wrong,
-                      f"pins: {counts[prefix]} {prefix}* pins on the {side} edge" + (f", not {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
+        sides = " and ".join(f"{counts[prefix, edge]} on the {edge} edge" for edge in ("west", "east", "south", "north")
+                             if counts[prefix, edge])
+        checker.check(sides != "" and not wrong,
+                      f"pins: {prefix}* pins {sides or 'missing'}" + (f", not {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
     others = sorted(name for name in pins if not name.startswith(tuple(prefix for prefix, _ in TOP_SIDES)))
     print("pins: " + ", ".join(f"{name} on the {pin_side(pins[name], die)} edge" for name in others))
 
@@ -253,6 +265,8 @@ def main():
     parser.add_argument("--lane-config", required=True, help="the lane's flow settings (make include)")
     parser.add_argument("--top-config", required=True, help="the top's flow settings (make include)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--north-scan-lanes", nargs="*", type=int, default=[],
+                        help="lanes whose scan ports stand on the north edge")
     parser.add_argument("--aspect-range", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
                         help="the die's width over its height, lowest and highest")
     args = parser.parse_args()
@@ -280,7 +294,7 @@ def main():
     north = check_channels(checker, boxes)
 
     # Pin sides
-    check_top_pins(checker, top)
+    check_top_pins(checker, top, set(args.north_scan_lanes))
     check_lane_pins(checker, lane, boxes, north)
 
     # Spare pools

@@ -23,8 +23,20 @@ export PNC_SOUTH_STRIP        = 13.5
 # Die width over height: the height 1.8 to 2.2 times the width
 export PNC_ASPECT_RANGE       = 0.4545 0.5556
 
-# Two reorder macros across and three high, stacked around the middle of the lane column
-# The 10.8 um between rows holds the read data merge beside the read data pins.
+# Two reorder macros across and three high, stacked around the middle of the lane column, facing each
+# other across one pin channel. Facing the east edge, the east macros' pins shared their channel with the
+# egress pins, and global routing overflowed there by one track.
+# The 10.8 um between rows holds logic and the nets that run east and west between the macros.
 export PNC_MACRO_COLUMNS      = 2
 export PNC_MACRO_ROWS         = 3
 export PNC_MACRO_ROW_GAP      = 10.8
+export PNC_MACRO_FIRST_FACES  = east
+
+# The shared channel takes, beside the input hold buffers of two macros, the reader's and writers' data
+# registers of all six. At 8.64 um, global routing after repair overflowed by one track at a pin face there.
+export PNC_MACRO_SHARED_CHANNEL = 9.72
+
+# Scan ports of the northern pair on the north edge, so that each lane's cross only the lane beside them
+# On the south edge the scan outputs of lanes 2 and 3 crossed three lanes and missed their 470 ps output
+# budget by up to 141 ps in the first layout.
+export PNC_SCAN_NORTH_LANES   = 2 3

@@ -52,6 +52,7 @@ export PNC_LANE_ROWS        = 2
 # The shared channel holds the hold buffers of two macros' inputs under M7 straps 5.4 um apart.
 # At 7.56 um it overflowed by one track at the south macros' inner corner.
 export PNC_MACRO_PIN_CHANNEL = 8.64
+export PNC_MACRO_SHARED_CHANNEL = 8.64
 export PNC_MACRO_BACK_GAP   = 1.08
 export PNC_EAST_GAP         = 2.16
 export PNC_MACRO_HALO       = 1.08
@@ -60,6 +61,7 @@ export PNC_MACRO_HALO       = 1.08
 export PNC_MACRO_COLUMNS    = 3
 export PNC_MACRO_ROWS       = 2
 export PNC_MACRO_ROW_GAP    = spread
+export PNC_MACRO_FIRST_FACES = west
 
 # Upper straps, in um: VSS and VDD pairs 5.4 um apart, each strap 0.4 um from its pair's middle
 export PNC_STRAP_PITCH      = 5.4
@@ -67,7 +69,10 @@ export PNC_STRAP_PAIR_HALF  = 0.4
 
 # Pins
 export PNC_PIN_LAYER_SIDE   = M4
-export PNC_PIN_LAYER_SOUTH  = M5
+export PNC_PIN_LAYER_SOUTH_NORTH = M5
+
+# Lanes whose scan ports stand on the north edge: none, every lane's cross one lane to the south
+export PNC_SCAN_NORTH_LANES =
 
 # Rows and taps
 export PNC_TAPCELL_DISTANCE = 25

@@ -93,7 +93,8 @@ proc place_pin_group {label ports side from to} {
     switch $side {
       west  { set location [list 0 $place]; set layer $::env(PNC_PIN_LAYER_SIDE) }
       east  { set location [list [lindex $die_area 2] $place]; set layer $::env(PNC_PIN_LAYER_SIDE) }
-      south { set location [list $place 0]; set layer $::env(PNC_PIN_LAYER_SOUTH) }
+      south { set location [list $place 0]; set layer $::env(PNC_PIN_LAYER_SOUTH_NORTH) }
+      north { set location [list $place [lindex $die_area 3]]; set layer $::env(PNC_PIN_LAYER_SOUTH_NORTH) }
     }
     place_pin -pin_name [lindex $entry 2] -layer $layer -location $location -force_to_die_boundary
     dict set placed_ports [lindex $entry 2] 1
@@ -102,9 +103,8 @@ proc place_pin_group {label ports side from to} {
   puts [format "floorplan: %3d pins %-12s on the %-5s side from %.2f to %.2f um" $count $label $side $from $to]
 }
 
-# Find the x of the one lane that a port's net reaches, or nothing
-proc port_lane_x {port} {
-  global dbu
+# Find the one lane that a port's net reaches, or nothing
+proc port_lane {port} {
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
   if {$net eq "NULL"} {
     return ""
@@ -113,7 +113,7 @@ proc port_lane_x {port} {
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[[$inst getMaster] getName] eq "pnc_lane"} {
-      lappend lanes [expr {[[$inst getBBox] xMin] / double($dbu)}]
+      lappend lanes [$inst getName]
     }
   }
   if {[llength $lanes] != 1} {
@@ -122,17 +122,17 @@ proc port_lane_x {port} {
   return [lindex $lanes 0]
 }
 
-# Place each lane column's scan ports first, below that column's own scan pins
-foreach column $scan_columns {
-  lassign $column lane_x from to
+# Place the lanes' scan ports first, each stretch beside the scan pins of the lanes that it serves
+foreach stretch $scan_stretches {
+  lassign $stretch side indices from to
+  set names [lmap index $indices {[dict get $lanes $index] getName}]
   set ports {}
   foreach port [get_ports scan_*] {
-    set x [port_lane_x $port]
-    if {$x ne "" && abs($x - $lane_x) < 1.0} {
+    if {[port_lane $port] in $names} {
       lappend ports $port
     }
   }
-  place_pin_group "lane scan" $ports south $from $to
+  place_pin_group "lane scan" $ports $side $from $to
 }
 
 # Place the other groups

@@ -18,9 +18,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Each lane draws about 125 mA through its M6 pins, which lie 5.4 um apart. The upper straps keep that
 # pitch, so that lanes whose columns stand a whole number of pitches apart meet the grid at the same places.
 # The drop analysis takes a lane's current at the middle of each pin, where 1.6 um of the lane's
-# 0.288 um M6 cost 8 mV. So each VSS strap has its VDD strap 0.256 um beside it, and the floorplan's
-# offset puts one such pair across the middle of the first lane column, 0.4 um from it on either side.
+# 0.288 um M6 cost 8 mV. So each VSS strap has its VDD strap 0.256 um beside it, and the offset below
+# offset puts one such pair across the middle of the westmost lanes, 0.4 um from it on either side.
 # The grid builder sets the first strap's center at the offset from the core's edge.
+set lane_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pnc_lane"} continue
+  $inst getBBox
+}]
+set west_box [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lane_boxes] 0]
+set lane_middle [expr {([$west_box xMin] + [$west_box xMax]) / 2.0 / $dbu}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [format %.3f [expr {fmod($lane_middle - $::env(PNC_STRAP_PAIR_HALF) - $core_x, $::env(PNC_STRAP_PITCH))}]]
+puts "pdn: M7 straps from $strap_offset um, a pair across the lanes' middle at [format %.3f $lane_middle] um"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $::env(PNC_STRAP_PITCH) -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
