@@ -592,9 +592,11 @@ reaching its lane 3 cycles after the port takes it. In the run at the first
 phase, the 96s at -42, -41 and -40 therefore reached their lane one cycle
 before, one cycle after and two cycles after the new value. The bench fails a
 run in which a 96's beats stall, so every 96 enters its lane without waiting.
-The sign-off command does not run this bench, because its configurations
-list no second bench (``[[extra_bench]]``), so CI runs it after the metal
-ECO's function checks. It runs on the RTL only, not on netlists.
+The configurations of ``pnc_metal``, ``lane_metal`` and ``pnc_column`` list
+it as a second bench (``[[extra_bench]]``), which the sign-off command counts
+in its coverage and mutation checks of those levels. Its bench check runs only
+the main bench, so CI runs the script above after the metal ECO's function
+checks. It runs on the RTL only, not on netlists.
 
 Mutants
 -------

@@ -143,3 +143,10 @@ reason = "the metal ECO is inside the lanes, whose outline, pins and LEF are unc
 [[goal]]
 figure = "power_mw"
 max = 422.6
+
+# ICI_COEF writes timed against a 96-subcarrier header, which the main bench cannot send
+[[extra_bench]]
+top = "timed_write_tb"
+files = ["tests/timed_writes/timed_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7"]
