@@ -10,7 +10,9 @@ Views and files
 
 ``make handoff`` collects the views of both levels, for the frozen design, the
 ECO and the metal ECO, in ``build/handoff/frozen``, ``build/handoff/eco`` and
-``build/handoff/metal``, each with a folder ``lane`` and a folder ``pnc``.
+``build/handoff/metal``, each with a folder ``lane`` and a folder ``pnc``. The
+column top's views are in ``build/handoff/column/pnc``, and its lanes are those
+of ``build/handoff/metal/lane``.
 
 =========================== ==================================================
 View                        What it rests on
@@ -50,10 +52,11 @@ Rebuilding
 ----------
 
 ``make signoff`` rebuilds both levels from an empty ``build/``, then the ECO
-on the frozen lane's final database and the metal ECO on the ECO lane's, runs
-the sign-off command on ``lane``, ``pnc``, ``lane_eco``, ``pnc_eco``,
-``lane_metal`` and ``pnc_metal``, runs the project's own checks on the netlists
-of all three designs and collects the hand-off views. Every stage runs
+on the frozen lane's final database, the metal ECO on the ECO lane's and the
+column top on the metal ECO lane's views, runs the sign-off command on
+``lane``, ``pnc``, ``lane_eco``, ``pnc_eco``, ``lane_metal``, ``pnc_metal`` and
+``pnc_column``, runs the project's own checks on the netlists of all four tops
+and collects the hand-off views. Every stage runs
 again only when the content of its inputs changes, and the frozen design's
 database comes out the same at the same thread count (``NUM_CORES``, 4 by
 default), so you pin it when you compare builds.
@@ -99,6 +102,27 @@ only, so you route over it only on M8 and above, and only where your own grid
 leaves room. Place it unrotated or mirrored about either axis. A mirrored
 copy moves ``clk`` away from the southwest corner, so the clock generator
 must follow it to keep the insertion delay within 595 ps.
+
+Column top
+----------
+
+The column top serves a slot about twice as tall as it is wide, with the
+equalizer to the west, the demapper to the east, the clock generator at the
+southwest corner and the register bus along the south edge. It is the metal
+ECO design with the same top RTL and synthesized netlist, so its module is
+``pnc_top``, as in the 2x2 top, and its ports, registers, timing budgets and
+function are those of the interface description. Its lanes are the metal ECO
+lane's views, unchanged. Because both tops have the module name ``pnc_top``,
+you take one of them into a chip, or rename one in your own netlist and views.
+
+The column top is 247.104 by 518.400 um (*Column top floorplan*). Its ingress
+pins are on the west edge and its egress pins on the east edge, both between
+140.0 and 390.8 um from the south edge. The register port, both clocks and
+the scan ports of chains 0 to 7 and 16 to 19 are on the south edge, with
+``clk`` at the west end. The scan ports of chains 8 to 15 (``u_lane2`` and
+``u_lane3``) are on the north edge, 106.5 to 119.9 um from the west edge, so
+your test access reaches both ends. Layers, supply pins and clocking are as for
+the 2x2 top.
 
 Clocks and resets
 -----------------

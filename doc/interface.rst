@@ -80,6 +80,9 @@ scan_in        in    20        south  shift only
 scan_out       out   20        south  shift only
 ============== ===== ========= ====== ====================================================
 
+The edges are those of the 2x2 top. The column top keeps every edge but moves
+the scan ports of chains 8 to 15 to its north edge (*Column top floorplan*).
+
 Scan chains 0 to 15 are the lanes' own (chain ``4k + c`` is chain ``c`` of
 ``u_lane<k>``), chains 16 to 18 hold the top's ``clk`` flip-flops and chain 19
 its ``reg_clk`` flip-flops. ASAP7 scan flip-flops have an inverted output, so a

@@ -700,3 +700,32 @@ the same place and size), pins, pin order, outline and clock tree. On
 ``pnc_metal`` it starts from the ECO top's final layout and also keeps the
 netlist, because the top's own layout does not change. That check is the proof
 that the change is metal-only.
+
+Column derivative
+-----------------
+
+A second outline of the top, ``pnc_column``, serves a slot about twice as tall
+as it is wide, with the clock generator at its southwest corner and the
+register bus along its south edge. It has the same top RTL, synthesized
+netlist, ports, clocks, modes and constraints as the 2x2 top of the metal ECO
+design (``pnc_metal``), and its four lanes are the released metal ECO lane,
+taken as its views give it (abstract, GDS, Liberty and netlist) and not laid
+out again. Only the top's layout is new.
+
+The lanes stand in one column, lane k in row k from the south, the even rows
+upright and the odd rows mirrored top to bottom, so that lanes 0 and 1 face
+channel A and lanes 2 and 3 face channel B with their pins. The six reorder
+SRAMs stand two across and three high in the east column, around the middle of
+the lane column, facing each other across one pin channel. Ingress pins are on
+the west edge, egress pins on the east edge, the register port on the south
+edge and ``clk`` at the southwest corner, as in the 2x2 top. The scan ports of
+lanes 2 and 3 are on the north edge, so that no scan wire crosses more than one
+lane. The die is 247.104 by 518.400 um (128,099 um2, the height 2.098 times the
+width), inside the outline area of the locked limits. *Column top floorplan*
+gives the sizes and their derivation, the clock tree, the power grid and the
+nets that cross the die.
+
+Every target of the specification applies to the column top as to the 2x2
+top, and its power goal is the same, at most 422.6 mW for the workload. Its
+function is that of ``pnc_metal`` bit for bit, so the bench runs on it with the
+metal ECO's cases.
