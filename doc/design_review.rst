@@ -442,3 +442,87 @@ the lane's starting utilization of 54.03%, the tie nets' loads (47 pins, 25 to
 34 fF, no limit broken), and the weighted pilot ECO's reach, which touches only
 clusters away from the changed registers. The sign-off command treats the spare
 flip-flops' tied clock pins as tied and does not count them as unclocked.
+
+Column top review
+-----------------
+
+The column top (*Column top floorplan*) was reviewed before its layout by a
+reviewer who had no part in it, from the requirements, the plan and the
+scripts that implement it. The reviewer recomputed the geometry with the
+geometry script, and estimated the scan, clock, read and write paths from the
+2x2 top's extracted layout and the Liberty tables. Nothing was laid out or
+timed on the column for the review. The table gives the four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The scan outputs of ``u_lane2`` and ``u_lane3`` cross three lanes to
+       the south edge, with buffers only in channels C and A. In the 2x2 top
+       one crossing of 128 um on M7 (1.8 kOhm, 15.8 fF) leaves
+       ``scan_out[11]`` +101.9 ps against its 470 ps output budget at SS. Each
+       further crossing costs at least 48 ps even with a BUFx12f driver, so
+       ``scan_out[11]`` would read about -17 to +28 ps, depending on where the
+       top's registers land against the lanes.
+     - serious
+     - The scan ports of lanes 2 and 3 stand on the north edge, above their
+       scan pins, so that each lane's scan wires cross one lane.
+     - the column's setup at SS in its layouts and its sign-off run; the
+       targets check, which holds the scan ports to their edges
+     - closed: the first layout, with all scan ports south, read -141.4 ps on
+       ``scan_out[15]``; with lanes 2 and 3 north the worst scan output read
+       +21.1 ps in the layout tool (column-01)
+   * - C2
+     - The plan's clock tree table counted 3 buffers on a 223.5 um branch,
+       where the script places one more than its 100 um steps (4), and scaled
+       the 2x2 top's lane pin arrival, which holds two pads, to about 570 ps
+       for the lanes' registers. Unpadded, the column's lane pins come to
+       about 277 ps and the latest lane register to about 494 ps, and the
+       group that sets the pads' aim then decides finding C1.
+     - minor
+     - The plan takes the buffer counts and arrivals from the layout, and
+       names the group that set the aim.
+     - the clock report of the final layout
+     - closed: lane pins at 276.3 ps, the north SRAM group set the aim at
+       496.8 ps, insertion 500.8 ps and skew 81.8 ps at SS (column-01)
+   * - C3
+     - The plan put every read data pin within 106 um of the others, which
+       holds for bit 0 alone. Bit 127 stands at 175.9 um in row 0 and 355.0 um
+       in row 2, 179 um apart, so the six-way merge stands up to about 137 um
+       from its farthest pin.
+     - minor
+     - The plan gives the 179 um spread. With both SRAM columns facing one
+       channel the pins are also within 10 um across.
+     - the column's setup at SS in its sign-off run
+     - closed: the worst read path, ``u_sram4`` into the reader, has
+       +161.2 ps at sign-off, and the worst path of the column top is an
+       egress input (+22.8 ps) (column-01)
+   * - C4
+     - The plan left out the longest egress writes. ``u_writer1`` (lane 1, in
+       channel A) writes ``u_sram4`` in row 2 and ``u_writer2`` (lane 2, in
+       channel B) writes ``u_sram1`` in row 0, 215 to 260 um, where the table
+       said up to 80 um. The 2x2 top's worst such path had +168 ps.
+     - minor
+     - The plan's table of nets that cross the die gives these spans.
+     - the column's setup at SS in its sign-off run
+     - closed: the worst SRAM write, ``u_writer0`` into ``u_sram3``, has
+       +161.2 ps at sign-off (column-01)
+
+The reviewer also found consistent the area and aspect arithmetic (lane
+origins on whole rows and sites, both rejected SRAM arrangements too tall),
+the room in the south strip (about 3,040 um2 of rows) and the west column
+(about 5,630 um2), the split rule and the equal branches of 223.53 um with
+every branch buffer on rows, the M7 offset for all four lanes, the scan
+wires' slew over three lanes (about 48 ps against 320 ps), and the skew of
+three SRAM rows fed as two pad groups. The reviewer named ``in_valid`` at the
+north end of the ingress stretch as the thinnest input margin, as it is in
+the 2x2 top, and a case where the clock tree script would divide by zero, a
+placement of the reorder clock gates outside the SRAM block's height, which
+the column's placement does not reach.

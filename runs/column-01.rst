@@ -83,6 +83,23 @@ worse than the sign-off timer does (timing-03). The top has 19,823 cells,
 31 spare clusters (279 spares), and its farthest register lies 26.92 um from
 a whole cluster at placement.
 
+A sign-off run of the fourth layout with every check but the function checks,
+``levels``, ``faults`` and ``record`` (``--only size,equiv,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,drc,lvs,timing,goals``) passed
+20 checks. ``goals`` failed only because the bench, which gives the throughput
+figure, was not run, and the power figure counts the top alone without
+``levels``::
+
+    PASS  drc          3 of 3 items passed, 1564 s
+    figures: ... wire_length_um=3.4006e+05 power_mw=91.513 ... setup_slack_ns=0.022781 hold_slack_ns=0.010375
+
+Setup is +22.8 ps at SS, on ``out_ready`` into the reader's output skid buffer,
+and +29.0 ps on ``in_valid`` into the ingress skid buffer; hold is +10.4 ps at
+FF, on ``scan_in[19]``. The worst reorder read path (``u_sram4`` into the
+reader's word register) has +161.2 ps and the worst SRAM write (``u_writer0``
+into ``u_sram3``) +161.2 ps. The static drop reads 0.76% on VDD and 0.70% on
+VSS, against the top's 1.2%.
+
 Every run timed gate inputs one at a time at the top (timing-03). Their lanes
 are the metal ECO lane of release 1.2's scripts; the column is laid out again
 on the release's lanes.

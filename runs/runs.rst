@@ -451,3 +451,25 @@ for each run marked with a name in the last column.
      -
      -
      - bench-03.rst
+   * - timing-03
+     - e6c6d93
+     - pnc
+     - final layout: layout tool's setup reading against a sign-off timing run (``--only timing``, setup +36.9, hold +14.8); joint inputs 903 of 8,759 endpoints more than 1 ps off, one at a time 451
+     - +36.9
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - die 128,610
+     - timing-03.rst
+   * - column-01
+     - df76d80
+     - pnc_column
+     - four layouts to the final layout; scan outputs north, SRAMs facing across a 9.72 um channel in the last; layout tool's figures
+     - +21.1
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - die 128,099
+     - column-01.rst
