@@ -116,15 +116,20 @@ $(LANE)/final/$(DESIGN_NAME).gds: $(LANE)/final/inputs.sha256
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
 
-# Worst setup paths of the final lane at the slow corner, as the sign-off command's timer reads them
+# Worst setup paths of a final lane at the slow corner, as the sign-off command's timer reads them
 # Give WORST_PATHS_COMPARE the endpoints of an earlier run to read each old endpoint's slack here.
+# The ECO and metal ECO lanes have targets of their own (lane-eco-worst-paths, lane-metal-worst-paths).
+define worst_paths
+	@mkdir -p $(1)/worst_paths
+	WORST_PATHS_DEF=$(1)/final/$(DESIGN_NAME).def WORST_PATHS_SPEF=$(1)/final/$(DESIGN_NAME).spef \
+	  WORST_PATHS_OUT=$(1)/worst_paths WORST_PATHS_COMPARE=$(WORST_PATHS_COMPARE) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl 2>&1 \
+	  | tee $(1)/worst_paths/worst_paths.log | grep --line-buffered -e '^worst paths:' -e 'Error'
+endef
+
 .PHONY: lane-worst-paths
 lane-worst-paths: $(LANE)/final/$(DESIGN_NAME).gds
-	@mkdir -p $(LANE)/worst_paths
-	WORST_PATHS_DEF=$(LANE)/final/$(DESIGN_NAME).def WORST_PATHS_SPEF=$(LANE)/final/$(DESIGN_NAME).spef \
-	  WORST_PATHS_OUT=$(LANE)/worst_paths WORST_PATHS_COMPARE=$(WORST_PATHS_COMPARE) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl 2>&1 \
-	  | tee $(LANE)/worst_paths/worst_paths.log | grep --line-buffered -e '^worst paths:' -e 'Error'
+	$(call worst_paths,$(LANE))
 
 # Picture of the placed lane
 lane-image: $(LANE)/place/$(DESIGN_NAME).odb

@@ -114,6 +114,11 @@ $(LANE_ECO)/final/changes.rpt: $(LANE_ECO)/final/$(DESIGN_NAME).gds scripts/eco_
 	python3 scripts/eco_compare.py --before $(LANE)/final/$(DESIGN_NAME).def --after $(LANE_ECO)/final/$(DESIGN_NAME).def \
 	  --min-unmoved 97 --report $@
 
+# Worst setup paths of the ECO lane, as lane-worst-paths reads the frozen lane's
+.PHONY: lane-eco-worst-paths
+lane-eco-worst-paths: $(LANE_ECO)/final/$(DESIGN_NAME).gds
+	$(call worst_paths,$(LANE_ECO))
+
 # Views of the ECO lane for the top, each corner in a session of its own, as the frozen lane's are made
 .PHONY: lane-eco-abstract
 lane-eco-abstract: $(LANE_ECO)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(LANE_ECO)/$(DESIGN_NAME)_$(corner).lib) \

@@ -63,6 +63,11 @@ $(LANE_METAL)/final/$(DESIGN_NAME).gds: $(LANE_METAL)/final/inputs.sha256
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	  --tech $(KLAYOUT_TECH_FILE) --allow-empty '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(@D)/stream_gds.log
 
+# Worst setup paths of the metal ECO lane, as lane-worst-paths reads the frozen lane's
+.PHONY: lane-metal-worst-paths
+lane-metal-worst-paths: $(LANE_METAL)/final/$(DESIGN_NAME).gds
+	$(call worst_paths,$(LANE_METAL))
+
 # Views of the metal ECO lane for the top, each corner in a session of its own
 .PHONY: lane-metal-abstract
 lane-metal-abstract: $(LANE_METAL)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(LANE_METAL)/$(DESIGN_NAME)_$(corner).lib) \
