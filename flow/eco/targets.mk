@@ -79,15 +79,18 @@ $(LANE_ECO)/cones/cones.tcl: $(LANE_ECO)/cones/inputs.sha256
 	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --out $@ | tee $(@D)/cones.log
 
 # The cones on the frozen lane's final layout: spares first, then new cells beside them, routed globally
-LANE_ECO_EDIT_INPUTS := $(LANE)/final/$(DESIGN_NAME).odb $(LANE_ECO)/cones/cones.tcl $(LANE_SDC) flow/lane/config.mk \
+LANE_ECO_EDIT_INPUTS := $(LANE)/final/$(DESIGN_NAME).odb $(LANE)/final/$(DESIGN_NAME).spef $(LANE_ECO)/cones/cones.tcl \
+                        $(LANE_SDC) flow/lane/config.mk \
                         flow/lane/corners.tcl flow/lane/reports.tcl flow/lane_eco/eco.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE_ECO)/eco/inputs.sha256: $(LANE_ECO)/cones/cones.tcl FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ECO_EDIT_INPUTS) $(LANE_LAYOUT_TEXT)
 
 # Fillers come out within 4 um of each new cell, a new cell may move 20 um to find room, and a
-# cone cell takes a spare only within 10 um of its place
+# cone cell takes a spare only within 10 um of its place. The frozen lane's extracted wires set the
+# repair's setup margin.
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_CONES = $(LANE_ECO)/cones/cones.tcl
+$(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_FROZEN_PARASITICS = $(LANE)/final/$(DESIGN_NAME).spef
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_FILL_MARGIN = 4
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_MAX_DISPLACEMENT = 20
 $(LANE_ECO)/eco/$(DESIGN_NAME).odb: export ECO_SPARE_REACH = 10

@@ -18,6 +18,19 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set start_time [clock seconds]
 
+# Time the frozen lane at the slow corner on its own extracted wires
+# Its worst setup slack becomes the repair's setup margin in place of the flow's, so that the ECO
+# leaves the lane the slack that it had for later changes. The timing-driven incremental route
+# below also weighs the changed nets by these slacks, and its estimates then replace the
+# parasitics on every net before the first repair.
+read_spef -corner slow $::env(ECO_FROZEN_PARASITICS)
+set setup_margin [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+puts [format "eco: frozen lane: slow setup %.1f ps on %s, the repair's setup margin" $setup_margin $::env(ECO_FROZEN_PARASITICS)]
+if {$setup_margin < 0} {
+  error [format "eco: the frozen lane misses setup at the slow corner by %.1f ps" [expr {-$setup_margin}]]
+}
+set setup_margin [format %.1f $setup_margin]
+
 # Open the routes for the edits
 global_route -start_incremental
 
@@ -485,12 +498,12 @@ report_corners "eco: global"
 lassign [changed_slacks] setup_slack hold_slack
 puts [format "eco: changed registers: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# Repair while the changed registers miss the flow's margins or any path fails, three rounds at most
+# Repair while the changed registers miss the margins or any path fails, three rounds at most
 # Every other cell and net is held by set_dont_touch, so that repair changes only the cones'
 # cells, the spares in use and the nets that they touch, the leaves' nets among them.
 set worst_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set worst_hold  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-set repair_setup [expr {$worst_setup < 0 || $setup_slack < $::env(SETUP_SLACK_MARGIN)}]
+set repair_setup [expr {$worst_setup < 0 || $setup_slack < $setup_margin}]
 set repair_hold  [expr {$worst_hold < 0 || $hold_slack < $::env(HOLD_SLACK_MARGIN)}]
 set spare_masters [dict create]
 foreach inst $spare_insts {
@@ -519,7 +532,7 @@ for {set round 1} {$round <= 3 && ($repair_setup || $repair_hold)} {incr round} 
   }
   repair_design
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $setup_margin
   }
   if {$repair_hold} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
@@ -562,7 +575,7 @@ for {set round 1} {$round <= 3 && ($repair_setup || $repair_hold)} {incr round} 
   puts [format "eco: changed registers: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
   set worst_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set worst_hold  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-  set repair_setup [expr {$worst_setup < 0 || $setup_slack < $::env(SETUP_SLACK_MARGIN)}]
+  set repair_setup [expr {$worst_setup < 0 || $setup_slack < $setup_margin}]
   set repair_hold  [expr {$worst_hold < 0 || $hold_slack < $::env(HOLD_SLACK_MARGIN)}]
 }
 if {$repair_setup || $repair_hold} {
