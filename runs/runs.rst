@@ -440,3 +440,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610
      - signoff-05.rst
+   * - eco-05
+     - 204bdb8
+     - lane_eco, lane_metal
+     - ECO repair's setup margin from the frozen lane's slack (41.8 ps); sign-off, lane_eco FAIL on record alone (setup moved from the recorded +18.2 ps), lane_metal PASS (29 checks); metal stage unchanged
+     - +42.1, +11.9
+     - 0
+     - +9.7, +9.7 (FF)
+     - 0
+     - 0
+     - die 21,066.7
+     - eco-05.rst
