@@ -31,8 +31,8 @@ Lane channels      10.26 each  10 um, rounded up to whole rows (0.27 um), three 
 Lane column        178.96 x    four lanes and three channels
                    501.66
 West column        11.99       ingress registers and the clock trunk, as in the 2x2 top
-East column        54.00       8.64 logic channel beside the lanes, two SRAMs (16.72 each) facing
-                               each other across a 9.72 pin channel, 2.16 to the edge for the
+East column        54.00       7.56 logic channel beside the lanes, two SRAMs (16.72 each) facing
+                               each other across a 10.8 pin channel, 2.16 to the edge for the
                                egress pins, rounded up to whole sites
 South strip        13.50       register port and its pins, what the outline area leaves
 North gap          1.08        one halo above the north lane
@@ -128,13 +128,15 @@ row toward the middle row. They span 179 um in height (bit 127 of rows 0 and
 sign-off, then the six-way merge into the reader's word register) uses these
 wires, and the merge stands in the shared channel and the gaps between rows.
 
-The shared channel is 9.72 um wide, 1.08 um more than the 2x2 top's, because
-it takes the reader's and the writers' data registers of all six SRAMs beside
-the input hold buffers of two. At 8.64 um global routing after repair
-overflowed by one track at the pin face of ``u_sram2`` (column-01). A first
-arrangement with the east SRAMs facing the east edge shared their pin channel
-with the egress pins and overflowed there by one track. The logic channel
-beside the lanes keeps the 8.64 um of the 2x2 top's pin channels.
+The shared channel is 10.8 um wide, 2.16 um more than the 2x2 top's, because
+it takes the reader's and the writers' data registers of all six SRAMs and
+their nets between the rows, beside the input hold buffers of two. Global
+routing after repair overflowed there by one track at 8.64 um, at the pin face
+of ``u_sram2`` (column-01), and again at 9.72 um, on a vertical edge between
+rows 1 and 2 (column-02). A first arrangement with the east SRAMs facing the
+east edge shared their pin channel with the egress pins and overflowed there
+by one track. The logic channel beside the lanes, which no pin faces, gives
+the 2.16 um and is 7.56 um wide, so the die keeps its size.
 
 Pins
 ----

@@ -33,8 +33,11 @@ export PNC_MACRO_ROW_GAP      = 10.8
 export PNC_MACRO_FIRST_FACES  = east
 
 # The shared channel takes, beside the input hold buffers of two macros, the reader's and writers' data
-# registers of all six. At 8.64 um, global routing after repair overflowed by one track at a pin face there.
-export PNC_MACRO_SHARED_CHANNEL = 9.72
+# registers of all six and their nets between the rows. Global routing after repair overflowed there by
+# one track at 8.64 um (horizontal, at a pin face) and again at 9.72 um (vertical), so it takes 2.16 um
+# from the logic channel beside the lanes, which no pin faces.
+export PNC_MACRO_PIN_CHANNEL    = 7.56
+export PNC_MACRO_SHARED_CHANNEL = 10.8
 
 # Scan ports of the northern pair on the north edge, so that each lane's cross only the lane beside them
 # On the south edge the scan outputs of lanes 2 and 3 crossed three lanes and missed their 470 ps output
