@@ -63,8 +63,9 @@ figure = "power_mw"
 max = 80.8
 
 # ICI_COEF writes timed against a 96-subcarrier header, which the main bench cannot send
+# The lane stands in the top, as in the main bench, so the bench also takes the top's RTL
 [[extra_bench]]
 top = "timed_write_tb"
-files = ["tests/timed_writes/timed_write_tb.sv"]
+files = ["build/metal/rtl/top/*.sv", "tests/models/fakeram_256x128.sv", "tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7"]
