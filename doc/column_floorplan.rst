@@ -17,7 +17,8 @@ that the configuration asks for (``flow/column/config.mk``, read after
 the lanes, their pins, the SRAMs and the registers by query. ``make
 pnc-column`` runs the top's stages into ``build/pnc_column``.
 
-Figures on this page come from run column-01 unless another run is named.
+Figures on this page come from run column-02, the layout of release 1.3's
+working build, unless another run is named.
 
 Sizes
 -----
@@ -84,18 +85,18 @@ Placement
 ---------
 
 No unit is given a region. The placer puts each one between the pins and
-macros that it talks to, and the final layout has the top's 19,823 cells and
+macros that it talks to, and the final layout has the top's 19,390 cells and
 3,706 registers here:
 
 =============== ================ ====== =========
 Region          Size (um)        Cells  Registers
 =============== ================ ====== =========
-East column     54.0 x 501.7     11,580 2,111
-Channel A       179.0 x 10.3     2,395  518
-West column     12.0 x 501.7     2,233  343
-Channel C       179.0 x 10.3     1,773  326
-Channel B       179.0 x 10.3     1,422  367
-South strip     244.9 x 13.5     420    41
+East column     54.0 x 501.7     11,512 2,127
+Channel A       179.0 x 10.3     2,323  512
+West column     12.0 x 501.7     2,116  359
+Channel C       179.0 x 10.3     1,604  300
+Channel B       179.0 x 10.3     1,456  378
+South strip     244.9 x 13.5     369    30
 =============== ================ ====== =========
 
 The reorder writers and reader and the egress skid buffers fill the east
@@ -214,30 +215,31 @@ trunk              ``clk`` pin, up the west column at x = 7 um to  268.4 um  4
 branches           split down or up the west column to channel A   223.6 um  4 each
                    (137.4) or B (393.4), then east to x = 102.6
 top                split, root of the top's register tree          0         1
-gates              split, east along channel C to the reorder      201.1 um  4
-                   clock gates (194.4, 279.1)
-SRAM rows          gates, along the logic channel, to the lower    152.1 and 3 and 2
-                   row and to the two upper rows                   77.3 um
+gates              split, east along channel C to the reorder      205.4 um  4
+                   clock gates (194.9, 283.0)
+SRAM rows          gates, along the logic channel, to the lower    154.9 and 3 and 2
+                   row and to the two upper rows                   72.3 um
 ================== =============================================== ========= =========
 
 A chain has one buffer more than its 100 um steps. From the pin to a lane's
 clock pin the chains run 492 um, against 447 um in the 2x2 top, through 8
-buffers and no pad, and the lane pins are reached at 276.3 ps (SS). The
-sinks are then padded in groups, as in the 2x2 top, until all are within
-20 ps of the latest group. In column-01 the north SRAM group (496.8 ps) set the
-aim, and the lanes' registers average 490.4 ps.
+buffers and no pad, and the lane pins are reached at 278.9 to 281.4 ps (SS).
+The sinks are then padded in groups, as in the 2x2 top, until all are within
+20 ps of the latest group. The south SRAM row (488.7 ps before padding, counted
+30 ps later than it is clocked) set the aim, and after padding the lanes'
+registers average 485.2 ps and the top's 486.5 ps at the clock tree stage.
 
 ========================== ============== ============== ============== ==============
 Sinks                      Earliest, SS   Latest, SS     Earliest, FF   Latest, FF
 ========================== ============== ============== ============== ==============
-top registers (3,611)      439.8          467.9
-top SRAMs (6)              419.1          438.8          267.5          284.0
-lane registers             455.0          500.8          292.0          329.3
-all sinks (37,241)         419.1          500.8          267.5          329.3
+top registers (3,611)      450.0          475.7          281.6          302.5
+top SRAMs (6)              432.8          458.7          274.7          296.2
+lane registers             457.7          500.6          294.8          329.2
+all sinks (37,241)         432.8          500.6          274.7          329.2
 ========================== ============== ============== ============== ==============
 
-Insertion is 500.8 ps against 595 ps and the spread 81.8 ps against 100 ps
-(61.8 ps at FF).
+Insertion is 500.6 ps against 595 ps and the spread 67.8 ps against 100 ps
+(54.5 ps at FF). The first layout's spread was 81.8 ps at SS (column-01).
 
 Power grid
 ----------

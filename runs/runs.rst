@@ -484,3 +484,14 @@ for each run marked with a name in the last column.
      - 0
      - die 21,066.7
      - eco-05.rst
+   * - column-02
+     - b420ad7
+     - pnc_column
+     - final layout on the metal ECO lane of eco-05, shared SRAM channel 10.8 um; layout tool's figures; flat timing +30.3 and +9.7, scan, reset and targets checks pass
+     - +20.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - die 128,099
+     - column-02.rst
