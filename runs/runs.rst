@@ -495,3 +495,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,099
      - column-02.rst
+   * - pnc-11
+     - db9f05c
+     - all seven
+     - whole sign-off runs, ``--record`` but ``lane``: lanes SIGNOFF PASS, the four tops SIGNOFF OPEN on mutants (``pnc_metal`` also frozen); tops' power 395.74 to 396.14 mW, tops' drop 0.89 and 0.91%
+     - +77.3 (2x2), +59.5 (column)
+     - 0
+     - +14.0, +12.4
+     - 0
+     - 0
+     - die 128,610 and 128,099
+     - pnc-11.rst

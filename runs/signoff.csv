@@ -13,7 +13,7 @@ lane,synth_cells,47718
 lane,timed_endpoints,34572
 lane,wire_length_um,295251
 lane_eco,bench_symbol_cycles,9480
-lane_eco,cell_area_um2,8019.19
+lane_eco,cell_area_um2,8009.55
 lane_eco,core_area_um2,20430.5
 lane_eco,die_area_um2,21066.7
 lane_eco,eco_moved_removed_pct,0.43235
@@ -21,63 +21,77 @@ lane_eco,excepted_endpoints,0
 lane_eco,exceptions,2
 lane_eco,hold_slack_ns,0.009698
 lane_eco,period_ns,0.941
-lane_eco,power_mw,76.2294
-lane_eco,setup_slack_ns,0.018234
+lane_eco,power_mw,76.2336
+lane_eco,setup_slack_ns,0.042138
 lane_eco,synth_cells,49529
 lane_eco,timed_endpoints,34572
-lane_eco,wire_length_um,309586
+lane_eco,wire_length_um,308801
 lane_metal,bench_symbol_cycles,9480
-lane_metal,cell_area_um2,8019.19
+lane_metal,cell_area_um2,8009.55
 lane_metal,core_area_um2,20430.5
 lane_metal,die_area_um2,21066.7
 lane_metal,excepted_endpoints,0
 lane_metal,exceptions,2
 lane_metal,hold_slack_ns,0.009706
 lane_metal,period_ns,0.941
-lane_metal,power_mw,76.2295
-lane_metal,setup_slack_ns,0.012298
+lane_metal,power_mw,76.2337
+lane_metal,setup_slack_ns,0.011928
 lane_metal,synth_cells,49052
 lane_metal,timed_endpoints,34572
-lane_metal,wire_length_um,309923
+lane_metal,wire_length_um,309138
 pnc,bench_symbol_cycles,9480
-pnc,cell_area_um2,2836.89
+pnc,cell_area_um2,2822.27
 pnc,core_area_um2,127024
 pnc,die_area_um2,128610
 pnc,excepted_endpoints,652
 pnc,exceptions,14
-pnc,hold_slack_ns,0.014511
+pnc,hold_slack_ns,0.013995
 pnc,max_delays_ns,0.941
 pnc,period_ns,0.941
-pnc,power_mw,395.845
-pnc,setup_slack_ns,0.064976
+pnc,power_mw,395.736
+pnc,setup_slack_ns,0.077338
 pnc,synth_cells,13969
 pnc,timed_endpoints,17518
-pnc,wire_length_um,320163
+pnc,wire_length_um,318798
+pnc_column,bench_symbol_cycles,9480
+pnc_column,cell_area_um2,2850.23
+pnc_column,core_area_um2,126450
+pnc_column,die_area_um2,128099
+pnc_column,excepted_endpoints,652
+pnc_column,exceptions,14
+pnc_column,hold_slack_ns,0.01244
+pnc_column,max_delays_ns,0.941
+pnc_column,period_ns,0.941
+pnc_column,power_mw,396.14
+pnc_column,setup_slack_ns,0.059514
+pnc_column,synth_cells,13969
+pnc_column,timed_endpoints,17518
+pnc_column,wire_length_um,338059
 pnc_eco,bench_symbol_cycles,9480
-pnc_eco,cell_area_um2,2836.89
+pnc_eco,cell_area_um2,2822.27
 pnc_eco,core_area_um2,127024
 pnc_eco,die_area_um2,128610
 pnc_eco,excepted_endpoints,652
 pnc_eco,exceptions,14
-pnc_eco,hold_slack_ns,0.014511
+pnc_eco,hold_slack_ns,0.013995
 pnc_eco,max_delays_ns,0.941
 pnc_eco,period_ns,0.941
-pnc_eco,power_mw,395.879
-pnc_eco,setup_slack_ns,0.064976
+pnc_eco,power_mw,395.787
+pnc_eco,setup_slack_ns,0.077338
 pnc_eco,synth_cells,13969
 pnc_eco,timed_endpoints,17518
-pnc_eco,wire_length_um,320163
+pnc_eco,wire_length_um,318798
 pnc_metal,bench_symbol_cycles,9480
-pnc_metal,cell_area_um2,2836.89
+pnc_metal,cell_area_um2,2822.27
 pnc_metal,core_area_um2,127024
 pnc_metal,die_area_um2,128610
 pnc_metal,excepted_endpoints,652
 pnc_metal,exceptions,14
-pnc_metal,hold_slack_ns,0.014511
+pnc_metal,hold_slack_ns,0.013995
 pnc_metal,max_delays_ns,0.941
 pnc_metal,period_ns,0.941
-pnc_metal,power_mw,395.879
-pnc_metal,setup_slack_ns,0.064976
+pnc_metal,power_mw,395.787
+pnc_metal,setup_slack_ns,0.077338
 pnc_metal,synth_cells,13969
 pnc_metal,timed_endpoints,17518
-pnc_metal,wire_length_um,320163
+pnc_metal,wire_length_um,318798
