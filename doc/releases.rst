@@ -4,8 +4,9 @@ Release notes
 Each release is named by its commit. To rebuild a release, check out its
 commit in a clean clone and run ``make signoff``, which rebuilds every level
 from an empty ``build/``, both ECO designs included, runs the sign-off command
-on all six levels and every check of the project's own, and collects the
-hand-off views. Releases 1.0 and 1.1 have four levels. For release 1.0::
+on every level and every check of the project's own, and collects the
+hand-off views. Releases 1.0 and 1.1 have four levels, release 1.2 six, and
+release 1.3 will have seven. For release 1.0::
 
     git checkout d6bd5b6
     make signoff
@@ -23,6 +24,95 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
                               ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
                               (run signoff-03)
 ================ ============ =====================================================
+
+Release 1.3, in preparation
+---------------------------
+
+Release 1.3 adds a derivative of the top for a tall slot, the column top
+(level ``pnc_column``), laid out anew on the metal ECO lanes of the hand-off,
+and answers the review of release 1.2. The function, the lanes' outline and
+pins, and every target of release 1.2 hold. The release is not yet cut: the
+levels' whole runs below were made on the working build of commit db9f05c,
+and ``make signoff`` from a clean checkout and the release runs
+(``--release``) of the seven levels have not been run for it.
+
+Whole runs
+~~~~~~~~~~
+
+One whole run of each level on the build of db9f05c (run pnc-11), with
+``--record`` where the figures moved from release 1.2:
+
+============== ===================================================== ============
+Level          Verdict of the sign-off command                       Setup, hold
+============== ===================================================== ============
+``lane``       SIGNOFF PASS, 30 checks passed, the figures of 1.2    +42.6, +9.7
+``lane_eco``   SIGNOFF PASS, 29 checks passed                        +42.1, +9.7
+``lane_metal`` SIGNOFF PASS, 29 checks passed                        +11.9, +9.7
+``pnc``        SIGNOFF OPEN, 29 passed, the mutation check open      +77.3, +14.0
+``pnc_eco``    SIGNOFF OPEN, 29 passed, the mutation check open      +77.3, +14.0
+``pnc_metal``  SIGNOFF OPEN, 28 passed, the mutation and frozen      +77.3, +14.0
+               checks open
+``pnc_column`` SIGNOFF OPEN, 28 passed, the mutation check open      +59.5, +12.4
+============== ===================================================== ============
+
+Slacks are in ps, setup at SS and hold at FF.
+
+Changes
+~~~~~~~
+
+* The column top (``pnc_column``, *Column top floorplan*) places the four metal
+  ECO lanes in one column and the six reorder SRAMs two across and three high
+  beside them, in a die of 247.104 by 518.400 um (128,099 um2, the height 2.098
+  times the width). Its RTL, netlist, ports and constraints are the metal ECO
+  top's. The top's floorplan, grid and clock tree scripts now take the
+  arrangement from the configuration and find everything else by query, so the
+  2x2 top and the column top come from the same scripts. The plan was reviewed
+  before the layout (design review, "Column top review"), and the column's
+  layouts are in runs column-01 and column-02.
+* The scan ports of lanes 2 and 3 of the column top stand on the north edge,
+  so that no scan wire crosses more than one lane (interface description).
+* The top's layout stages and views time a gate's inputs one at a time, as the
+  lane's do. Joint input timing put 903 of 8,759 endpoints of the top more than
+  1 ps away from the sign-off timer, against 451 (run timing-03). The 2x2 top's
+  setup slack is +77.3 ps, against +65.0 ps in release 1.2.
+* The ECO stage repairs the changed cones to the frozen lane's own slack (41.8
+  ps in the layout timer) instead of the flow's 10 ps, and the ECO lane's setup
+  slack is +42.1 ps, against +18.2 ps (run eco-05). The weighted sum's worst
+  path went from +18.2 to +82.8 ps. The metal ECO lane's worst path, from
+  ``in_valid`` through the spare AND2x2 into ``u_lane_load.ici_taps[8]``, has
+  +11.9 ps, and no metal-only change can shorten it.
+* A second bench drives ``ICI_COEF`` writes that meet a 96-subcarrier header in
+  the metal ECO design (case ``ici_header``, run bench-03), and the interface
+  description states the outcome. The sign-off command counts it in the
+  coverage and mutation checks of the metal ECO and column levels.
+* The M7 straps' offset follows the placed lanes (3.902 um, 3.89 um before).
+
+Open items
+~~~~~~~~~~
+
+* ``make signoff`` from a clean checkout and the release runs of the seven
+  levels, which release 1.3 needs before it is cut.
+* The four tops' mutation checks, with the survivors of earlier releases
+  (*Tests*, "Mutants").
+* The metal top's frozen check, on the fault of the sign-off command that
+  refuses a start equal to the final layout (tried again for this release).
+
+Weaknesses
+~~~~~~~~~~
+
+* The column's shared SRAM channel overflowed by one track at global route
+  twice, at 8.64 and 9.72 um, and routes at 10.8 um with little to spare.
+* The ECO stage's margin comes from extracted wires and is applied to
+  estimates from global routes, which read the frozen lane about 12 ps lower,
+  so the changed logic is repaired past what the frozen lane holds and the
+  lane's SLVT share rose from 10.0% to 11.2% (run eco-05).
+* The clock tree script divides the reorder SRAMs into the rows below and above
+  the clock gates' mean height, and stops on a division by zero if all stand
+  on one side, which no layout has reached.
+* The timed write bench runs on the RTL only, and the sign-off command's bench
+  check does not run it, so CI runs it by its own script.
+* The SRAM views are typical only and the kit has no SRAM layouts, so every
+  figure that involves the SRAMs is an estimate.
 
 Release 1.2
 -----------
@@ -271,7 +361,8 @@ Test command
   check
 * the early constraint checks of both levels
 * the ECO's function checks (lock, design and bench of ``lane_eco`` and
-  ``pnc_eco``) and the metal ECO's (``lane_metal`` and ``pnc_metal``)
+  ``pnc_eco``), the metal ECO's (``lane_metal`` and ``pnc_metal``) and the
+  column top's (``pnc_column``)
 * the timed ``ICI_COEF`` write bench on the metal ECO design
   (``tests/timed_writes``)
 
@@ -299,6 +390,12 @@ the project's own checks beside the sign-off command (*Tests*).
 ``make lane-power-breakdown`` and ``pnc-power-breakdown`` split each level's
 workload power from its sign-off run into its parts.
 
+``make pnc-column`` lays out the column top with the top's own stages and the
+settings of ``flow/column/config.mk``, on the metal ECO lane's views, into
+``build/pnc_column``, and ``pnc-column-abstract`` writes its views. The
+``column-*`` targets run the project's own checks on its final layout and
+netlist.
+
 The ECO lands on the frozen lane's final database. ``make eco-rtl`` patches a
 copy of the RTL, ``lane-eco-synth`` synthesizes it, ``lane-eco`` proves which
 registers change and brings their new logic into the layout, and
@@ -308,9 +405,9 @@ the ECO lane. The ``eco-*`` targets run the project's own checks on the ECO's
 netlists, and ``make handoff`` collects the hand-off views of both designs
 (*Integration notes*).
 
-``make signoff`` rebuilds both levels and the ECO from an empty ``build/``,
-runs the sign-off command on ``lane``, ``pnc``, ``lane_eco`` and ``pnc_eco``
-and every check of the project's own on both designs, collects the hand-off
+``make signoff`` rebuilds both levels, the ECO, the metal ECO and the column
+top from an empty ``build/``, runs the sign-off command on all seven levels and
+every check of the project's own on all four tops, collects the hand-off
 views, and prints a summary in which only SIGNOFF PASS counts as a pass. Each
 stage keeps its database in ``build/`` and runs again only when the content
 of its inputs changes. *Tools of the flow* (``tools/``) gives the tool and
@@ -323,7 +420,7 @@ Repository
 Folder        Contents
 ============= ================================================================
 doc/          specification, interface, floorplans, port budgets, design review
-doc/images/   the routed top, the placed top and a placed lane
+doc/images/   the routed 2x2 and column tops, the placed top and a placed lane
 rtl/          SystemVerilog: ``common/`` wrappers, ``lane/``, ``top/``
 model/        bit-exact reference model, bank schedule proof, vector generator
 tb/           self-checking top-level testbench

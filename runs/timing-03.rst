@@ -1,5 +1,5 @@
 timing-03: the top's layout stages' setup reading against the sign-off timer
-===========================================================================
+============================================================================
 
 timing-02 compared the lane's layout stages with the sign-off timer and led
 the lane's stages to time a gate's inputs one at a time. The top's stages
