@@ -2,17 +2,16 @@ bench-03: ICI_COEF writes that meet a 96's header
 ==================================================
 
 The metal ECO design was run on the new case ``ici_header`` at commit
-19cccd8, in this checkout with its own build folder, after ``make metal-rtl
+19cccd8, in a checkout with a build folder of its own, after ``make metal-rtl
 eco-rtl`` and with ``NUM_CORES=4``. First the sign-off command's bench at both
 levels, each into a folder of its own (``build/signoff/metal_bench`` and
-``build/signoff/lane_metal_bench``)::
+``build/signoff/lane_metal_bench``). The lock check was not applicable there,
+since that checkout has no locked copy beside it to compare with::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        16 of 16 items passed, 32 s
     SIGNOFF PARTIAL pnc_metal (not signed off): 2 passed; not applicable: lock; not run: ...
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 4 s
     PASS  bench        15 of 15 items passed, 36 s
     SIGNOFF PARTIAL lane_metal (not signed off): 2 passed; not applicable: lock; not run: ...

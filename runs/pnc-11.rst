@@ -23,6 +23,16 @@ Level                Verdict                                        Setup SS Hol
 ==================== ============================================== ======== ======= ========= ========
 
 Slacks are in ps, power in mW with the four lanes, the drop is the worse rail.
+The column top's run ended::
+
+    PASS  drc          3 of 3 items passed, 1119 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_symbol_cycles=9480 synth_cells=13969 die_area_um2=1.281e+05 ... power_mw=396.14 period_ns=0.941 setup_slack_ns=0.059514 hold_slack_ns=0.01244
+    SIGNOFF OPEN pnc_column (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst setup path is ``scan_out[11]`` from ``u_lane2``, over one lane to the
+north edge (+59.5 ps), and its worst hold an ingress input (+12.4 ps).
 The tops' mutation checks catch 25 of 30 with the survivors of earlier
 releases (3, 17, 23, 25 and 28, with control mutant 102 among the 20). The
 second bench of the metal ECO and column levels, which the mutation check
