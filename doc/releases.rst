@@ -6,7 +6,7 @@ commit in a clean clone and run ``make signoff``, which rebuilds every level
 from an empty ``build/``, both ECO designs included, runs the sign-off command
 on every level and every check of the project's own, and collects the
 hand-off views. Releases 1.0 and 1.1 have four levels, release 1.2 six, and
-release 1.3 will have seven. For release 1.0::
+release 1.3 seven. For release 1.0::
 
     git checkout d6bd5b6
     make signoff
@@ -14,6 +14,9 @@ release 1.3 will have seven. For release 1.0::
 ================ ============ =====================================================
 Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 ================ ============ =====================================================
+1.3              cc09c88      ``lane``, ``lane_eco`` and ``lane_metal`` SIGNOFF PASS,
+                              the four tops SIGNOFF OPEN on the mutation check, and
+                              ``pnc_metal`` also on the frozen check (run signoff-06)
 1.2              75405d1      ``lane``, ``lane_eco`` and ``lane_metal`` SIGNOFF PASS,
                               the three tops SIGNOFF OPEN on the mutation check, and
                               ``pnc_metal`` also on the frozen check (run signoff-05)
@@ -25,37 +28,41 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
                               (run signoff-03)
 ================ ============ =====================================================
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-Release 1.3 adds a derivative of the top for a tall slot, the column top
-(level ``pnc_column``), laid out anew on the metal ECO lanes of the hand-off,
-and answers the review of release 1.2. The function, the lanes' outline and
-pins, and every target of release 1.2 hold. The release is not yet cut: the
-levels' whole runs below were made on the working build of commit db9f05c,
-and ``make signoff`` from a clean checkout and the release runs
-(``--release``) of the seven levels have not been run for it.
+Release 1.3 is commit cc09c88. It adds a derivative of the top for a tall
+slot, the column top (level ``pnc_column``), laid out anew on the metal ECO
+lanes of the hand-off, and answers the review of release 1.2. The function,
+the lanes' outline and pins, and every target of release 1.2 hold, and
+releases 1.0 to 1.2 stay buildable from their commits.
 
-Whole runs
-~~~~~~~~~~
+Verdicts
+~~~~~~~~
 
-One whole run of each level on the build of db9f05c (run pnc-11), with
-``--record`` where the figures moved from release 1.2:
+One ``make signoff`` from a clean checkout of cc09c88 (run signoff-06) rebuilt
+the frozen design, the ECO, the metal ECO and the column top in 156 minutes
+and gave these verdicts, with every figure of the working build of db9f05c
+(run pnc-11):
 
 ============== ===================================================== ============
 Level          Verdict of the sign-off command                       Setup, hold
 ============== ===================================================== ============
-``lane``       SIGNOFF PASS, 30 checks passed, the figures of 1.2    +42.6, +9.7
-``lane_eco``   SIGNOFF PASS, 29 checks passed                        +42.1, +9.7
-``lane_metal`` SIGNOFF PASS, 29 checks passed                        +11.9, +9.7
-``pnc``        SIGNOFF OPEN, 29 passed, the mutation check open      +77.3, +14.0
-``pnc_eco``    SIGNOFF OPEN, 29 passed, the mutation check open      +77.3, +14.0
-``pnc_metal``  SIGNOFF OPEN, 28 passed, the mutation and frozen      +77.3, +14.0
+``lane``       SIGNOFF PASS, 30 checks passed                        +42.6, +9.7
+``lane_eco``   SIGNOFF PASS, 30 checks passed                        +42.1, +9.7
+``lane_metal`` SIGNOFF PASS, 30 checks passed                        +11.9, +9.7
+``pnc``        SIGNOFF OPEN, 30 passed, the mutation check open      +77.3, +14.0
+``pnc_eco``    SIGNOFF OPEN, 30 passed, the mutation check open      +77.3, +14.0
+``pnc_metal``  SIGNOFF OPEN, 29 passed, the mutation and frozen      +77.3, +14.0
                checks open
-``pnc_column`` SIGNOFF OPEN, 28 passed, the mutation check open      +59.5, +12.4
+``pnc_column`` SIGNOFF OPEN, 29 passed, the mutation check open      +59.5, +12.4
 ============== ===================================================== ============
 
-Slacks are in ps, setup at SS and hold at FF.
+Slacks are in ps, setup at SS and hold at FF. Every check of the project's
+own passed in the same run: both equivalence proofs, flat timing of the four
+tops, the clock reports, the scan and reset checks, the late SRAM read check,
+the floorplan and targets checks, and the hand-off. The release runs
+(``--release``) of the seven levels are in progress and not yet recorded.
 
 Changes
 ~~~~~~~
@@ -90,8 +97,7 @@ Changes
 Open items
 ~~~~~~~~~~
 
-* ``make signoff`` from a clean checkout and the release runs of the seven
-  levels, which release 1.3 needs before it is cut.
+* The release runs of the seven levels, in progress.
 * The four tops' mutation checks, with the survivors of earlier releases
   (*Tests*, "Mutants").
 * The metal top's frozen check, on the fault of the sign-off command that

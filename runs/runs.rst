@@ -506,3 +506,14 @@ for each run marked with a name in the last column.
      - 0
      - die 128,610 and 128,099
      - pnc-11.rst
+   * - signoff-06
+     - cc09c88
+     - all seven
+     - make signoff from a clean clone, 156 minutes: three lanes PASS, four tops OPEN (mutants; pnc_metal also frozen, a fault of the command); every figure as in pnc-11
+     - +42.6 (lane), +77.3 (2x2), +59.5 (column)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 128,610 and 128,099
+     - signoff-06.rst
