@@ -61,8 +61,13 @@ Level          Verdict of the sign-off command                       Setup, hold
 Slacks are in ps, setup at SS and hold at FF. Every check of the project's
 own passed in the same run: both equivalence proofs, flat timing of the four
 tops, the clock reports, the scan and reset checks, the late SRAM read check,
-the floorplan and targets checks, and the hand-off. The release runs
-(``--release``) of the seven levels are in progress and not yet recorded.
+the floorplan and targets checks, and the hand-off.
+
+The release runs (``--release``) of the seven levels on the same build (run
+release-03) gave SIGNOFF PASS for ``lane``, ``lane_eco`` and ``lane_metal``.
+The four tops gave SIGNOFF FAIL, because at a release the open mutation
+checks, and ``pnc_metal``'s frozen check, fail instead of standing on their
+pending rows. Every other check passed, with the same figures.
 
 Changes
 ~~~~~~~
@@ -97,7 +102,6 @@ Changes
 Open items
 ~~~~~~~~~~
 
-* The release runs of the seven levels, in progress.
 * The four tops' mutation checks, with the survivors of earlier releases
   (*Tests*, "Mutants").
 * The metal top's frozen check, on the fault of the sign-off command that
@@ -117,6 +121,10 @@ Weaknesses
   on one side, which no layout has reached.
 * The timed write bench runs on the RTL only, and the sign-off command's bench
   check does not run it, so CI runs it by its own script.
+* The sign-off command runs the design rule deck on a drawn sample of each
+  die's windows (44 of 216 in a lane, 267 of 1,334 in the 2x2 top, 260 of
+  1,300 in the column top), so the rest of each layout was not checked by the
+  deck in these runs.
 * The SRAM views are typical only and the kit has no SRAM layouts, so every
   figure that involves the SRAMs is an estimate.
 

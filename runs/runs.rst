@@ -517,3 +517,14 @@ for each run marked with a name in the last column.
      - 0 in the drawn windows
      - die 128,610 and 128,099
      - signoff-06.rst
+   * - release-03
+     - cc09c88
+     - all seven
+     - ``--release`` runs on the build of signoff-06, 111 minutes: three lanes PASS, four tops FAIL on mutants (``pnc_metal`` also frozen), every other check passed
+     - +42.6 (lane), +77.3 (2x2), +59.5 (column)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 128,610 and 128,099
+     - release-03.rst
