@@ -2,6 +2,7 @@
 
 source flow/pnc/corners.tcl
 source flow/pnc/reports.tcl
+source flow/pnc/stage_end.tcl
 read_db $::env(INPUT_DESIGN)
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
@@ -76,18 +77,14 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 
 # Route the changed nets in detail
-set drc_file $::env(RESULTS_DIR)/drc.rpt
-detailed_route -output_drc $drc_file \
-  -bottom_routing_layer $::env(PNC_MIN_ROUTING_LAYER) -top_routing_layer $::env(PNC_MAX_ROUTING_LAYER) -verbose 1
-set markers [count_markers $drc_file]
+set markers [route_in_detail]
 puts "eco: detailed route done, $markers router violations"
 if {$markers > 0} {
-  error "eco: $markers router violations, see $drc_file"
+  error "eco: $markers router violations, see $::env(RESULTS_DIR)/drc.rpt"
 }
 
 # Save the stage before extraction
-write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
-write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+save_stage
 
 # Time the changed top on extracted wires, with the guard still set
 extract_and_report "eco"

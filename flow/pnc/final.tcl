@@ -2,6 +2,7 @@
 
 source flow/pnc/corners.tcl
 source flow/pnc/reports.tcl
+source flow/pnc/stage_end.tcl
 read_db $::env(INPUT_DESIGN)
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
@@ -22,8 +23,7 @@ set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 puts "final: $antennas antenna violations"
 
 # Save the final database, DEF and netlists before extraction
-write_db      $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
-write_def     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+save_stage
 write_verilog -remove_cells $fillers $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).v
 write_verilog -include_pwr_gnd -remove_cells $fillers $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).power.v
 write_sdc     $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).sdc

@@ -2,6 +2,7 @@
 
 source flow/pnc/corners.tcl
 source flow/pnc/reports.tcl
+source flow/pnc/stage_end.tcl
 read_db $::env(INPUT_DESIGN)
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
@@ -62,15 +63,12 @@ set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna_global.rpt
 puts "route: $antennas antenna violations on the global routes"
 
 # Route in detail
-set drc_file $::env(RESULTS_DIR)/drc.rpt
-detailed_route -output_drc $drc_file \
-  -bottom_routing_layer $::env(PNC_MIN_ROUTING_LAYER) -top_routing_layer $::env(PNC_MAX_ROUTING_LAYER) -verbose 1
+set markers [route_in_detail]
 set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
-puts "route: detailed route done, [count_markers $drc_file] router violations, $antennas antenna violations"
+puts "route: detailed route done, $markers router violations, $antennas antenna violations"
 
 # Save the stage before extraction
-write_db  $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).odb
-write_def $::env(RESULTS_DIR)/$::env(PNC_DESIGN_NAME).def
+save_stage
 
 # Time the routed top on extracted wires
 extract_and_report "route"

@@ -24,7 +24,7 @@ LANE_VIEW_SOURCE     ?= $(firstword $(wildcard $(LANE)/final/$(DESIGN_NAME).odb)
 # Exported from here, a make that ran before the lane was extracted passed an empty value to every make it
 # called, and the views of a build from an empty build/ were timed on estimated wires.
 LANE_VIEW_PARASITICS ?= $(wildcard $(basename $(LANE_VIEW_SOURCE)).spef)
-LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk flow/lane/abstract.tcl $(LAYOUT_TIMING_SETUP)
+LANE_ABSTRACT_INPUTS := $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS) $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/abstract.tcl $(LAYOUT_TIMING_SETUP)
 
 $(LANE)/abstract/%/inputs.sha256: $(LANE_VIEW_SOURCE) FORCE
 	@python3 scripts/input_hash.py $@ $(LANE_ABSTRACT_INPUTS) --text "$(PNR_VERSION)" --text "$(ABSTRACT_LIB_FILES)"
@@ -116,9 +116,9 @@ PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pn
                       flow/pnc/extract.tcl $(PNC_LAYER_RC) $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB) \
                       $(LAYOUT_TIMING_SETUP)
 PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
-PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl
-PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl
-PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl
+PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl flow/pnc/stage_end.tcl
+PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl flow/pnc/stage_end.tcl
+PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl flow/pnc/stage_end.tcl
 PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC_LANE_GDS) flow/common/stream_gds.py
 EXTRACT_VERSION    := $(shell openroad -version 2>/dev/null | head -n 1)
 PNC_LAYOUT_TEXT    := --text "$(PNR_VERSION)" --text "$(EXTRACT_VERSION)" --text "$(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES)"
