@@ -11,6 +11,11 @@ LANE  ?= $(BUILD)/lane
 
 include flow/lane/config.mk
 
+# A derivative of the lane reads its own settings after the lane's, and lays out into its own folder
+ifneq ($(LANE_VARIANT_CONFIG),)
+include $(LANE_VARIANT_CONFIG)
+endif
+
 # Lane sources: packages first, then the wrappers and every lane module
 LANE_RTL_ALL       := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 LANE_VERILOG_FILES ?= $(filter %_pkg.sv,$(LANE_RTL_ALL)) $(filter-out %_pkg.sv,$(LANE_RTL_ALL))
@@ -25,6 +30,7 @@ include flow/pnc/targets.mk
 include flow/eco/targets.mk
 include flow/metal/targets.mk
 include flow/column/targets.mk
+include flow/speed/targets.mk
 include flow/power/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
@@ -36,11 +42,11 @@ lane-place:     $(LANE)/place/$(DESIGN_NAME).odb
 lane-equivalence:   $(LANE)/equivalence/result.txt
 
 # Stage inputs, hashed by content: a stage is redone when these change
-LANE_SYNTH_INPUTS     := $(LANE_VERILOG_FILES) $(LANE_SDC) flow/lane/config.mk $(SYNTH_SCRIPT) scripts/report_cells.py
-LANE_FLOORPLAN_INPUTS := $(LANE)/synth/$(DESIGN_NAME).v $(LANE_SDC) flow/lane/config.mk flow/lane/libraries.tcl \
+LANE_SYNTH_INPUTS     := $(LANE_VERILOG_FILES) $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) $(SYNTH_SCRIPT) scripts/report_cells.py
+LANE_FLOORPLAN_INPUTS := $(LANE)/synth/$(DESIGN_NAME).v $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/libraries.tcl \
                          flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/lane/scan_swap.tcl flow/common/spare_pool.tcl
 LANE_PLACE_INPUTS     := $(LANE)/floorplan/$(DESIGN_NAME).odb $(LANE)/synth/synchronizers.txt $(LANE_SDC) \
-                         flow/lane/config.mk flow/lane/libraries.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl \
+                         flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/libraries.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl \
                          flow/lane/checks.tcl
 
 $(LANE)/synth/inputs.sha256: FORCE
@@ -84,9 +90,9 @@ lane-cts:   $(LANE)/cts/$(DESIGN_NAME).odb
 lane-route: $(LANE)/route/$(DESIGN_NAME).odb
 lane-final: $(LANE)/final/$(DESIGN_NAME).gds
 
-LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl $(LAYOUT_TIMING_SETUP)
-LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl $(LAYOUT_TIMING_SETUP)
-LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
+LANE_CTS_INPUTS   := $(LANE)/place/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/cts.tcl $(LAYOUT_TIMING_SETUP)
+LANE_ROUTE_INPUTS := $(LANE)/cts/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/route.tcl $(LAYOUT_TIMING_SETUP)
+LANE_FINAL_INPUTS := $(LANE)/route/$(DESIGN_NAME).odb $(LANE_SDC) flow/lane/config.mk $(LANE_VARIANT_CONFIG) flow/lane/corners.tcl flow/lane/reports.tcl flow/lane/final.tcl \
                      flow/lane/extract.tcl flow/common/stream_gds.py $(LAYOUT_TIMING_SETUP)
 LANE_LAYOUT_TEXT  := --text "$(PNR_VERSION)" --text "$(SLOW_LIB_FILES) $(FAST_LIB_FILES)" --text "$(CTS_ARGS)"
 
@@ -188,6 +194,22 @@ flat-timing:
 	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=fast FLAT_LIB_FILES="$(BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
 	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_fast.log | grep --line-buffered '^flat: '
 	@grep -q '^flat: PASS' $(FLAT)/flat_timing_slow.log && grep -q '^flat: PASS' $(FLAT)/flat_timing_fast.log
+
+# Setup endpoints below a slack bound at the slow corner, of the flat design or the lane alone, sorted by class
+ENDPOINT_LEVEL       ?= flat
+ENDPOINT_CONSTRAINTS ?= $(if $(filter lane,$(ENDPOINT_LEVEL)),$(LANE_SDC),$(PNC_SDC))
+ENDPOINT_SLACK_BOUND ?= 20
+ENDPOINT_CHANGED     ?= $(wildcard $(BUILD)/lane_eco/cones/changed_registers.txt $(BUILD)/lane_metal/changed/changed_registers.txt)
+
+.PHONY: endpoint-slacks
+endpoint-slacks:
+	@mkdir -p $(FLAT)
+	RESULTS_DIR=$(FLAT) FLAT_LIB_FILES="$(WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" ENDPOINT_LEVEL=$(ENDPOINT_LEVEL) \
+	  ENDPOINT_CONSTRAINTS=$(ENDPOINT_CONSTRAINTS) ENDPOINT_SLACK_BOUND=$(ENDPOINT_SLACK_BOUND) \
+	  ENDPOINT_OUTPUT=$(FLAT)/endpoints_$(ENDPOINT_LEVEL).tsv \
+	  $(FLAT_TIMING) flow/signoff/endpoint_slacks.tcl 2>&1 | tee $(FLAT)/endpoint_slacks_$(ENDPOINT_LEVEL).log | grep --line-buffered '^endpoints: '
+	python3 scripts/endpoint_classes.py $(FLAT)/endpoints_$(ENDPOINT_LEVEL).tsv $(foreach file,$(ENDPOINT_CHANGED),--changed $(file)) \
+	  | tee $(FLAT)/endpoint_classes_$(ENDPOINT_LEVEL).txt
 
 # Targets of both final layouts that the sign-off command does not measure
 TARGETS_TOP_DEF  ?= $(PNC)/final/$(PNC_DESIGN_NAME).def

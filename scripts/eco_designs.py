@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO design descriptions."""
+"""ECO and speed grade design descriptions."""
 import argparse
 import json
 import pathlib
@@ -19,6 +19,16 @@ DESIGNS = (
     ("designs/lane.json", "designs/lane_eco.json", ECO_RTL, ECO_CASES, ()),
     ("design.json", "designs/pnc_metal.json", METAL_RTL, METAL_CASES, METAL_SHORT_STALL_CASES),
     ("designs/lane.json", "designs/lane_metal.json", METAL_RTL, METAL_CASES, METAL_SHORT_STALL_CASES),
+)
+
+
+# Speed grades of the metal ECO design: description, new description, clock period in ns, constraints
+SPEED_GRADES = (
+    ("designs/pnc_metal.json", "designs/pnc_1125.json", 0.888,
+     {"constraints/pnc_func.sdc": "constraints/pnc_1125_func.sdc",
+      "constraints/pnc_shift.sdc": "constraints/pnc_1125_shift.sdc"}),
+    ("designs/lane_metal.json", "designs/lane_1125.json", 0.888,
+     {"constraints/lane_func.sdc": "constraints/lane_1125_func.sdc"}),
 )
 
 
@@ -45,15 +55,34 @@ def eco_description(frozen, rtl=ECO_RTL, cases=ECO_CASES, short_stall_cases=()):
     return description
 
 
+def speed_grade_description(production, period_ns, constraints):
+    """Return the production description at a faster main clock, with that grade's constraints."""
+    description = json.loads(json.dumps(production))
+    for clock in description["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = period_ns
+            clock["target_ns"] = period_ns
+    description["flow"]["sdc"] = [constraints.get(name, name) for name in description["flow"]["sdc"]]
+    return description
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the ECO designs' descriptions from the frozen design's.")
     parser.add_argument("--check", action="store_true", help="fail if a committed description differs")
     arguments = parser.parse_args()
 
-    stale = []
+    # Write the ECO descriptions, then the speed grades from the metal ECO's
+    outputs = []
     for frozen_path, eco_path, rtl, cases, short_stall_cases in DESIGNS:
         frozen = json.loads(pathlib.Path(frozen_path).read_text())
-        text = json.dumps(eco_description(frozen, rtl, cases, short_stall_cases), indent=2) + "\n"
+        outputs.append((frozen_path, eco_path, eco_description(frozen, rtl, cases, short_stall_cases)))
+    for production_path, grade_path, period_ns, constraints in SPEED_GRADES:
+        production = [description for _, path, description in outputs if path == production_path][0]
+        outputs.append((production_path, grade_path, speed_grade_description(production, period_ns, constraints)))
+
+    stale = []
+    for frozen_path, eco_path, description in outputs:
+        text = json.dumps(description, indent=2) + "\n"
         if arguments.check:
             if not pathlib.Path(eco_path).exists() or pathlib.Path(eco_path).read_text() != text:
                 stale.append(eco_path)
@@ -61,9 +90,9 @@ def main():
             pathlib.Path(eco_path).write_text(text)
             print(f"eco_designs: wrote {eco_path} from {frozen_path}")
     if stale:
-        raise SystemExit(f"eco_designs: {' '.join(stale)} differ from the frozen descriptions; run python3 scripts/eco_designs.py")
+        raise SystemExit(f"eco_designs: {' '.join(stale)} differ from what the frozen descriptions give; run python3 scripts/eco_designs.py")
     if arguments.check:
-        print(f"eco_designs: all {len(DESIGNS)} ECO descriptions are current ({', '.join(path for _, path, *_ in DESIGNS)})")
+        print(f"eco_designs: all {len(outputs)} descriptions are current ({', '.join(path for _, path, _ in outputs)})")
 
 
 if __name__ == "__main__":

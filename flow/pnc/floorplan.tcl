@@ -83,6 +83,23 @@ proc place_pin_group {label ports side from to} {
     lappend names [list $base $bit $name]
   }
   set names [lsort -index 0 [lsort -index 1 -integer $names]]
+
+  # Move the ports that PNC_MIDDLE_PORTS names to the middle of their group, beside their fan-out
+  if {[info exists ::env(PNC_MIDDLE_PORTS)]} {
+    set middle {}
+    set others {}
+    foreach entry $names {
+      if {[lindex $entry 2] in $::env(PNC_MIDDLE_PORTS)} {
+        lappend middle $entry
+      } else {
+        lappend others $entry
+      }
+    }
+    if {[llength $middle]} {
+      set half [expr {[llength $others] / 2}]
+      set names [concat [lrange $others 0 [expr {$half - 1}]] $middle [lrange $others $half end]]
+    }
+  }
   set count [llength $names]
   if {$count == 0} {
     error "floorplan: no pins for $label"

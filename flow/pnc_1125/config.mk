@@ -1,0 +1,18 @@
+# 1.125 GHz top settings, read after the top's own
+
+# Constraints at 0.888 ns
+export PNC_SDC                = constraints/pnc_1125_func.sdc
+
+# The 1.125 GHz lane, as its views give it
+export PNC_LANE_LEF           = $(BUILD)/lane_1125/pnc_lane.lef
+export PNC_LANE_LIB           = $(BUILD)/lane_1125/pnc_lane_slow.lib
+export PNC_LANE_FAST_LIB      = $(BUILD)/lane_1125/pnc_lane_fast.lib
+export PNC_LANE_TYPICAL_LIB   = $(BUILD)/lane_1125/pnc_lane_typical.lib
+export PNC_LANE_GDS           = $(BUILD)/lane_1125/final/pnc_lane.gds
+export PNC_LANE_ARRIVALS      = $(BUILD)/lane_1125/abstract/slow/clock_arrivals.tsv
+export PNC_LANE_FAST_ARRIVALS = $(BUILD)/lane_1125/abstract/fast/clock_arrivals.tsv
+
+# Ingress handshake in the middle of the ingress pins, where the skid buffer's 128 enables are placed
+# At the north end of the stretch in_valid reached the skid registers with the least slack of any top
+# input at 0.888 ns (+55.0 ps in the released 2x2 top).
+export PNC_MIDDLE_PORTS       = in_valid in_ready
