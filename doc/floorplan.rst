@@ -269,3 +269,36 @@ spares in all, and the farthest register lies 26.27 um from a whole cluster
 (pnc-10). The 3 um left of the 30 um reach covers the moves of later repair and
 the clock tree, and the targets check measures it again on the final layout.
 
+
+Speed grade
+-----------
+
+The 1.125 GHz top (``pnc_1125``) is this floorplan around the 1.125 GHz lane,
+built by the same scripts with the settings of ``flow/pnc_1125/config.mk``.
+The lane's outline is derived anew from its own netlist at 54% starting
+utilization (``make lane-1125-floorplan``), and the die follows from it.
+
+================== ==================== ==================== =====================================
+Part               1.0625 GHz (um)      1.125 GHz (um)       Derivation
+================== ==================== ==================== =====================================
+Lane core          176.796 x 115.560    178.416 x 116.640    7,721.5 um2 of cells and 65.1 of
+                                                             spares against 7,523.5 and 65.1, with
+                                                             3,511.2 of SRAMs, at 1.53:1
+Lane die           178.956 x 117.720    180.576 x 118.800    1.08 margin on every side
+Lane channels      10.04 and 10.26      10.04 and 10.26      as above
+West column, east  as above             as above             as above
+column, strip
+Die                452.79 x 284.04      about 456.0 x 286.2  two lanes more on each axis, 1.59:1
+================== ==================== ==================== =====================================
+
+The lane keeps its pins on the same edge and in the same order. They move
+with the outline, so the top's channel wiring is that of the 2x2 top.
+
+The top's most critical input at 0.888 ns is ``in_valid``, which fans out to
+the 128 enables of the ingress skid buffer. In the 2x2 top it stands at the
+north end of the ingress stretch, about 61 um from the middle of ``in_data``,
+and it meets by 55.0 ps in the released layout at 0.888 ns (run timing-04).
+In ``pnc_1125``, ``in_valid`` and ``in_ready`` stand in the middle of the
+ingress stretch, between ``in_data[31]`` and ``in_data[32]``, where the skid
+buffer's registers are placed, and every ingress pin keeps its even spacing.
+The released tops keep their pins.

@@ -729,3 +729,90 @@ Every target of the specification applies to the column top as to the 2x2
 top, and its power goal is the same, at most 422.6 mW for the workload. Its
 function is that of ``pnc_metal`` bit for bit, so the bench runs on it with the
 metal ECO's cases.
+
+Speed grade at 1.125 GHz
+------------------------
+
+A faster part of the same design runs the uplink fabric of a SoC at
+1.125 GHz. It is the production function, the metal ECO design with the
+weighted pilot correlation and the small allocation taps, built anew from its
+RTL at the faster clock. Its levels are ``lane_1125`` and ``pnc_1125``. The
+RTL, ports, registers, modes and cycle behavior are those of ``pnc_metal``, so
+everything above holds for it in cycles, and the bench runs on it with the
+metal ECO's cases.
+
+Its limits are those of the specification scaled to the faster clock. Where a
+figure is a share of the period or a power at a given clock, it keeps its
+share or scales with the clock.
+
+================================ ================ ================ =========================================
+Limit                            1.0625 GHz part  1.125 GHz part   Source
+================================ ================ ================ =========================================
+``clk`` period in ``func``       0.941 ns         0.888 ns         1/1.125 GHz, rounded down
+Ingress input delay              376 ps           355 ps           the same 40% of the period
+Egress output delay              470 ps           444 ps           the same 50% of the period
+Register port, scan shift        4 ns, 10 ns      4 ns, 10 ns      unchanged
+Uncertainty, setup and hold      28 and 8 ps      28 and 8 ps      unchanged
+Insertion delay, skew            595 and 100 ps   595 and 100 ps   unchanged, as the neighboring carriers
+SRAM power for the drop          5, 8 and 14 mW   5.3, 8.5 and     scaled with the clock, rounded up
+                                                  14.8 mW
+Static drop, lane and top        0.8% and 1.2%    0.8% and 1.2%    unchanged
+Cells, lane and top              50,000, 24,000   50,000, 24,000   unchanged
+Workload power, lane and top     80.8, 422.6 mW   85.5, 447.4 mW   release 1.1's goals scaled with the clock
+Cycles a symbol (bench)          9,480            9,480            stricter than 10,037 at 1.125 GHz
+================================ ================ ================ =========================================
+
+The lane's outline is derived anew at 54% starting utilization from its own
+netlist and spare pool, as the frozen lane's was, and the top's die follows
+from the lanes (*Top floorplan*, "Speed grade").
+
+Failing endpoints at 0.888 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the speed grade was laid out, the released metal ECO lane and the 2x2
+top were timed at 0.888 ns with the sign-off timer (run timing-04): the lane
+alone with its port budgets, and the top flat with four copies of the lane,
+both on their extracted wires. The sign-off command read the lane at
+-17.2 ps and the top's own paths at +24.3 ps. The lane has 22 failing
+endpoints of 17,215, and the top none. ``make endpoint-slacks`` lists every
+endpoint below a bound and sorts it into the first class that it matches.
+
+=============================== ======== ========= ===================================================
+Class                           Failing  Worst ps  Worst path
+=============================== ======== ========= ===================================================
+Load unit, gain sum             1        -17.2     ``size_code`` to ``gain_partial``, the size
+                                                   selects the shift of the running gain sum
+Ports (lane budget of 55%)      4        -11.5     ``in_valid`` to the enables of ``ici_taps``,
+                                                   the metal ECO's tap registers
+CORDIC stages                   9        -10.4     a vectoring decision to the next stage's
+                                                   26-bit add or subtract
+Interpolator and derotator      2        -5.7      the angle difference scaled by a constant
+ICI canceller                   3        -3.0      ``ici_taps`` to the side tap products
+Butterfly and radix-3           3        -2.4      a radix-3 difference into the ``sqrt(3)/2``
+                                                   product
+SRAM-launched                   0        above     the bank read through the crossbar has a whole
+                                         +120      edge of the pipeline
+Weighted pilot cones (ECO)      0        +16.5     the correlation read into ``cordic_x``
+Top register file and           0        +24.3     the 32-bit symbol counter and the scheduler's
+scheduler                                          count
+Top egress merge                0        +49.1     ``out_ready`` into the reader's skid buffer;
+                                                   the six-way merge at +85.4
+Top ingress fan-out             0        +55.0     ``in_valid`` into the 128 skid enables
+=============================== ======== ========= ===================================================
+
+Every failing path lies inside the lane and misses by less than 2% of the
+period, and each is a path that synthesis sized for 0.941 ns. The lane is
+therefore synthesized at 0.888 ns, which gives 49,791 cells against 49,052
+(the limit is 50,000) and raises the SLVT share of the synthesized netlist
+from 13.2% to 16.2% (the limit is 32%). Placement, the clock tree and the
+route repair then work to the same period with the lane's margins. The
+workload's power scales with the clock, 76.2 mW a lane at 1.0625 GHz giving
+about 80.7 mW, and the added cells and SLVT share add about 1 mW, within the
+goal of 85.5 mW. The top keeps its RTL and its synthesis settings, and is
+synthesized at 0.888 ns. Its input ``in_valid`` moves to the middle of the
+ingress pins (*Top floorplan*, "Speed grade").
+
+The routes of the released tops read a global-route estimate of the lane
+about 12 ps worse than its extraction (run eco-05). The speed grade's lane
+stages repair with the lane's own margins on global routes and take their
+final figures from extraction alone.
