@@ -85,7 +85,7 @@
     "config": "flow/lane/config.mk",
     "sdc": [
       "constraints/lane_1125_func.sdc",
-      "constraints/lane_shift.sdc"
+      "constraints/lane_1125_shift.sdc"
     ]
   },
   "goal": {

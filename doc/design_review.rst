@@ -526,3 +526,113 @@ north end of the ingress stretch as the thinnest input margin, as it is in
 the 2x2 top, and a case where the clock tree script would divide by zero, a
 placement of the reorder clock gates outside the SRAM block's height, which
 the column's placement does not reach.
+
+Speed grade review
+------------------
+
+The 1.125 GHz speed grade (specification, "Speed grade at 1.125 GHz", and
+*Top floorplan*, "Speed grade") was reviewed before its first placement by a
+reviewer who had no part in it, from the requirements, the original plan,
+the speed grade's plan and limits, and the endpoint lists and timing reports
+of run timing-04. The reviewer read files and worked the figures by hand, and
+ran no tool. The table gives the seven findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The requirements give the ingress input delay and the egress output
+       delay as 376 and 470 ps. The speed grade's limits take 355 and 444 ps,
+       the same shares of the shorter period, which leaves the top 21 ps more
+       after an ingress pin and 26 ps more before an egress pin than the
+       absolute figures would. At 376 and 470 ps the released top's worst
+       port paths at 0.888 ns would read +34.0 ps (``in_valid``), +28.1 ps
+       (``out_ready``) and +10.1 ps (``scan_out[10]``, flat).
+     - serious
+     - None to the limits, which are locked for the speed grade at these
+       shares of the period, the clock of the equalizer and demapper that
+       face it. The speed grade's layout is timed a second time with the
+       absolute 376 and 470 ps, so that you know its margin at either
+       reading (integration notes, "Speed grade").
+     - a timing run of ``pnc_1125`` at 376 and 470 ps
+     - open
+   * - S2
+     - Neither speed grade limits file holds an outline, and the new lane's
+       die (180.576 by 118.800 um, 21,452 um2) is over the released lane's
+       locked 21,068 um2, so no check holds the speed grade's die.
+     - serious
+     - None to the limits, which leave the outline to follow from the lane's
+       own synthesis. The floorplan and targets checks hold the lane's
+       utilization, the die's aspect and the channels of both outlines, and
+       the exact outlines are stated (*Top floorplan*, "Speed grade").
+     - ``lane-1125-check`` and ``speed-targets-check``
+     - open until the top is laid out
+   * - S3
+     - The locked SRAM power for the drop of a 256x128 is 14.8 mW, while 14 mW
+       scaled with the clock is 14.82 mW, 14.9 mW rounded up as the file
+       says. The lane's 5.3 and 8.5 mW are rounded up.
+     - minor
+     - The limits file is locked, so the item stands in the pending list as
+       a misstatement. The SRAMs' share of the top's current rises by 0.7%
+       at 14.9 mW, so the top's drop rises by at most 0.7% of itself.
+     - the drop of ``pnc_1125`` in its sign-off run, against 1.2% less 0.7%
+       of itself
+     - open
+   * - S4
+     - The plan read the 50,000 cells of the limits as a bar on the
+       synthesized count, with 209 cells of headroom. The setting is the
+       planned size and the command's size bar is 1.5 times it, and
+       repair, hold and clock buffers and the spares come on top of the
+       synthesized count (the released lane has 52,735 cells final).
+     - minor
+     - The specification says which count is held where, and the final
+       count is reported as a figure.
+     - the size check of ``lane_1125``'s sign-off run
+     - closed in the plan
+   * - S5
+     - The register port stays at 100 MHz, so a ``reg_clk`` cycle is 11.26
+       ``clk`` cycles at 0.888 ns against 10.63, and a timed ``ICI_COEF``
+       write lands on other cycles. The timed write bench ran only on the
+       metal ECO top at 0.941 ns, and the speed grade's configurations gave
+       it no period.
+     - serious
+     - The timed write runs of both speed grade configurations take
+       ``+period_ns=0.888``, and CI runs the timed write bench on the speed
+       grade at 0.888 ns at three ``reg_clk`` phases.
+     - CI's speed grade step
+     - closed: the three runs pass at 0.888 ns, with 2 writes before the
+       header, 2 within a ``clk`` cycle of it and 4 after it
+   * - S6
+     - The plan said the top had no failing endpoint at 0.888 ns, where the
+       command's timing check of the top failed on the lanes' minimum period
+       (-17.2 ps at the four lane clock pins), and flat the top shows 72
+       failing endpoints, 18 in each lane.
+     - minor
+     - The specification gives both.
+     - the top's minimum period in ``pnc_1125``'s sign-off run
+     - closed in the plan
+   * - S7
+     - ``in_valid`` to the enables of the 32 ``ici_taps`` registers takes
+       about 383 ps of the 371.6 ps that the lane's 55% port budget leaves it,
+       and was already the released metal ECO lane's worst path. The plan had
+       no fallback if the layout leaves it short.
+     - minor
+     - If the layout leaves it short, ``in_valid`` alone takes a smaller
+       share of the top (specification, "Speed grade at 1.125 GHz").
+     - ``lane_1125``'s setup at SS and the speed grade's flat timing
+     - open until the lane is routed
+
+The reviewer also found consistent the channel budget at 0.888 ns (the top
+needs about 284 ps of its 488.4 ps on an input and 336 ps on an output), the
+clock limits, which do not depend on the period, the drop (0.709% in the lane
+and 0.940% at the top, scaled from release 1.3), the power (about 81.7 mW a
+lane and 423 mW at the top against 85.5 and 447.4 mW), the move of
+``in_valid``, which shortens its fan-out by about 60 um, the throughput bar,
+and the aspect, channels and utilization of the plan.

@@ -773,9 +773,11 @@ Before the speed grade was laid out, the released metal ECO lane and the 2x2
 top were timed at 0.888 ns with the sign-off timer (run timing-04): the lane
 alone with its port budgets, and the top flat with four copies of the lane,
 both on their extracted wires. The sign-off command read the lane at
--17.2 ps and the top's own paths at +24.3 ps. The lane has 22 failing
-endpoints of 17,215, and the top none. ``make endpoint-slacks`` lists every
-endpoint below a bound and sorts it into the first class that it matches.
+-17.2 ps, with 22 failing endpoints of 17,215. The top's own paths meet at
++24.3 ps, and its timing check fails only on the lanes' minimum period, which
+the lane's view carries from the same -17.2 ps. ``make endpoint-slacks`` lists
+every endpoint below a bound and sorts it into the first class that it
+matches. Flat, the top shows each lane path four times (72 endpoints).
 
 =============================== ======== ========= ===================================================
 Class                           Failing  Worst ps  Worst path
@@ -802,15 +804,30 @@ Top ingress fan-out             0        +55.0     ``in_valid`` into the 128 ski
 
 Every failing path lies inside the lane and misses by less than 2% of the
 period, and each is a path that synthesis sized for 0.941 ns. The lane is
-therefore synthesized at 0.888 ns, which gives 49,791 cells against 49,052
-(the limit is 50,000) and raises the SLVT share of the synthesized netlist
-from 13.2% to 16.2% (the limit is 32%). Placement, the clock tree and the
+therefore synthesized at 0.888 ns, which gives 49,791 cells against 49,052,
+within the planned size of 50,000 (the sign-off command's size bar is 1.5
+times that), and raises the SLVT share of the synthesized netlist from 13.2%
+to 16.2% (the limit is 32%). Repair, hold and clock buffers and the spare
+pool come on top of the synthesized count in every release, and the final
+count is reported, not held to a limit. Placement, the clock tree and the
 route repair then work to the same period with the lane's margins. The
 workload's power scales with the clock, 76.2 mW a lane at 1.0625 GHz giving
 about 80.7 mW, and the added cells and SLVT share add about 1 mW, within the
 goal of 85.5 mW. The top keeps its RTL and its synthesis settings, and is
 synthesized at 0.888 ns. Its input ``in_valid`` moves to the middle of the
 ingress pins (*Top floorplan*, "Speed grade").
+
+The lane's path from ``in_valid`` to the enables of the 32 ``ici_taps``
+registers takes about 383 ps of the 371.6 ps that the lane's 55% budget
+leaves it at 0.888 ns, where a port that is registered at the pin needs about
+120 ps. It was the released metal ECO lane's worst path at 0.941 ns too
+(+11.9 ps). If the layout at 0.888 ns leaves it short, ``in_valid`` alone
+takes a smaller share of the top, which has 160 ps to spare on it.
+
+The register port stays at 100 MHz, so a ``reg_clk`` cycle is 11.26 ``clk``
+cycles at 0.888 ns against 10.63 at 0.941 ns, and an ``ICI_COEF`` write lands
+on other ``clk`` cycles of an allocation. The bench and the timed write bench
+run at the speed grade's own period.
 
 The routes of the released tops read a global-route estimate of the lane
 about 12 ps worse than its extraction (run eco-05). The speed grade's lane

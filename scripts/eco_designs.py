@@ -28,7 +28,8 @@ SPEED_GRADES = (
      {"constraints/pnc_func.sdc": "constraints/pnc_1125_func.sdc",
       "constraints/pnc_shift.sdc": "constraints/pnc_1125_shift.sdc"}),
     ("designs/lane_metal.json", "designs/lane_1125.json", 0.888,
-     {"constraints/lane_func.sdc": "constraints/lane_1125_func.sdc"}),
+     {"constraints/lane_func.sdc": "constraints/lane_1125_func.sdc",
+      "constraints/lane_shift.sdc": "constraints/lane_1125_shift.sdc"}),
 )
 
 

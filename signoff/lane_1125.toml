@@ -23,7 +23,7 @@ sdc = ["constraints/lane_1125_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lane_shift.sdc"]
+sdc = ["constraints/lane_1125_shift.sdc"]
 
 # Clock driver
 [[timing.port]]
@@ -63,4 +63,4 @@ max = 85.5
 top = "timed_write_tb"
 files = ["build/metal/rtl/top/*.sv", "tests/models/fakeram_256x128.sv", "tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7"]
+plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888"]

@@ -143,4 +143,4 @@ max = 447.4
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7"]
+plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888"]

@@ -265,7 +265,7 @@ PNC_HANDOFF_LIBS  := $(WC_NLDM_LIB_FILES) $(PNC_MACRO_LIB)
 
 .PHONY: handoff
 handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract lane-metal-abstract pnc-metal pnc-metal-abstract \
-         pnc-column pnc-column-abstract
+         pnc-column pnc-column-abstract lane-1125-abstract pnc-1125 pnc-1125-abstract
 	@rm -rf $(HANDOFF)
 	$(call handoff_views,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).gds,$(LANE)/$(DESIGN_NAME).lef,$(LANE)/$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).v,$(LANE)/final/$(DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
@@ -281,6 +281,10 @@ handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract l
 	$(call handoff_sdc,$(HANDOFF)/metal/pnc,$(PNC_DESIGN_NAME),$(PNC)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_METAL)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_METAL)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
 	$(call handoff_views,$(HANDOFF)/column/pnc,$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).gds,$(PNC_COLUMN)/$(PNC_DESIGN_NAME).lef,$(PNC_COLUMN)/$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).v,$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/column/pnc,$(PNC_DESIGN_NAME),$(PNC_COLUMN)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_METAL)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_METAL)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
+	$(call handoff_views,$(HANDOFF)/speed/lane,$(DESIGN_NAME),$(LANE_1125)/final/$(DESIGN_NAME).gds,$(LANE_1125)/$(DESIGN_NAME).lef,$(LANE_1125)/$(DESIGN_NAME),$(LANE_1125)/final/$(DESIGN_NAME).v,$(LANE_1125)/final/$(DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/speed/lane,$(DESIGN_NAME),$(LANE_1125)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),constraints/lane_1125_func.sdc)
+	$(call handoff_views,$(HANDOFF)/speed/pnc,$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).gds,$(PNC_1125)/$(PNC_DESIGN_NAME).lef,$(PNC_1125)/$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).v,$(PNC_1125)/final/$(PNC_DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/speed/pnc,$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_1125)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_1125)/$(DESIGN_NAME)_slow.lib,constraints/pnc_1125_func.sdc)
 	@! grep -l 'signoff\|at_mean_arrival' $(HANDOFF)/*/*/*.sdc
 	@echo "handoff: views in $(HANDOFF)"
 	@ls $(HANDOFF)/*/*
