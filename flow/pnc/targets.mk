@@ -97,10 +97,10 @@ $(PNC)/floorplan/$(PNC_DESIGN_NAME).odb: $(PNC)/floorplan/inputs.sha256
 	$(call run_layout,flow/pnc/floorplan.tcl,$(@D),$(PNC_NETLIST))
 
 # Global placement around the fixed lanes, scan chains, repair
-$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_CELLS = $(PNC_SPARE_CELLS)
-$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_POINTS = registers
-$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_REACH = $(PNC_SPARE_REACH)
-$(PNC)/place/$(PNC_DESIGN_NAME).odb: export SPARE_PITCH = $(PNC_SPARE_PITCH)
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: private export SPARE_CELLS = $(PNC_SPARE_CELLS)
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: private export SPARE_POINTS = registers
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: private export SPARE_REACH = $(PNC_SPARE_REACH)
+$(PNC)/place/$(PNC_DESIGN_NAME).odb: private export SPARE_PITCH = $(PNC_SPARE_PITCH)
 $(PNC)/place/$(PNC_DESIGN_NAME).odb: $(PNC)/place/inputs.sha256
 	@echo "pnc-place: global placement of $(PNC_DESIGN_NAME)"
 	$(call run_layout,flow/pnc/place.tcl,$(@D),$(PNC)/floorplan/$(PNC_DESIGN_NAME).odb)
