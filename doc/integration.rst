@@ -124,6 +124,46 @@ the scan ports of chains 0 to 7 and 16 to 19 are on the south edge, with
 your test access reaches both ends. Layers, supply pins and clocking are as for
 the 2x2 top.
 
+Speed grade
+-----------
+
+The 1.125 GHz part (levels ``lane_1125`` and ``pnc_1125``) is the metal ECO
+design laid out anew at 0.888 ns. Its function, ports, registers, scan chains
+and modes are those of the metal ECO design, and its views are in
+``build/handoff/speed/lane`` and ``build/handoff/speed/pnc``. Its modules are
+named ``pnc_lane`` and ``pnc_top``, as in the other designs, so you take one
+design's views into a chip, or rename them in your own netlist and views. This
+table gives what differs from the 1.0625 GHz part.
+
+=================== ============================ ==============================
+Item                1.0625 GHz part              1.125 GHz part
+=================== ============================ ==============================
+``clk`` period      0.941 ns                     0.888 ns
+Ingress, egress     376 ps in, 470 ps out        355 ps in, 444 ps out
+budgets
+Mean clock arrival  501 ps at SS, 321 ps at FF   about 541 ps at SS and 346 ps
+at the registers    (pnc-09)                     at FF (speed-02)
+Output stable after 443 ps                       416 ps (888 less 444 and 28)
+the pin's edge
+Lane outline        178.956 x 117.720 um         180.576 x 118.800 um
+Die                 452.79 x 284.04 um           456.030 x 286.200 um, 1.59:1
+``in_valid``,       north end of the ingress     between ``in_data[31]`` and
+``in_ready``        pins, 219.52 and 217.64 um   ``in_data[32]``, 161.05 and
+                                                 159.18 um
+Workload power      at most 422.6 mW             at most 447.4 mW
+SRAM power for the  5, 8 and 14 mW               5.3, 8.5 and 14.8 mW
+drop
+=================== ============================ ==============================
+
+Every other pin keeps its edge, layer and order, and moves with the outline:
+``in_data`` spreads from 99.08 to 221.15 um on the west edge, ``out_*`` from
+98.14 to 222.07 um on the east edge, and the south edge holds ``clk`` at
+2.60 um, the register port from 13.07 to 105.32 um and the scan ports from
+107.32 to 311.44 um. Insertion delay and skew keep their limits of 595 and
+100 ps, and the register port and scan shift keep their 4 ns and 10 ns.
+``make speed-flat-timing`` times the speed grade flat into
+``build/flat_1125``.
+
 Clocks and resets
 -----------------
 
