@@ -13,8 +13,8 @@ $(foreach stage,$(LANE_1125_STAGES),$(eval lane-1125-$(stage): $(METAL_RTL)/appl
 
 # The 2x2 top on four 1.125 GHz lanes, by the top's own stages with the speed grade's settings
 PNC_1125      := $(BUILD)/pnc_1125
-PNC_1125_MAKE  = $(MAKE) --no-print-directory PNC=$(PNC_1125) PNC_VARIANT_CONFIG=flow/pnc_1125/config.mk \
-                 LANE=$(LANE_1125) LANE_SDC=constraints/lane_1125_func.sdc
+# The lane's settings come along, so that a lane view that the top's make remakes hashes as the lane's own did
+PNC_1125_MAKE  = $(LANE_1125_MAKE) PNC=$(PNC_1125) PNC_VARIANT_CONFIG=flow/pnc_1125/config.mk
 PNC_1125_STAGES := synth floorplan place cts route eco final abstract image final-image
 
 .PHONY: pnc-1125 $(foreach stage,$(PNC_1125_STAGES),pnc-1125-$(stage))
