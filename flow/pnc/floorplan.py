@@ -106,6 +106,15 @@ def main():
     column_x = [grid_x]
     for column in range(1, lane_columns):
         column_x.append(snap_up(column_x[-1] + lane_width + channel, SITE_WIDTH))
+
+    # Narrow the channels between lane columns to whole strap pitches, where PNC_LANE_COLUMN_STEP asks for it
+    # The upper straps keep the lanes' pin pitch, so lane columns a whole number of pitches apart meet the grid
+    # at the same places, and the supply pairs across the west lanes' middle also cross the east lanes' middle.
+    if os.environ.get('PNC_LANE_COLUMN_STEP', '').strip():
+        step = setting('PNC_LANE_COLUMN_STEP')
+        for column in range(1, lane_columns):
+            pitches = math.floor((lane_width + channel) / step + 1e-6)
+            column_x[column] = column_x[column - 1] + pitches * step
     row_y = [grid_y]
     for row in range(1, lane_rows):
         row_y.append(snap_up(row_y[-1] + lane_height + channel, ROW_HEIGHT))

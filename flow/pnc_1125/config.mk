@@ -16,3 +16,13 @@ export PNC_LANE_FAST_ARRIVALS = $(BUILD)/lane_1125/abstract/fast/clock_arrivals.
 # At the north end of the stretch in_valid reached the skid registers with the least slack of any top
 # input at 0.888 ns (+55.0 ps in the released 2x2 top).
 export PNC_MIDDLE_PORTS       = in_valid in_ready
+
+# Lane columns a whole number of strap pitches apart, 8.42 um between them
+# At 10.04 um the east lanes' middle fell 1.62 um from its supply pair, and the drop on VSS reached 1.69%
+# at u_lane3 against the top's 1.2% (speed-02).
+export PNC_LANE_COLUMN_STEP   = $(PNC_STRAP_PITCH)
+
+# Central channel one row wider, 10.53 um: with the lane columns 8.42 um apart, repair on the global routes
+# left one gcell edge of the central channel over capacity (21 of 20 horizontal tracks), where the east lanes'
+# ingress pins meet the egress nets of the west lanes that pass them (speed-02)
+export PNC_LANE_CHANNEL       = 10.5
