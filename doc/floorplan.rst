@@ -285,14 +285,29 @@ Lane core          176.796 x 115.560    178.416 x 116.640    7,721.5 um2 of cell
                                                              spares against 7,523.5 and 65.1, with
                                                              3,511.2 of SRAMs, at 1.53:1
 Lane die           178.956 x 117.720    180.576 x 118.800    1.08 margin on every side
-Lane channels      10.04 and 10.26      10.04 and 10.26      as above
+Channel between    10.04                8.42                 lane columns 189.0 um apart, 35 strap
+lane columns                                                 pitches of 5.4 um
+Channel between    10.26                10.26                as above
+lane rows
 West column, east  as above             as above             as above
 column, strip
-Die                452.79 x 284.04      about 456.0 x 286.2  two lanes more on each axis, 1.59:1
+Die                452.79 x 284.04      454.410 x 286.200    1.588:1, 130,052 um2
+Top utilization    25.1%                25.2%                cells and reorder SRAMs over the core
+                                                             outside the lanes, at the floorplan
 ================== ==================== ==================== =====================================
 
 The lane keeps its pins on the same edge and in the same order. They move
 with the outline, so the top's channel wiring is that of the 2x2 top.
+
+The upper straps keep the lanes' 5.4 um supply pin pitch, and a VSS and VDD
+pair crosses the middle of the west lanes, where the drop analysis takes each
+lane's current. The frozen lane and a 10.04 um channel put the east lanes
+exactly 35 pitches further, so the pairs crossed their middle too. The wider
+speed grade lane with the same channel put the east lanes' middle 1.62 um from
+its pair, and the drop on VSS reached 1.69% at ``u_lane3`` against the top's
+1.2% (run speed-02). The channel between the lane columns is therefore
+narrowed to whole strap pitches (``PNC_LANE_COLUMN_STEP``), to 8.42 um, under
+the 12 um limit.
 
 The top's most critical input at 0.888 ns is ``in_valid``, which fans out to
 the 128 enables of the ingress skid buffer. In the 2x2 top it stands at the

@@ -5,8 +5,8 @@ Each release is named by its commit. To rebuild a release, check out its
 commit in a clean clone and run ``make signoff``, which rebuilds every level
 from an empty ``build/``, both ECO designs included, runs the sign-off command
 on every level and every check of the project's own, and collects the
-hand-off views. Releases 1.0 and 1.1 have four levels, release 1.2 six, and
-release 1.3 seven. For release 1.0::
+hand-off views. Releases 1.0 and 1.1 have four levels, release 1.2 six,
+release 1.3 seven and release 1.4 nine. For release 1.0::
 
     git checkout d6bd5b6
     make signoff
@@ -27,6 +27,67 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
                               ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
                               (run signoff-03)
 ================ ============ =====================================================
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.125 GHz speed grade of the production design, the metal
+ECO design built anew from its RTL at 0.888 ns, at both levels: the lane
+``lane_1125`` and the 2x2 top ``pnc_1125`` (specification, "Speed grade at
+1.125 GHz"). The seven levels of release 1.3 keep their scripts' results, and
+releases 1.0 to 1.3 stay buildable from their commits.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` of release 1.4 from a clean checkout has not been run yet.
+The working build's whole sign-off runs of the two new levels are in runs
+speed-01 to speed-03.
+
+Changes
+~~~~~~~
+
+* The speed grade's levels, with their limits, constraints, design
+  descriptions, sign-off configurations and build targets (``make lane-1125``
+  and ``make pnc-1125``), in ``make signoff``, the hand-off
+  (``build/handoff/speed``) and CI. The lane's stages read a variant's
+  settings after their own, as the top's do. The lane's core is derived anew
+  at 54% (180.576 by 118.800 um), and the top's die follows from it.
+* In the 1.125 GHz top, ``in_valid`` and ``in_ready`` stand in the middle of
+  the ingress pins, and the channel between the lane columns is 8.42 um, so
+  that both lane columns stand a whole number of strap pitches apart.
+* ``make endpoint-slacks`` lists the setup endpoints below a bound, of the lane
+  alone or of the flat top, and sorts them by class (run timing-04).
+* The top's detailed route, router violation count and stage save are one
+  script (``flow/pnc/stage_end.tcl``), which the route, ECO and final stages
+  share. The rebuilt tops' layouts and extractions are those of release 1.3.
+* The top's placement rule keeps its spare settings to itself, so a lane built
+  in the same make takes its own (run timing-05).
+* The 40 ps spread of the 2x2 top's worst setup slack between builds of one
+  netlist is traced to hold buffers on the ``in_valid`` path (run timing-05).
+* The ECO row of the targets states the instances that the ECO's repair
+  resized.
+
+Open items
+~~~~~~~~~~
+
+* The five tops' mutation checks, with the survivors of earlier releases
+  (*Tests*, "Mutants").
+* The metal top's frozen check, on the fault of the sign-off command that
+  refuses a start equal to the final layout.
+* The speed grade's locked SRAM power for the drop of a 256x128 (14.8 mW,
+  where the scaled figure rounded up is 14.9 mW), listed in
+  ``signoff/pending``.
+
+Weaknesses
+~~~~~~~~~~
+
+* The speed grade's port budgets are the locked shares of its period (355 and
+  444 ps), and the speed grade's limits hold no outline (design review,
+  "Speed grade review", S1 and S2).
+* Moving ``in_valid`` beside its fan-out did not raise its slack, which hold
+  buffers in front of the skid registers set.
+* The weaknesses of release 1.3 stand.
 
 Release 1.3
 -----------

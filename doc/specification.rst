@@ -829,6 +829,32 @@ cycles at 0.888 ns against 10.63 at 0.941 ns, and an ``ICI_COEF`` write lands
 on other ``clk`` cycles of an allocation. The bench and the timed write bench
 run at the speed grade's own period.
 
+Laid out at 0.888 ns (runs speed-01 and speed-02), every class meets. The
+table gives the worst slack of each class in the same readings, the lane
+alone with its port budgets and the top flat with four copies of the lane.
+
+=============================== ============= ============= ==================
+Class                           Released, ps  Speed grade,  Where
+                                              ps
+=============================== ============= ============= ==================
+Load unit, gain sum             -17.2         +37.7         lane
+Ports of the lane               -11.5         +32.1         lane
+CORDIC stages                   -10.4         +32.6         lane
+Interpolator and derotator      -5.7          +40.3         lane
+ICI canceller                   -3.0          +45.6         lane
+Butterfly and radix-3           -2.4          +30.4         lane
+Weighted pilot cones (ECO)      +16.5         +52.5         lane
+Top register file               +24.3         +89.3         flat
+Top egress, ``out_ready``       +49.1         +42.7         flat
+Top ingress, ``in_valid``       +55.0         +49.5         flat
+=============================== ============= ============= ==================
+
+The lane's synthesis at 0.888 ns and its stages' repair to the same period
+closed the lane. Moving ``in_valid`` to the middle of the ingress pins did not
+raise its slack, because its path is set by the gates and hold buffers in
+front of each skid register, not by its wire (run timing-05). The egress input
+``out_ready`` is the top's worst port path.
+
 The routes of the released tops read a global-route estimate of the lane
 about 12 ps worse than its extraction (run eco-05). The speed grade's lane
 stages repair with the lane's own margins on global routes and take their

@@ -592,8 +592,8 @@ reaching its lane 3 cycles after the port takes it. In the run at the first
 phase, the 96s at -42, -41 and -40 therefore reached their lane one cycle
 before, one cycle after and two cycles after the new value. The bench fails a
 run in which a 96's beats stall, so every 96 enters its lane without waiting.
-The configurations of ``pnc_metal``, ``lane_metal`` and ``pnc_column`` list
-it as a second bench (``[[extra_bench]]``), which the sign-off command counts
+The configurations of ``pnc_metal``, ``lane_metal``, ``pnc_column``,
+``lane_1125`` and ``pnc_1125`` list it as a second bench (``[[extra_bench]]``), which the sign-off command counts
 in its coverage and mutation checks of those levels. Its bench check runs only
 the main bench, so CI runs the script above after the metal ECO's function
 checks. It runs on the RTL only, not on netlists.
@@ -751,3 +751,10 @@ lane-06, eco-04 and metal-01). The top's draw on the metal ECO's RTL left
 metal top's mutation row is pending with the same argument as the frozen and
 ECO tops' rows. Its mutants run took 377 s on the working build of commit
 a3caccd.
+
+The speed grade's levels run the bench at their own 0.888 ns period, and the
+timed write bench too, in their configurations and in CI. The 1.125 GHz
+lane's draw passes its bars with the lane's survivors (0, 5, 6 and control 104
+and 107), and the 1.125 GHz top's draw, on the same RTL as the metal ECO top,
+left 3, 17, 23, 25, 28 and control 102 alive, so its row is pending with the
+same argument (runs speed-01 and speed-02).
