@@ -562,7 +562,9 @@ ran no tool. The table gives the seven findings.
        absolute 376 and 470 ps, so that you know its margin at either
        reading (integration notes, "Speed grade").
      - a timing run of ``pnc_1125`` at 376 and 470 ps
-     - open
+     - open: at 376 and 470 ps the sign-off timer reads +12.4 ps and flat
+       timing -15.6 ps, on ``out_ready`` into the egress skid buffer
+       (timing-06)
    * - S2
      - Neither speed grade limits file holds an outline, and the new lane's
        die (180.576 by 118.800 um, 21,452 um2) is over the released lane's
@@ -573,7 +575,8 @@ ran no tool. The table gives the seven findings.
        utilization, the die's aspect and the channels of both outlines, and
        the exact outlines are stated (*Top floorplan*, "Speed grade").
      - ``lane-1125-check`` and ``speed-targets-check``
-     - open until the top is laid out
+     - closed: both pass, with the lane at 53.99%, the die 454.410 by
+       286.470 um (1.586:1) and channels of 8.40 and 10.53 um (speed-02)
    * - S3
      - The locked SRAM power for the drop of a 256x128 is 14.8 mW, while 14 mW
        scaled with the clock is 14.82 mW, 14.9 mW rounded up as the file
@@ -584,7 +587,8 @@ ran no tool. The table gives the seven findings.
        at 14.9 mW, so the top's drop rises by at most 0.7% of itself.
      - the drop of ``pnc_1125`` in its sign-off run, against 1.2% less 0.7%
        of itself
-     - open
+     - open in the pending list: the drop is 0.989%, so at most 0.996% at
+       14.9 mW (speed-03)
    * - S4
      - The plan read the 50,000 cells of the limits as a bar on the
        synthesized count, with 209 cells of headroom. The setting is the
@@ -595,7 +599,7 @@ ran no tool. The table gives the seven findings.
      - The specification says which count is held where, and the final
        count is reported as a figure.
      - the size check of ``lane_1125``'s sign-off run
-     - closed in the plan
+     - closed: 49,791 synthesized and 54,666 final (speed-01)
    * - S5
      - The register port stays at 100 MHz, so a ``reg_clk`` cycle is 11.26
        ``clk`` cycles at 0.888 ns against 10.63, and a timed ``ICI_COEF``
@@ -617,7 +621,7 @@ ran no tool. The table gives the seven findings.
      - minor
      - The specification gives both.
      - the top's minimum period in ``pnc_1125``'s sign-off run
-     - closed in the plan
+     - closed: the sign-off run's slack check passes (speed-03)
    * - S7
      - ``in_valid`` to the enables of the 32 ``ici_taps`` registers takes
        about 383 ps of the 371.6 ps that the lane's 55% port budget leaves it,
@@ -627,7 +631,8 @@ ran no tool. The table gives the seven findings.
      - If the layout leaves it short, ``in_valid`` alone takes a smaller
        share of the top (specification, "Speed grade at 1.125 GHz").
      - ``lane_1125``'s setup at SS and the speed grade's flat timing
-     - open until the lane is routed
+     - closed: the lane meets at +30.5 ps, ``in_valid`` into the load unit
+       at +32.1 ps, and no ``ici_taps`` endpoint lies below +60 ps (speed-01)
 
 The reviewer also found consistent the channel budget at 0.888 ns (the top
 needs about 284 ps of its 488.4 ps on an input and 336 ps on an output), the

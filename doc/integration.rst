@@ -146,7 +146,7 @@ at the registers    (pnc-09)                     at FF (speed-02)
 Output stable after 443 ps                       416 ps (888 less 444 and 28)
 the pin's edge
 Lane outline        178.956 x 117.720 um         180.576 x 118.800 um
-Die                 452.79 x 284.04 um           456.030 x 286.200 um, 1.59:1
+Die                 452.79 x 284.04 um           454.410 x 286.470 um, 1.586:1
 ``in_valid``,       north end of the ingress     between ``in_data[31]`` and
 ``in_ready``        pins, 219.52 and 217.64 um   ``in_data[32]``, 161.05 and
                                                  159.18 um
@@ -159,7 +159,7 @@ Every other pin keeps its edge, layer and order, and moves with the outline:
 ``in_data`` spreads from 99.08 to 221.15 um on the west edge, ``out_*`` from
 98.14 to 222.07 um on the east edge, and the south edge holds ``clk`` at
 2.60 um, the register port from 13.07 to 105.32 um and the scan ports from
-107.32 to 311.44 um. Insertion delay and skew keep their limits of 595 and
+107.32 to 309.82 um. Insertion delay and skew keep their limits of 595 and
 100 ps, and the register port and scan shift keep their 4 ns and 10 ns.
 ``make speed-flat-timing`` times the speed grade flat into
 ``build/flat_1125``.

@@ -41,8 +41,9 @@ Verdicts
 ~~~~~~~~
 
 ``make signoff`` of release 1.4 from a clean checkout has not been run yet.
-The working build's whole sign-off runs of the two new levels are in runs
-speed-01 to speed-03.
+In the working build, the whole sign-off runs of the two new levels gave
+SIGNOFF PASS for ``lane_1125`` and, once the lane passed, every check but the
+mutation check for ``pnc_1125`` (run speed-03).
 
 Changes
 ~~~~~~~
@@ -87,6 +88,9 @@ Weaknesses
   "Speed grade review", S1 and S2).
 * Moving ``in_valid`` beside its fan-out did not raise its slack, which hold
   buffers in front of the skid registers set.
+* The speed grade's top meets flat at +5.4 ps, on ``out_ready`` into the
+  egress skid buffer through four hold buffers at the port, and would miss by
+  15.6 ps flat at the absolute 376 and 470 ps budgets (run timing-06).
 * The weaknesses of release 1.3 stand.
 
 Release 1.3

@@ -528,3 +528,69 @@ for each run marked with a name in the last column.
      - 0 in the drawn windows
      - die 128,610 and 128,099
      - release-03.rst
+   * - timing-04
+     - ddfb143
+     - metal ECO lane and 2x2 top at 0.888 ns
+     - timing checks of the released layouts on the 1.125 GHz limits: lane 22 failing endpoints, top only the lanes' minimum period
+     - -17.2 (lane), +24.3 (top's own)
+     - -0.09 ns
+     - met
+     - \-
+     - \-
+     - die 21,067 and 128,610
+     - timing-04.rst
+   * - timing-05
+     - 47dd094
+     - 2x2 top, three layouts
+     - timing of release 1.2, e6c6d93 and release 1.3 at their commits: the 40 ps spread is hold buffers on the ``in_valid`` path
+     - +65.0, +36.9, +77.3
+     - 0
+     - +14.5, +14.8, +14.0
+     - 0
+     - 0
+     - die 128,610
+     - timing-05.rst
+   * - speed-01
+     - 31fc6fe
+     - lane_1125
+     - synthesis at 0.888 ns to the final layout, whole sign-off run: 28 passed, record had no row; 80.69 mW, drop 0.693%
+     - +30.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - die 21,452
+     - speed-01.rst
+   * - speed-02
+     - 52bfa8e
+     - pnc_1125
+     - three layouts: drop 1.69% at 10.04 um between lane columns, then one overflow at 8.42 um, then routed with a 10.53 um central channel; flat +5.4 and +9.2
+     - +19.0 (final stage), +33.4 (sign-off)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - die 130,175
+     - speed-02.rst
+   * - speed-03
+     - 52bfa8e
+     - lane_1125, pnc_1125
+     - whole sign-off runs with ``--record``: lane PASS, top OPEN on mutants (25 of 30); top 418.81 mW, drop 0.989%
+     - +30.5 (lane), +33.4 (top)
+     - 0
+     - +9.2, +12.3
+     - 0
+     - 0
+     - die 21,452 and 130,175
+     - speed-03.rst
+   * - timing-06
+     - 52bfa8e
+     - pnc_1125
+     - timing at the absolute 376 and 470 ps port budgets: sign-off reading +12.4 ps, flat -15.6 ps on ``out_ready``
+     - +12.4 (sign-off), -15.6 (flat)
+     - -84.4 (flat)
+     - +9.2
+     - \-
+     - \-
+     - die 130,175
+     - timing-06.rst

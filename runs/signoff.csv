@@ -12,6 +12,19 @@ lane,setup_slack_ns,0.042575
 lane,synth_cells,47718
 lane,timed_endpoints,34572
 lane,wire_length_um,295251
+lane_1125,bench_symbol_cycles,9480
+lane_1125,cell_area_um2,8123.51
+lane_1125,core_area_um2,20810.4
+lane_1125,die_area_um2,21452.4
+lane_1125,excepted_endpoints,0
+lane_1125,exceptions,2
+lane_1125,hold_slack_ns,0.009232
+lane_1125,period_ns,0.888
+lane_1125,power_mw,80.6926
+lane_1125,setup_slack_ns,0.030472
+lane_1125,synth_cells,49791
+lane_1125,timed_endpoints,34572
+lane_1125,wire_length_um,300415
 lane_eco,bench_symbol_cycles,9480
 lane_eco,cell_area_um2,8009.55
 lane_eco,core_area_um2,20430.5
@@ -53,6 +66,20 @@ pnc,setup_slack_ns,0.077338
 pnc,synth_cells,13969
 pnc,timed_endpoints,17518
 pnc,wire_length_um,318798
+pnc_1125,bench_symbol_cycles,9480
+pnc_1125,cell_area_um2,2854.14
+pnc_1125,core_area_um2,128579
+pnc_1125,die_area_um2,130175
+pnc_1125,excepted_endpoints,652
+pnc_1125,exceptions,14
+pnc_1125,hold_slack_ns,0.012317
+pnc_1125,max_delays_ns,0.888
+pnc_1125,period_ns,0.888
+pnc_1125,power_mw,418.812
+pnc_1125,setup_slack_ns,0.033364
+pnc_1125,synth_cells,13937
+pnc_1125,timed_endpoints,17518
+pnc_1125,wire_length_um,319419
 pnc_column,bench_symbol_cycles,9480
 pnc_column,cell_area_um2,2850.23
 pnc_column,core_area_um2,126450
