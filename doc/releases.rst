@@ -66,8 +66,10 @@ Changes
   in the same make takes its own (run timing-05).
 * The 40 ps spread of the 2x2 top's worst setup slack between builds of one
   netlist is traced to hold buffers on the ``in_valid`` path (run timing-05).
-* The ECO row of the targets states the instances that the ECO's repair
-  resized.
+* The ECO's changes are stated with the instances that its repair resized,
+  not only those it moved and removed: its first repair round resized 1,288
+  instances, 614 of them to another threshold voltage, which raised the ECO
+  lane's SLVT share from 10.0% to 11.2% (run eco-05).
 
 Open items
 ~~~~~~~~~~
