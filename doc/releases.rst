@@ -14,6 +14,10 @@ release 1.3 seven and release 1.4 nine. For release 1.0::
 ================ ============ =====================================================
 Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 ================ ============ =====================================================
+1.4              a29ae0d      ``lane``, ``lane_eco``, ``lane_metal`` and
+                              ``lane_1125`` SIGNOFF PASS, the five tops SIGNOFF
+                              OPEN on the mutation check, and ``pnc_metal`` also
+                              on the frozen check (run signoff-07)
 1.3              cc09c88      ``lane``, ``lane_eco`` and ``lane_metal`` SIGNOFF PASS,
                               the four tops SIGNOFF OPEN on the mutation check, and
                               ``pnc_metal`` also on the frozen check (run signoff-06)
@@ -31,7 +35,7 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 Release 1.4
 -----------
 
-Release 1.4 adds a 1.125 GHz speed grade of the production design, the metal
+Release 1.4 is commit a29ae0d. It adds a 1.125 GHz speed grade of the production design, the metal
 ECO design built anew from its RTL at 0.888 ns, at both levels: the lane
 ``lane_1125`` and the 2x2 top ``pnc_1125`` (specification, "Speed grade at
 1.125 GHz"). The seven levels of release 1.3 keep their scripts' results, and
@@ -40,10 +44,16 @@ releases 1.0 to 1.3 stay buildable from their commits.
 Verdicts
 ~~~~~~~~
 
-``make signoff`` of release 1.4 from a clean checkout has not been run yet.
-In the working build, the whole sign-off runs of the two new levels gave
-SIGNOFF PASS for ``lane_1125`` and, once the lane passed, every check but the
-mutation check for ``pnc_1125`` (run speed-03).
+One ``make signoff`` from a clean checkout of a29ae0d (run signoff-07)
+rebuilt all nine levels and gave SIGNOFF PASS for ``lane``, ``lane_eco``,
+``lane_metal`` and ``lane_1125``, and SIGNOFF OPEN for the five tops on the
+mutation check, ``pnc_metal`` also on the frozen check. Every figure of the
+seven levels of release 1.3 came out as in signoff-06, and the speed grade's
+as in the working build (speed-03): ``lane_1125`` +30.5 ps and +9.2 ps,
+80.69 mW, drop 0.693%, and ``pnc_1125`` +33.4 ps and +12.3 ps, 418.81 mW,
+drop 0.989%. Every check of the project's own passed. Of the release runs,
+only ``lane_1125``'s was made, on the working build, and it passed
+(release-04). The other eight are still to be run.
 
 Changes
 ~~~~~~~

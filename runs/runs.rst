@@ -594,3 +594,25 @@ for each run marked with a name in the last column.
      - \-
      - die 130,175
      - timing-06.rst
+   * - signoff-07
+     - a29ae0d
+     - all nine
+     - make signoff from a clean clone, 241 minutes: four lanes PASS, five tops OPEN (mutants; pnc_metal also frozen, a fault of the command); every figure as in signoff-06 and speed-03
+     - +42.6 (lane), +77.3 (2x2), +59.5 (column), +30.5 and +33.4 (1.125 GHz)
+     - 0
+     - +9.7, +9.2 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 128,610, 128,099 and 130,175
+     - signoff-07.rst
+   * - release-04
+     - a29ae0d
+     - lane_1125
+     - ``--release`` run on the working build: SIGNOFF PASS, 29 checks; the other eight levels not yet run
+     - +30.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 21,452
+     - release-04.rst
