@@ -51,9 +51,13 @@ mutation check, ``pnc_metal`` also on the frozen check. Every figure of the
 seven levels of release 1.3 came out as in signoff-06, and the speed grade's
 as in the working build (speed-03): ``lane_1125`` +30.5 ps and +9.2 ps,
 80.69 mW, drop 0.693%, and ``pnc_1125`` +33.4 ps and +12.3 ps, 418.81 mW,
-drop 0.989%. Every check of the project's own passed. Of the release runs,
-only ``lane_1125``'s was made, on the working build, and it passed
-(release-04). The other eight are still to be run.
+drop 0.989%. Every check of the project's own passed.
+
+The release runs (``--release``) of the nine levels on the same build (run
+release-05) gave SIGNOFF PASS for the four lanes. The five tops gave SIGNOFF
+FAIL, because at a release the open mutation checks, and ``pnc_metal``'s
+frozen check, fail instead of standing on their pending rows. Every other
+check passed, with the figures of signoff-07.
 
 Changes
 ~~~~~~~

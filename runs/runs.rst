@@ -616,3 +616,14 @@ for each run marked with a name in the last column.
      - 0 in the drawn windows
      - die 21,452
      - release-04.rst
+   * - release-05
+     - a29ae0d
+     - all nine
+     - ``--release`` runs on the clean build of signoff-07, side by side: four lanes PASS, five tops FAIL on mutants (pnc_metal also frozen, a fault of the command); figures as in signoff-07
+     - +42.6 (lane), +77.3 (2x2), +59.5 (column), +30.5 and +33.4 (1.125 GHz)
+     - 0
+     - +9.7, +9.2 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 128,610, 128,099 and 130,175
+     - release-05.rst

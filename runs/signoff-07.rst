@@ -63,5 +63,5 @@ column         +30.3          +9.7           500.6, 67.8           54.5
 
 The design rule check ran the deck on the windows that the command draws, and
 found no error in them. The rest of each die was not checked by the deck in
-this run. The release runs of the nine levels were not made on this build
-(release-04 gives the one made on the working build).
+this run. The release runs of the nine levels were made later on this build
+(release-05).
