@@ -35,8 +35,9 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 Release 1.4
 -----------
 
-Release 1.4 is commit a29ae0d. It adds a 1.125 GHz speed grade of the production design, the metal
-ECO design built anew from its RTL at 0.888 ns, at both levels: the lane
+Release 1.4 is commit a29ae0d. It adds a 1.125 GHz speed grade of the
+production design, the metal ECO design built anew from its RTL at 0.888 ns,
+at both levels: the lane
 ``lane_1125`` and the 2x2 top ``pnc_1125`` (specification, "Speed grade at
 1.125 GHz"). The seven levels of release 1.3 keep their scripts' results, and
 releases 1.0 to 1.3 stay buildable from their commits.
