@@ -15,7 +15,7 @@ top_supply_layer = "M9"
 
 # SRAM power for the drop analysis: 14 mW at 1.0625 GHz, scaled to 1.125 GHz and rounded up
 [power]
-macro_mw = { fakeram_256x128 = 14.8 }
+macro_mw = { fakeram_256x128 = 14.9 }
 
 # main clock, 1.125 GHz (period rounded down)
 [[timing.clock]]
