@@ -18,9 +18,14 @@ read_rtl -top $top {*}$::env(VERILOG_FILES)
 # Keep unit names on the cells
 set_keep_hierarchy -all -across
 
-# Keep registers as written, for sign-off's RTL comparison
-set_register_policy keep
-set_keep_registers
+# Keep registers as written, for sign-off's RTL comparison, unless the level lets synthesis
+# remove constant registers and join equal ones (the area revision)
+if {$::env(SYNTH_REGISTER_POLICY) eq "keep"} {
+  set_register_policy keep
+  set_keep_registers
+} else {
+  set_register_policy $::env(SYNTH_REGISTER_POLICY)
+}
 set_design_rules -same_polarity
 
 # Give each tied output its own cell, so scan stitching can replace it
@@ -47,7 +52,11 @@ foreach cell [get_cells -hierarchical -quiet -filter {ref_name == synchronizer}]
 close $synchronizers
 
 # Build the netlist
-synthesize -stages $out_dir/stages
+if {$::env(SYNTH_EFFORT) eq "medium"} {
+  synthesize -stages $out_dir/stages
+} else {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+}
 
 # Write results
 report_results
