@@ -31,6 +31,9 @@ export LIB_FILES         := $(call unique,$(LIB_FILES))
 # negative-edge flops without one, no latches
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 export SYNTH_LEAK_PRICE     = 0.04
+# Registers as written, at the default effort; the area revision frees both
+export SYNTH_REGISTER_POLICY = keep
+export SYNTH_EFFORT          = medium
 export SLVT_MAX_PERCENT     = 32
 
 # Floorplan: outline from utilization, macro row along the south edge
@@ -81,3 +84,5 @@ export CTS_MAX_SKEW         = 40
 export SETUP_SLACK_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = 10
 export HOLD_MAX_BUFFER_PERCENT = 20
+# Share of the paths with positive slack on which the tree stage trades speed for power; 0 leaves it out
+export RECOVER_POWER_PERCENT = 0

@@ -136,6 +136,10 @@ puts "cts: constraints read again against the built tree"
 # Repair slew and capacitance, then setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$::env(RECOVER_POWER_PERCENT) > 0} {
+  repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  puts "cts: power recovered on $::env(RECOVER_POWER_PERCENT)% of the paths with positive slack"
+}
 set buffers_before [llength [get_cells -filter "ref_name =~ BUF*"]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [get_cells -filter "ref_name =~ BUF*"]] - $buffers_before}]
