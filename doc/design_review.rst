@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each row is a fault they
+Before design work the plan was read against the requirements, independently
+of its writing and with no other document. Each row is a fault that the review
 showed with a concrete case, the fix taken into the plan, and the test or run
 that covers it. The last column gives the result of that test or run.
 
@@ -206,9 +206,9 @@ ECO review
 ----------
 
 The weighted pilot correlation of the ECO (specification, "Weighted pilot
-correlation (ECO)") changes the pilot and angle pass, so it was reviewed by a
-reviewer who had no part in it, from the requirements, the specification and
-the ECO plan. The reviewer worked the first and last groups for G = 2, 4 and
+correlation (ECO)") changes the pilot and angle pass, so it was reviewed
+independently of its writing, from the requirements, the specification and
+the ECO plan. The review worked the first and last groups for G = 2, 4 and
 8, every group count and group size of the smallest allocation (M = 96), the
 widths at full-scale pilots of both signs, and the pass's cycles against the
 load-to-load bound of 7,464 cycles, on the patched RTL and the model. No case
@@ -240,11 +240,12 @@ failed in function. The table gives the four findings.
        of 121,482 and no input passes 316,432, so an adder cut to 18 bits or
        a sign taken from bit 17 would pass every case.
      - minor
-     - None in the design. The reviewer's test of the read port alone, with
-       the group registers forced to the 19-bit extremes, alternating signs
-       and stale values above G, compared 336 sums with the model and found
-       none different. That test is not in the repository.
-     - the reviewer's read-port test (not committed); listed as a weakness
+     - None in the design. A test of the read port alone, written for the
+       review, with the group registers forced to the 19-bit extremes,
+       alternating signs and stale values above G, compared 336 sums with
+       the model and found none different. That test is not in the
+       repository.
+     - the review's read-port test (not committed); listed as a weakness
        in the test notes.
      - open as a weakness
    * - E3
@@ -271,9 +272,9 @@ Clock gating review
 -------------------
 
 Release 1.1 gates the clock of every SRAM by its own enable (specification,
-"SRAM clock gating"). Before the RTL changed, the plan was reviewed by a
-reviewer who had no part in it, from the requirements, the plan, the RTL, the
-flow scripts and the release 1.0 layouts. The reviewer timed the gate and the
+"SRAM clock gating"). Before the RTL changed, the plan was reviewed
+independently of its writing, from the requirements, the plan, the RTL, the
+flow scripts and the release 1.0 layouts. The review timed the gate and the
 SRAM clock buffers as single cells at the 25 fF of an SRAM clock pin, added
 their delays to the release 1.0 sign-off figures at SS and FF, and read every
 reader of SRAM data in the RTL. Nothing was laid out with the gates in place
@@ -331,7 +332,7 @@ for the review. The table gives the six findings.
      - closed: 9 and 6 SRAMs hung with gate and buffer in the tree logs; equivalence passes (lane-05); 15 and 10 gates in the scan check (signoff-04)
    * - G4
      - With ``scan_en`` held at 1, OpenSTA passed no clock through a lone
-       ICG in the reviewer's single-cell netlist (GCLK arrival -INF). Flat
+       ICG in the review's single-cell netlist (GCLK arrival -INF). Flat
        timing would then leave every SRAM and every register behind a gate
        untimed in ``shift`` mode and still pass. The case was run again on the
        lane's final netlist with the ``shift`` constraints: every gate's GCLK
@@ -365,7 +366,7 @@ for the review. The table gives the six findings.
      - four-state reset check of both levels; the bench's ``resets`` run.
      - closed: reset check of both levels and the bench's resets run pass (signoff-04)
 
-The reviewer also found consistent the clock-pin energy (1.345 pJ on each
+The review also found consistent the clock-pin energy (1.345 pJ on each
 edge, 2.856 mW a macro at the workload's period) and the enabled shares
 (54.8% for a bank, 51.7% for the twiddle SRAM, 2.43% for a reorder SRAM), so
 that gating saves about 11.7 mW a lane and 16.7 mW in the top. Every reader
@@ -381,11 +382,11 @@ Spare pool and metal ECO review
 
 Release 1.2 adds a pool of spare cells to both levels and lands the small
 allocation change on the ECO lane in metal alone (specification, "Spare cells"
-and "Small allocation taps (metal ECO)"). The plan was reviewed by a reviewer
-who had no part in it, from the requirements, the specification, the flow
-scripts, the first patch and the new lane's floorplan and final layouts. The
-reviewer timed the changed registers' paths on the lane's final parasitics at
-SS, with the plan's gates added as what-if edits, and measured the pool's
+and "Small allocation taps (metal ECO)"). The plan was reviewed
+independently of its writing, from the requirements, the specification, the
+flow scripts, the first patch and the new lane's floorplan and final layouts.
+The review timed the changed registers' paths on the lane's final parasitics
+at SS, with the plan's gates added as what-if edits, and measured the pool's
 coverage on both levels' DEFs. The table gives the three findings.
 
 .. list-table::
@@ -435,7 +436,7 @@ coverage on both levels' DEFs. The table gives the three findings.
      - the metal stage's log (``pool left``)
      - closed: 531 of 540 left in the lane (metal-01); the targets check still counts by name (test notes, Spare cells)
 
-The reviewer also found consistent the lane's coverage (8,412 registers and
+The review also found consistent the lane's coverage (8,412 registers and
 clock gates, the farthest 27.38 um from a whole cluster), the top's (26.95 um
 in both its placed and final layouts, so nothing moved beyond the 3 um margin),
 the lane's starting utilization of 54.03%, the tie nets' loads (47 pins, 25 to
@@ -446,9 +447,9 @@ flip-flops' tied clock pins as tied and does not count them as unclocked.
 Column top review
 -----------------
 
-The column top (*Column top floorplan*) was reviewed before its layout by a
-reviewer who had no part in it, from the requirements, the plan and the
-scripts that implement it. The reviewer recomputed the geometry with the
+The column top (*Column top floorplan*) was reviewed before its layout,
+independently of the writing of its plan, from the requirements, the plan and
+the scripts that implement it. The review recomputed the geometry with the
 geometry script, and estimated the scan, clock, read and write paths from the
 2x2 top's extracted layout and the Liberty tables. Nothing was laid out or
 timed on the column for the review. The table gives the four findings.
@@ -515,13 +516,13 @@ timed on the column for the review. The table gives the four findings.
      - closed: the worst SRAM write, ``u_writer0`` into ``u_sram3``, has
        +161.2 ps at sign-off (column-01)
 
-The reviewer also found consistent the area and aspect arithmetic (lane
+The review also found consistent the area and aspect arithmetic (lane
 origins on whole rows and sites, both rejected SRAM arrangements too tall),
 the room in the south strip (about 3,040 um2 of rows) and the west column
 (about 5,630 um2), the split rule and the equal branches of 223.53 um with
 every branch buffer on rows, the M7 offset for all four lanes, the scan
 wires' slew over three lanes (about 48 ps against 320 ps), and the skew of
-three SRAM rows fed as two pad groups. The reviewer named ``in_valid`` at the
+three SRAM rows fed as two pad groups. The review named ``in_valid`` at the
 north end of the ingress stretch as the thinnest input margin, as it is in
 the 2x2 top, and a case where the clock tree script would divide by zero, a
 placement of the reorder clock gates outside the SRAM block's height, which
@@ -531,11 +532,11 @@ Speed grade review
 ------------------
 
 The 1.125 GHz speed grade (specification, "Speed grade at 1.125 GHz", and
-*Top floorplan*, "Speed grade") was reviewed before its first placement by a
-reviewer who had no part in it, from the requirements, the original plan,
-the speed grade's plan and limits, and the endpoint lists and timing reports
-of run timing-04. The reviewer read files and worked the figures by hand, and
-ran no tool. The table gives the seven findings.
+*Top floorplan*, "Speed grade") had an independent review by reading, which
+ran no tool, before its first placement. The review read the requirements, the
+original plan, the speed grade's plan and limits, and the endpoint lists and
+timing reports of run timing-04, and recomputed the figures from them. The
+table gives the seven findings.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +635,7 @@ ran no tool. The table gives the seven findings.
      - closed: the lane meets at +30.5 ps, ``in_valid`` into the load unit
        at +32.1 ps, and no ``ici_taps`` endpoint lies below +60 ps (speed-01)
 
-The reviewer also found consistent the channel budget at 0.888 ns (the top
+The review also found consistent the channel budget at 0.888 ns (the top
 needs about 284 ps of its 488.4 ps on an input and 336 ps on an output), the
 clock limits, which do not depend on the period, the drop (0.709% in the lane
 and 0.940% at the top, scaled from release 1.3), the power (about 81.7 mW a
