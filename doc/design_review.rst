@@ -588,8 +588,8 @@ table gives the seven findings.
        at 14.9 mW, so the top's drop rises by at most 0.7% of itself.
      - the drop of ``pnc_1125`` in its sign-off run, against 1.2% less 0.7%
        of itself
-     - open in the pending list: the drop is 0.989%, so at most 0.996% at
-       14.9 mW (speed-03)
+     - closed: the locked limits now take 14.9 mW, and the drop reads
+       0.989% with it, as at 14.8 mW (drop-01)
    * - S4
      - The plan read the 50,000 cells of the limits as a bar on the
        synthesized count, with 209 cells of headroom. The setting is the

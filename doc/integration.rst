@@ -151,7 +151,7 @@ Die                 452.79 x 284.04 um           454.410 x 286.470 um, 1.586:1
 ``in_ready``        pins, 219.52 and 217.64 um   ``in_data[32]``, 161.05 and
                                                  159.18 um
 Workload power      at most 422.6 mW             at most 447.4 mW
-SRAM power for the  5, 8 and 14 mW               5.3, 8.5 and 14.8 mW
+SRAM power for the  5, 8 and 14 mW               5.3, 8.5 and 14.9 mW
 drop
 =================== ============================ ==============================
 

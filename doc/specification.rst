@@ -755,7 +755,7 @@ Register port, scan shift        4 ns, 10 ns      4 ns, 10 ns      unchanged
 Uncertainty, setup and hold      28 and 8 ps      28 and 8 ps      unchanged
 Insertion delay, skew            595 and 100 ps   595 and 100 ps   unchanged, as the neighboring carriers
 SRAM power for the drop          5, 8 and 14 mW   5.3, 8.5 and     scaled with the clock, rounded up
-                                                  14.8 mW
+                                                  14.9 mW
 Static drop, lane and top        0.8% and 1.2%    0.8% and 1.2%    unchanged
 Cells, lane and top              50,000, 24,000   50,000, 24,000   unchanged
 Workload power, lane and top     80.8, 422.6 mW   85.5, 447.4 mW   release 1.1's goals scaled with the clock

@@ -627,3 +627,14 @@ for each run marked with a name in the last column.
      - 0 in the drawn windows
      - die 128,610, 128,099 and 130,175
      - release-05.rst
+   * - drop-01
+     - c47ea1d
+     - pnc_1125
+     - sign-off command's drop check alone (``--only ir``) on the final top of speed-02, with the locked 14.9 mW for each 256x128
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - die 130,175
+     - drop-01.rst
