@@ -31,6 +31,7 @@ include flow/eco/targets.mk
 include flow/metal/targets.mk
 include flow/column/targets.mk
 include flow/speed/targets.mk
+include flow/area/targets.mk
 include flow/power/targets.mk
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-check lane-image clean-lane FORCE
@@ -222,96 +223,184 @@ targets-check:
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(PNC_LANE_LEF),--lef $(lef))
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
-# Each step is a make of its own, run one at a time, so that the lane's views come from the finished lane.
-# A step that fails or cannot run, a missing script or target among them, fails the summary.
+# Steps that don't need each other run side by side, each a make of its own that runs one job at a time on
+# NUM_CORES threads, as in a serial run, so that every figure and layout repeats.
+# Three steps run at once by default, because a top's sign-off run holds about 10 GB of the machine's 47 GB
+# and three of them still fit.
+SIGNOFF_JOBS    ?= 3
 SIGNOFF_LOGS    ?= $(BUILD)/signoff/make
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_FINAL   := LANE_TEST_NETLIST=$(LANE)/final/$(DESIGN_NAME).v PNC_TEST_NETLIST=$(PNC)/final/$(PNC_DESIGN_NAME).v
 
-# Run step $(1), the command $(2), into a log, and add its result to the summary; a dry run only lists it
-define signoff_step
-	$(if $(SIGNOFF_DRY_RUN),@echo "signoff: $(1): $(2)",@echo "signoff: $(1)"; \
-	  if $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $(1) $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_SUMMARY))
+# Declare step $(1) of list $(5), the command $(2), to run once the steps $(3) have passed and the steps $(4) have ended
+define signoff_job
+$(5) += $(1)
+SIGNOFF_COMMAND.$(1) := $(2)
+SIGNOFF_NEEDS.$(1)   := $(3)
+SIGNOFF_AFTER.$(1)   := $(4)
+$(SIGNOFF_LOGS)/$(1).result: $(3:%=$(SIGNOFF_LOGS)/%.result) | $(4:%=$(SIGNOFF_LOGS)/%.result)
 endef
 
-# Run the sign-off command on level $(1), and add its verdict to the summary: only a last line that begins SIGNOFF PASS passes
-define signoff_level
-	$(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1))
-	$(if $(SIGNOFF_DRY_RUN),,@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$(1).log); \
-	  if [ "$${verdict#SIGNOFF PASS }" = "$$verdict" ]; then sed -i "s|^PASS signoff-$(1) |FAIL signoff-$(1) |" $(SIGNOFF_SUMMARY); fi; \
-	  sed -i "s|^\([A-Z]*\) signoff-$(1) .*|& ($$verdict)|" $(SIGNOFF_SUMMARY))
+# A step of make signoff: name, command, the steps it needs, the steps it follows
+signoff_step = $(eval $(call signoff_job,$(1),$(2),$(3),$(4),SIGNOFF_STEPS))
+
+# The sign-off command on level $(1), on NUM_CORES cores: only a last line that begins SIGNOFF PASS passes, and the summary quotes it
+signoff_level = $(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1),$(2),$(3))$(eval SIGNOFF_VERDICT.signoff-$(1) := yes)
+
+# The release run of level $(1), after the release run of its lane $(2)
+signoff_release = $(eval $(call signoff_job,release-$(1),signoff run signoff/$(1).toml -j $(NUM_CORES) --release --out $(BUILD)/signoff/release_$(1),,$(2:%=release-%),SIGNOFF_RELEASE_STEPS))$(eval SIGNOFF_VERDICT.release-$(1) := yes)
+
+# Run one step into its log and write its summary line
+# A step whose needed step did not pass fails without running, so that none is skipped silently.
+$(SIGNOFF_LOGS)/%.result:
+	@failed=; for result in $^; do grep -q '^PASS ' $$result || failed="$$failed $$(basename $$result .result)"; done; \
+	if [ -n "$$failed" ]; then \
+	  echo "not run: needs$$failed" > $(@D)/$*.log; \
+	  echo "FAIL $* $(@D)/$*.log (not run: needs$$failed)" > $@; \
+	else \
+	  echo "signoff: $* started"; start=$$(date +%s); \
+	  if MAKEFLAGS="$$SIGNOFF_MAKEFLAGS" $(or $(SIGNOFF_COMMAND.$*),false) > $(@D)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  line="$$result $* $(@D)/$*.log"; \
+	  $(if $(SIGNOFF_VERDICT.$*),verdict=$$(tail -n 1 $(@D)/$*.log); \
+	  [ "$${verdict#SIGNOFF PASS }" != "$$verdict" ] || line="FAIL $* $(@D)/$*.log"; line="$$line ($$verdict)";) \
+	  echo "$$line" > $@.partial && mv $@.partial $@; \
+	  echo "signoff: $* ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	fi; \
+	echo "signoff: $$(cat $@)"
+
+# List steps $(1) with their order, for a dry run
+signoff_list = $(foreach step,$(1),$(info signoff: $(step): $(SIGNOFF_COMMAND.$(step))$(if $(SIGNOFF_NEEDS.$(step)), [needs $(SIGNOFF_NEEDS.$(step))])$(if $(SIGNOFF_AFTER.$(step)), [after $(SIGNOFF_AFTER.$(step))])))@echo "signoff: $(words $(1)) steps, $(SIGNOFF_JOBS) at a time"
+
+# Run steps $(1) side by side, at most SIGNOFF_JOBS at a time, then write their lines into summary $(2) in the listed order
+# A step that make could not start has no line of its own, and fails the summary all the same.
+define signoff_run
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(2) $(foreach step,$(1),$(SIGNOFF_LOGS)/$(step).result $(SIGNOFF_LOGS)/$(step).log)
+	@echo "signoff: $(words $(1)) steps, $(SIGNOFF_JOBS) at a time, logs in $(SIGNOFF_LOGS)"
+	-+@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(1:%=$(SIGNOFF_LOGS)/%.result)
+	@{ $(foreach step,$(1),cat $(SIGNOFF_LOGS)/$(step).result 2>/dev/null || echo "FAIL $(step) $(SIGNOFF_LOGS)/$(step).log (no result)";) } > $(2)
+	@echo "signoff: summary in $(2)"
+	@cat $(2)
+	@! grep -qv '^PASS ' $(2)
 endef
+
+# Frozen design
+$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final)
+$(call signoff_step,lane-abstract,$(MAKE) --no-print-directory lane-abstract LANE_VIEW_SOURCE=$(LANE)/final/$(DESIGN_NAME).odb,lane-final)
+$(call signoff_step,pnc-final,$(MAKE) --no-print-directory pnc-final,lane-final lane-abstract)
+$(call signoff_step,pnc-abstract,$(MAKE) --no-print-directory pnc-abstract,pnc-final)
+$(call signoff_level,lane,lane-final)
+$(call signoff_level,pnc,pnc-final,signoff-lane)
+$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing,lane-final pnc-final)
+$(call signoff_step,clock-report,$(MAKE) --no-print-directory $(PNC)/final/clock_report.txt,pnc-final)
+$(call signoff_step,lane-scan-check,$(MAKE) --no-print-directory lane-scan-check $(SIGNOFF_FINAL),lane-final)
+$(call signoff_step,pnc-scan-check,$(MAKE) --no-print-directory pnc-scan-check $(SIGNOFF_FINAL),lane-final pnc-final)
+$(call signoff_step,lane-reset-check,$(MAKE) --no-print-directory lane-reset-check $(SIGNOFF_FINAL),lane-final)
+$(call signoff_step,pnc-reset-check,$(MAKE) --no-print-directory pnc-reset-check $(SIGNOFF_FINAL),lane-final pnc-final)
+$(call signoff_step,sram-read-check,$(MAKE) --no-print-directory sram-read-check)
+$(call signoff_step,lane-check,$(MAKE) --no-print-directory lane-check,lane-final)
+$(call signoff_step,targets-check,$(MAKE) --no-print-directory targets-check,lane-final pnc-final)
+
+# ECO, on the patched RTL, which is copied once before any step reads it
+$(call signoff_step,eco-rtl,$(MAKE) --no-print-directory eco-rtl)
+$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco lane-eco-abstract,eco-rtl lane-final lane-abstract)
+$(call signoff_step,lane-eco-equivalence,$(MAKE) --no-print-directory lane-eco-equivalence,lane-eco)
+$(call signoff_step,pnc-eco,$(MAKE) --no-print-directory pnc-eco pnc-eco-abstract,lane-eco pnc-final)
+$(call signoff_level,lane_eco,lane-eco)
+$(call signoff_level,pnc_eco,pnc-eco,signoff-lane_eco)
+$(call signoff_step,eco-flat-timing,$(MAKE) --no-print-directory eco-flat-timing,lane-eco pnc-final)
+$(call signoff_step,eco-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_eco/clock_report.txt,pnc-eco)
+$(call signoff_step,eco-lane-scan-check,$(MAKE) --no-print-directory eco-lane-scan-check,lane-eco)
+$(call signoff_step,eco-pnc-scan-check,$(MAKE) --no-print-directory eco-pnc-scan-check,lane-eco pnc-final)
+$(call signoff_step,eco-lane-reset-check,$(MAKE) --no-print-directory eco-lane-reset-check,lane-eco)
+$(call signoff_step,eco-pnc-reset-check,$(MAKE) --no-print-directory eco-pnc-reset-check,lane-eco pnc-final)
+$(call signoff_step,eco-targets-check,$(MAKE) --no-print-directory eco-targets-check,lane-eco pnc-final)
+
+# Metal ECO, on the twice-patched RTL, which the speed grade and the area revision read too
+$(call signoff_step,metal-rtl,$(MAKE) --no-print-directory metal-rtl)
+$(call signoff_step,lane-metal,$(MAKE) --no-print-directory lane-metal lane-metal-abstract,lane-eco metal-rtl)
+$(call signoff_step,lane-metal-equivalence,$(MAKE) --no-print-directory lane-metal-equivalence,lane-metal)
+$(call signoff_step,pnc-metal,$(MAKE) --no-print-directory pnc-metal pnc-metal-abstract,pnc-eco lane-metal)
+$(call signoff_step,metal-top-unchanged,cmp $(BUILD)/pnc_eco/$(PNC_DESIGN_NAME).def $(BUILD)/pnc_metal/$(PNC_DESIGN_NAME).def,pnc-eco pnc-metal)
+$(call signoff_level,lane_metal,lane-metal)
+$(call signoff_level,pnc_metal,pnc-metal,signoff-lane_metal)
+$(call signoff_step,metal-flat-timing,$(MAKE) --no-print-directory metal-flat-timing,lane-metal pnc-final)
+$(call signoff_step,metal-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_metal/clock_report.txt,pnc-metal)
+$(call signoff_step,metal-lane-scan-check,$(MAKE) --no-print-directory metal-lane-scan-check,lane-metal)
+$(call signoff_step,metal-pnc-scan-check,$(MAKE) --no-print-directory metal-pnc-scan-check,lane-metal pnc-final)
+$(call signoff_step,metal-lane-reset-check,$(MAKE) --no-print-directory metal-lane-reset-check,lane-metal)
+$(call signoff_step,metal-pnc-reset-check,$(MAKE) --no-print-directory metal-pnc-reset-check,lane-metal pnc-final)
+$(call signoff_step,metal-targets-check,$(MAKE) --no-print-directory metal-targets-check,lane-metal pnc-final)
+
+# Column top, from the 2x2 top's synthesized netlist and the metal ECO lane's views
+$(call signoff_step,pnc-column,$(MAKE) --no-print-directory pnc-column pnc-column-abstract,pnc-final lane-metal)
+$(call signoff_level,pnc_column,pnc-column,signoff-lane_metal)
+$(call signoff_step,column-flat-timing,$(MAKE) --no-print-directory column-flat-timing,pnc-column)
+$(call signoff_step,column-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_column/final/clock_report.txt,pnc-column)
+$(call signoff_step,column-pnc-scan-check,$(MAKE) --no-print-directory column-pnc-scan-check,pnc-column)
+$(call signoff_step,column-pnc-reset-check,$(MAKE) --no-print-directory column-pnc-reset-check,pnc-column)
+$(call signoff_step,column-targets-check,$(MAKE) --no-print-directory column-targets-check,pnc-column)
+
+# Speed grade
+$(call signoff_step,lane-1125,$(MAKE) --no-print-directory lane-1125 lane-1125-abstract,metal-rtl)
+$(call signoff_step,lane-1125-equivalence,$(MAKE) --no-print-directory lane-1125-equivalence,lane-1125)
+$(call signoff_step,lane-1125-check,$(MAKE) --no-print-directory lane-1125-check,lane-1125)
+$(call signoff_step,pnc-1125,$(MAKE) --no-print-directory pnc-1125 pnc-1125-abstract,lane-1125)
+$(call signoff_level,lane_1125,lane-1125)
+$(call signoff_level,pnc_1125,pnc-1125,signoff-lane_1125)
+$(call signoff_step,speed-flat-timing,$(MAKE) --no-print-directory speed-flat-timing,lane-1125 pnc-1125)
+$(call signoff_step,speed-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_1125/final/clock_report.txt,pnc-1125)
+$(call signoff_step,speed-lane-scan-check,$(MAKE) --no-print-directory speed-lane-scan-check,lane-1125)
+$(call signoff_step,speed-pnc-scan-check,$(MAKE) --no-print-directory speed-pnc-scan-check,lane-1125 pnc-1125)
+$(call signoff_step,speed-lane-reset-check,$(MAKE) --no-print-directory speed-lane-reset-check,lane-1125)
+$(call signoff_step,speed-pnc-reset-check,$(MAKE) --no-print-directory speed-pnc-reset-check,lane-1125 pnc-1125)
+$(call signoff_step,speed-targets-check,$(MAKE) --no-print-directory speed-targets-check,lane-1125 pnc-1125)
+
+# Area revision
+$(call signoff_step,lane-area,$(MAKE) --no-print-directory lane-area lane-area-abstract,metal-rtl)
+$(call signoff_step,lane-area-equivalence,$(MAKE) --no-print-directory lane-area-equivalence,lane-area)
+$(call signoff_step,lane-area-check,$(MAKE) --no-print-directory lane-area-check,lane-area)
+$(call signoff_step,pnc-area,$(MAKE) --no-print-directory pnc-area pnc-area-abstract,lane-area)
+$(call signoff_level,lane_area,lane-area)
+$(call signoff_level,pnc_area,pnc-area,signoff-lane_area)
+$(call signoff_step,area-flat-timing,$(MAKE) --no-print-directory area-flat-timing,lane-area pnc-area)
+$(call signoff_step,area-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_area/final/clock_report.txt,pnc-area)
+$(call signoff_step,area-lane-scan-check,$(MAKE) --no-print-directory area-lane-scan-check,lane-area)
+$(call signoff_step,area-pnc-scan-check,$(MAKE) --no-print-directory area-pnc-scan-check,lane-area pnc-area)
+$(call signoff_step,area-lane-reset-check,$(MAKE) --no-print-directory area-lane-reset-check,lane-area)
+$(call signoff_step,area-pnc-reset-check,$(MAKE) --no-print-directory area-pnc-reset-check,lane-area pnc-area)
+$(call signoff_step,area-targets-check,$(MAKE) --no-print-directory area-targets-check,lane-area pnc-area)
+
+# Hand-off views, after every other step, because its make walks the stages of every level
+SIGNOFF_HANDOFF_NEEDS := lane-abstract pnc-abstract lane-eco pnc-eco lane-metal pnc-metal pnc-column lane-1125 pnc-1125 lane-area pnc-area
+$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff,$(SIGNOFF_HANDOFF_NEEDS),$(filter-out $(SIGNOFF_HANDOFF_NEEDS),$(SIGNOFF_STEPS)))
+
+# The steps' makes get the flags that make signoff was given, without any job slots
+signoff signoff-release: export SIGNOFF_MAKEFLAGS = $(filter-out -j% --jobserver-auth=% --jobserver-fds=%,$(MAKEFLAGS))
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final)
-	$(call signoff_step,lane-abstract,$(MAKE) --no-print-directory lane-abstract LANE_VIEW_SOURCE=$(LANE)/final/$(DESIGN_NAME).odb)
-	$(call signoff_step,pnc-final,$(MAKE) --no-print-directory pnc-final)
-	$(call signoff_step,pnc-abstract,$(MAKE) --no-print-directory pnc-abstract)
-	$(call signoff_level,lane)
-	$(call signoff_level,pnc)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,clock-report,$(MAKE) --no-print-directory $(PNC)/final/clock_report.txt)
-	$(call signoff_step,lane-scan-check,$(MAKE) --no-print-directory lane-scan-check $(SIGNOFF_FINAL))
-	$(call signoff_step,pnc-scan-check,$(MAKE) --no-print-directory pnc-scan-check $(SIGNOFF_FINAL))
-	$(call signoff_step,lane-reset-check,$(MAKE) --no-print-directory lane-reset-check $(SIGNOFF_FINAL))
-	$(call signoff_step,pnc-reset-check,$(MAKE) --no-print-directory pnc-reset-check $(SIGNOFF_FINAL))
-	$(call signoff_step,sram-read-check,$(MAKE) --no-print-directory sram-read-check)
-	$(call signoff_step,lane-check,$(MAKE) --no-print-directory lane-check)
-	$(call signoff_step,targets-check,$(MAKE) --no-print-directory targets-check)
-	$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco lane-eco-abstract)
-	$(call signoff_step,lane-eco-equivalence,$(MAKE) --no-print-directory lane-eco-equivalence)
-	$(call signoff_step,pnc-eco,$(MAKE) --no-print-directory pnc-eco pnc-eco-abstract)
-	$(call signoff_level,lane_eco)
-	$(call signoff_level,pnc_eco)
-	$(call signoff_step,eco-flat-timing,$(MAKE) --no-print-directory eco-flat-timing)
-	$(call signoff_step,eco-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_eco/clock_report.txt)
-	$(call signoff_step,eco-lane-scan-check,$(MAKE) --no-print-directory eco-lane-scan-check)
-	$(call signoff_step,eco-pnc-scan-check,$(MAKE) --no-print-directory eco-pnc-scan-check)
-	$(call signoff_step,eco-lane-reset-check,$(MAKE) --no-print-directory eco-lane-reset-check)
-	$(call signoff_step,eco-pnc-reset-check,$(MAKE) --no-print-directory eco-pnc-reset-check)
-	$(call signoff_step,eco-targets-check,$(MAKE) --no-print-directory eco-targets-check)
-	$(call signoff_step,lane-metal,$(MAKE) --no-print-directory lane-metal lane-metal-abstract)
-	$(call signoff_step,lane-metal-equivalence,$(MAKE) --no-print-directory lane-metal-equivalence)
-	$(call signoff_step,pnc-metal,$(MAKE) --no-print-directory pnc-metal pnc-metal-abstract)
-	$(call signoff_step,metal-top-unchanged,cmp $(BUILD)/pnc_eco/$(PNC_DESIGN_NAME).def $(BUILD)/pnc_metal/$(PNC_DESIGN_NAME).def)
-	$(call signoff_level,lane_metal)
-	$(call signoff_level,pnc_metal)
-	$(call signoff_step,metal-flat-timing,$(MAKE) --no-print-directory metal-flat-timing)
-	$(call signoff_step,metal-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_metal/clock_report.txt)
-	$(call signoff_step,metal-lane-scan-check,$(MAKE) --no-print-directory metal-lane-scan-check)
-	$(call signoff_step,metal-pnc-scan-check,$(MAKE) --no-print-directory metal-pnc-scan-check)
-	$(call signoff_step,metal-lane-reset-check,$(MAKE) --no-print-directory metal-lane-reset-check)
-	$(call signoff_step,metal-pnc-reset-check,$(MAKE) --no-print-directory metal-pnc-reset-check)
-	$(call signoff_step,metal-targets-check,$(MAKE) --no-print-directory metal-targets-check)
-	$(call signoff_step,pnc-column,$(MAKE) --no-print-directory pnc-column pnc-column-abstract)
-	$(call signoff_level,pnc_column)
-	$(call signoff_step,column-flat-timing,$(MAKE) --no-print-directory column-flat-timing)
-	$(call signoff_step,column-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_column/final/clock_report.txt)
-	$(call signoff_step,column-pnc-scan-check,$(MAKE) --no-print-directory column-pnc-scan-check)
-	$(call signoff_step,column-pnc-reset-check,$(MAKE) --no-print-directory column-pnc-reset-check)
-	$(call signoff_step,column-targets-check,$(MAKE) --no-print-directory column-targets-check)
-	$(call signoff_step,lane-1125,$(MAKE) --no-print-directory lane-1125 lane-1125-abstract)
-	$(call signoff_step,lane-1125-equivalence,$(MAKE) --no-print-directory lane-1125-equivalence)
-	$(call signoff_step,lane-1125-check,$(MAKE) --no-print-directory lane-1125-check)
-	$(call signoff_step,pnc-1125,$(MAKE) --no-print-directory pnc-1125 pnc-1125-abstract)
-	$(call signoff_level,lane_1125)
-	$(call signoff_level,pnc_1125)
-	$(call signoff_step,speed-flat-timing,$(MAKE) --no-print-directory speed-flat-timing)
-	$(call signoff_step,speed-clock-report,grep -q '^clock report: PASS' $(BUILD)/pnc_1125/final/clock_report.txt)
-	$(call signoff_step,speed-lane-scan-check,$(MAKE) --no-print-directory speed-lane-scan-check)
-	$(call signoff_step,speed-pnc-scan-check,$(MAKE) --no-print-directory speed-pnc-scan-check)
-	$(call signoff_step,speed-lane-reset-check,$(MAKE) --no-print-directory speed-lane-reset-check)
-	$(call signoff_step,speed-pnc-reset-check,$(MAKE) --no-print-directory speed-pnc-reset-check)
-	$(call signoff_step,speed-targets-check,$(MAKE) --no-print-directory speed-targets-check)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"
-	@cat $(SIGNOFF_SUMMARY)
-	@! grep -qv '^PASS ' $(SIGNOFF_SUMMARY)
+	$(if $(SIGNOFF_DRY_RUN),$(call signoff_list,$(SIGNOFF_STEPS)),$(call signoff_run,$(SIGNOFF_STEPS),$(SIGNOFF_SUMMARY)))
+
+# Release runs of every level side by side, each lane's before its tops', with a summary of their last lines
+SIGNOFF_RELEASE_SUMMARY := $(SIGNOFF_LOGS)/release_summary.txt
+
+$(call signoff_release,lane)
+$(call signoff_release,pnc,lane)
+$(call signoff_release,lane_eco)
+$(call signoff_release,pnc_eco,lane_eco)
+$(call signoff_release,lane_metal)
+$(call signoff_release,pnc_metal,lane_metal)
+$(call signoff_release,pnc_column,lane_metal)
+$(call signoff_release,lane_1125)
+$(call signoff_release,pnc_1125,lane_1125)
+$(call signoff_release,lane_area)
+$(call signoff_release,pnc_area,lane_area)
+
+.PHONY: signoff-release
+signoff-release:
+	$(if $(SIGNOFF_DRY_RUN),$(call signoff_list,$(SIGNOFF_RELEASE_STEPS)),$(call signoff_run,$(SIGNOFF_RELEASE_STEPS),$(SIGNOFF_RELEASE_SUMMARY)))
 
 clean-lane:
 	rm -rf $(LANE)
