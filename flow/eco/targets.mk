@@ -240,7 +240,7 @@ eco-targets-check: $(LANE_ECO)/final/changes.rpt
 	@grep '^bound: ' $(LANE_ECO)/final/changes.rpt
 	@grep -q '^srams: 9, names, places and orientations same' $(LANE_ECO)/final/changes.rpt
 
-# Hand-off views of both levels, frozen, ECO and metal ECO: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC
+# Hand-off views of both levels of every design: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC
 HANDOFF := $(BUILD)/handoff
 
 # Copy views into a hand-off folder: $(1) folder, $(2) level name, $(3) GDS, $(4) LEF, $(5) Liberty prefix, $(6) netlist, $(7) SPEF
@@ -265,7 +265,7 @@ PNC_HANDOFF_LIBS  := $(WC_NLDM_LIB_FILES) $(PNC_MACRO_LIB)
 
 .PHONY: handoff
 handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract lane-metal-abstract pnc-metal pnc-metal-abstract \
-         pnc-column pnc-column-abstract lane-1125-abstract pnc-1125 pnc-1125-abstract
+         pnc-column pnc-column-abstract lane-1125-abstract pnc-1125 pnc-1125-abstract lane-area-abstract pnc-area pnc-area-abstract
 	@rm -rf $(HANDOFF)
 	$(call handoff_views,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).gds,$(LANE)/$(DESIGN_NAME).lef,$(LANE)/$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).v,$(LANE)/final/$(DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/frozen/lane,$(DESIGN_NAME),$(LANE)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
@@ -285,6 +285,10 @@ handoff: lane-abstract pnc-abstract lane-eco-abstract pnc-eco pnc-eco-abstract l
 	$(call handoff_sdc,$(HANDOFF)/speed/lane,$(DESIGN_NAME),$(LANE_1125)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),constraints/lane_1125_func.sdc)
 	$(call handoff_views,$(HANDOFF)/speed/pnc,$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).gds,$(PNC_1125)/$(PNC_DESIGN_NAME).lef,$(PNC_1125)/$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).v,$(PNC_1125)/final/$(PNC_DESIGN_NAME).spef)
 	$(call handoff_sdc,$(HANDOFF)/speed/pnc,$(PNC_DESIGN_NAME),$(PNC_1125)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_1125)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_1125)/$(DESIGN_NAME)_slow.lib,constraints/pnc_1125_func.sdc)
+	$(call handoff_views,$(HANDOFF)/area/lane,$(DESIGN_NAME),$(LANE_AREA)/final/$(DESIGN_NAME).gds,$(LANE_AREA)/$(DESIGN_NAME).lef,$(LANE_AREA)/$(DESIGN_NAME),$(LANE_AREA)/final/$(DESIGN_NAME).v,$(LANE_AREA)/final/$(DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/area/lane,$(DESIGN_NAME),$(LANE_AREA)/final/$(DESIGN_NAME).def,$(ADDITIONAL_LEFS),$(LANE_HANDOFF_LIBS),$(LANE_SDC))
+	$(call handoff_views,$(HANDOFF)/area/pnc,$(PNC_DESIGN_NAME),$(PNC_AREA)/final/$(PNC_DESIGN_NAME).gds,$(PNC_AREA)/$(PNC_DESIGN_NAME).lef,$(PNC_AREA)/$(PNC_DESIGN_NAME),$(PNC_AREA)/final/$(PNC_DESIGN_NAME).v,$(PNC_AREA)/final/$(PNC_DESIGN_NAME).spef)
+	$(call handoff_sdc,$(HANDOFF)/area/pnc,$(PNC_DESIGN_NAME),$(PNC_AREA)/final/$(PNC_DESIGN_NAME).def,$(ADDITIONAL_LEFS) $(PNC_MACRO_LEF) $(LANE_AREA)/$(DESIGN_NAME).lef,$(PNC_HANDOFF_LIBS) $(LANE_AREA)/$(DESIGN_NAME)_slow.lib,$(PNC_SDC))
 	@! grep -l 'signoff\|at_mean_arrival' $(HANDOFF)/*/*/*.sdc
 	@echo "handoff: views in $(HANDOFF)"
 	@ls $(HANDOFF)/*/*

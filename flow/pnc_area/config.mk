@@ -1,0 +1,22 @@
+# Area revision top settings, read after the top's own
+
+# The area lane, as its views give it
+export PNC_LANE_LEF           = $(BUILD)/lane_area/pnc_lane.lef
+export PNC_LANE_LIB           = $(BUILD)/lane_area/pnc_lane_slow.lib
+export PNC_LANE_FAST_LIB      = $(BUILD)/lane_area/pnc_lane_fast.lib
+export PNC_LANE_TYPICAL_LIB   = $(BUILD)/lane_area/pnc_lane_typical.lib
+export PNC_LANE_GDS           = $(BUILD)/lane_area/final/pnc_lane.gds
+export PNC_LANE_ARRIVALS      = $(BUILD)/lane_area/abstract/slow/clock_arrivals.tsv
+export PNC_LANE_FAST_ARRIVALS = $(BUILD)/lane_area/abstract/fast/clock_arrivals.tsv
+
+# Lane columns a whole number of strap pitches apart, so that both columns' middles meet their M7 supply pairs
+# as in the 1.125 GHz top, whose east lanes dropped 1.69% at 10.04 um apart (speed-02)
+export PNC_LANE_COLUMN_STEP   = $(PNC_STRAP_PITCH)
+
+# Port delay stages
+# Delay the ingress and egress inputs on their own nets where hold at 0 ps minimum input delay needs it, so that
+# the hold repair puts no buffers at the skid registers' D pins, on the in_valid and out_ready setup paths (ports-01)
+export PNC_PORT_DELAY_PORTS   = in_valid in_data[*] out_ready
+export PNC_PORT_DELAY_BUFFER  = BUFx2_ASAP7_75t_R
+# Hold kept above the repair's margin, in ps, for the route stage's reading on the global routes
+export PNC_PORT_DELAY_GUARD   = 5

@@ -1,0 +1,151 @@
+# Area revision top sign-off, on the area lanes
+include = "signoff/pnc.limits.toml"
+design = "designs/pnc_metal.json"
+
+[files]
+synth = "build/pnc_area/synth/pnc_top.v"
+def = "build/pnc_area/final/pnc_top.def"
+gds = "build/pnc_area/final/pnc_top.gds"
+
+# Area lanes
+[[macro]]
+name = "pnc_lane"
+lef = "build/lane_area/pnc_lane.lef"
+gds = "build/lane_area/final/pnc_lane.gds"
+lib = { slow = "build/lane_area/pnc_lane_slow.lib", typical = "build/lane_area/pnc_lane_typical.lib", fast = "build/lane_area/pnc_lane_fast.lib" }
+
+# SRAMs of the reorder buffer, and those inside the lanes
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_shift.sdc"]
+
+# Ingress and egress in shift mode, at their functional budgets
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.470]
+
+# Scan chain 19 on reg_clk, at the register port's budget
+[[timing.port]]
+name = "scan_in[19]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+output_ns = [0.0, 4.0]
+
+# Other scan ports on clk, at the budgets of the clk ports
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.470]
+
+# Clock drivers, from the clock generator beside the southwest corner
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Drivers and loads of every other port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Register addresses are byte addresses of 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "every register is a 32-bit word, so the two low byte-address bits select nothing and are ignored (interface description, Register port)"
+
+# Longest bound on a crossing or an asynchronous input: one clk period
+[timing]
+max_delay_ns = 0.941
+
+# Register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_level"]
+reason = "request level, set and cleared on reg_clk, two-stage synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_level"]
+reason = "acknowledge level, set and cleared on clk, two-stage synchronizer into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control_rst_n"]
+reason = "clk domain reset level, two-stage synchronizer into reg_clk, for the sticky CLK_RESET bit and to hold off requests"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.write", "u_bridge.word", "u_bridge.write_data"]
+reason = "held on reg_clk from the start of a request until it completes, and read on clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_hold"]
+reason = "held on clk after the access, and taken on reg_clk only when the synchronized acknowledge arrives"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted without a clock, released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asserted without a clock, released through the reg_clk reset synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
+
+# Die from the area lanes, about 3.6% below the production top's 128,612 um2
+[[goal]]
+figure = "die_area_um2"
+max = 124000
+
+# Workload power no higher than the production design's 395.79 mW (release 1.3)
+[[goal]]
+figure = "power_mw"
+max = 395.8
+
+# ICI_COEF writes timed against a 96-subcarrier header, which the main bench cannot send
+[[extra_bench]]
+top = "timed_write_tb"
+files = ["tests/timed_writes/timed_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7"]
