@@ -859,3 +859,163 @@ The routes of the released tops read a global-route estimate of the lane
 about 12 ps worse than its extraction (run eco-05). The speed grade's lane
 stages repair with the lane's own margins on global routes and take their
 final figures from extraction alone.
+
+Area revision
+-------------
+
+The area revision is the production design, the metal ECO design with the
+weighted pilot correlation and the small allocation taps, synthesized and laid
+out again so that the lane takes less area. Its levels are ``lane_area`` and
+``pnc_area``. The RTL, ports, registers as the bench sees them, modes,
+constraints, memories and cycle behavior are those of ``pnc_metal``, so
+everything above holds for it, and the bench runs on it with the metal ECO's
+cases. Its limits are the production design's (0.941 ns, 376 and 470 ps, a
+drop of 0.8% and 1.2%, SRAM power of 5, 8 and 14 mW), with two goals of its
+own: a die of at most 20,000 um2 a lane (5% below the production lane's
+21,066.7 um2) and 124,000 um2 at the top, and a workload power of at most
+76.2 and 395.8 mW, which release 1.3's production design reads at 76.23 and
+395.79 mW.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+The lane's outline follows from its cell area at the floorplan, where every
+flip-flop counts as the scan flip-flop that replaces it, so the revision is
+judged on that figure. The table gives each unit of the production lane's
+synthesized netlist, that of signoff-07 (before), and of the area lane's, that
+of run area-01 (after), counted by ``scripts/unit_area.py``. Areas are in um2.
+
+==================== ============= ============ ================== ================= ============ ===========
+Unit                 Cells, before Cells, after Flip-flops, before Flip-flops, after Area, before Area, after
+==================== ============= ============ ================== ================= ============ ===========
+u_bank_array                 1,624        1,317                338               210        260.2       199.0
+u_butterfly0                 4,130        3,787                587               581        636.5       608.7
+u_butterfly1                 4,143        3,891                587               581        639.7       615.6
+u_cordic0                    6,869        6,349              1,550             1,531      1,171.7     1,101.9
+u_cordic1                    6,172        5,025              1,315             1,237      1,046.9       891.0
+u_derotator                  4,708        3,675                790               610        709.6       565.3
+u_fft_sequencer                694          619                157               157        111.1       106.0
+u_ici_canceller              7,402        6,856                790               764      1,075.6     1,026.7
+u_lane_control                 353          314                 66                66         53.8        50.9
+u_lane_load                  1,959        1,451                434               314        300.7       227.1
+u_lane_unload                1,230        1,108                304               277        201.8       184.0
+u_phase_estimator            1,776        1,655                304               286        275.8       262.3
+u_phase_interpolator         1,934        1,807                305               299        294.9       279.0
+u_pilot_correlator           1,659        1,584                458               434        279.3       264.4
+u_radix3_core                1,493        1,407                243               241        227.6       219.7
+u_twiddle_store                603          585                167               166         98.9        95.9
+(top)                        2,303        2,057                  2                 2        193.4       177.4
+total                       49,052       43,487              8,397             7,756      7,577.4     6,874.9
+==================== ============= ============ ================== ================= ============ ===========
+
+The second table gives the worst setup slack at SS of each register stage of
+the large units in the production lane's final layout, as the sign-off
+command timed it in signoff-07 (``scripts/stage_slacks.py``). The share is
+the part of the 941 ps period that the stage's worst path uses. *Register stage
+slack* gives every register of these units.
+
+=================== ====================================== ========= ===============================================
+Unit                Arithmetic registers                   Period    Registers with room to spare (period used)
+                                                           used
+=================== ====================================== ========= ===============================================
+``u_cordic0``       the 16 steps (x, y, angle)             91-96%    tag, valid and vectoring delay lines (46-51%),
+                                                                     output registers (20-28%)
+``u_cordic1``       the 16 steps (x, y, angle)             90-96%    valid delay line (51%), output registers
+                                                                     (21-22%)
+``u_derotator``     gain products, CORDIC angles, write    90-95%    addresses, operands and control (36-75%)
+                    data
+``u_ici_canceller`` side-tap sums and write data           93-95%    windows and held sample (84-88%), addresses
+                                                                     and control (19-77%)
+``u_butterfly0/1``  product, sum and difference            91-94%    operand copies beside the multiplier (23-30%)
+``u_radix3_core``   sums, ``z1``, ``z2``, ``y0``           92-95%    sign spread (47%)
+``u_lane_load``     ICI tap register, from ``in_valid``    98.7%     gain third and write address (45-58%)
+=================== ====================================== ========= ===============================================
+
+The arithmetic stages use 90 to 95% of the period. Synthesis sizes each
+stage's adders down until its path just meets the clock, so the slack left in
+the layout says how small the cells were made, not how much faster the logic
+could run. The registers with several hundred ps to spare are delay lines
+that carry a word alongside a pipeline (the CORDIC's tag, the butterflies'
+operand copies, the sequencer's index) and cannot be shortened without
+changing the latency they match.
+
+Recovery
+~~~~~~~~
+
+Each candidate was measured by synthesizing the lane with it alone and
+comparing the cell area at the floorplan (run area-00). The revision takes
+the three that keep the cycle behavior.
+
+======================================= =========== ============ ========= =====================================
+Change                                  Cell area   Flip-flops   Latency   Proof
+======================================= =========== ============ ========= =====================================
+Synthesis at high effort                -194.3 um2  unchanged    none      equivalence of the netlist to the RTL
+Equal registers joined, constant        -480.8 um2  -641         none      equivalence of the netlist to the RTL
+registers removed
+Synthesis at its highest effort         -27.4 um2   unchanged    none      equivalence of the netlist to the RTL
+**Revision, the three together**        -702.5 um2  -641         none
+Two CORDIC steps a stage (not taken)    +56.4 um2   -1,297       -16 a     bench and bank schedule
+                                                                 pass
+Four CORDIC steps a stage (not taken)   misses the  -1,957       -24 a     bench and bank schedule
+                                        clock by                 pass
+                                        214 ps
+CORDIC x and y of 24 bits (not taken)   about -90   -136         none      none that the checker can give
+                                        um2
+======================================= =========== ============ ========= =====================================
+
+The production lane keeps every register as the RTL writes it, so that the
+sign-off command's RTL comparison can pair them one to one. 641 of its 8,397
+register bits need not stand: 489 are equal to another register from reset
+on, 124 are constant from reset on, and 28 are read only by those. The
+copies are kept beside each macro of a bank pair (input data), in the load
+unit's write data and in each unit's read address, and the derotator's two
+gain products share their low partial sums. The constants are bits that the
+arithmetic never sets: the low bits of the derotator's CORDIC inputs and of
+the first steps that they feed, CORDIC 1's vectoring bits (it only rotates),
+the low bits of the phase estimator's angle and the high partial products of
+the derotator's gain. The revision lets synthesis join the copies and remove
+the constants, and runs it at its highest effort, which sizes the logic for
+the same clock with less area. Together they take 702.5 um2 (9.3%) off the
+cell area at the floorplan. A joined write data register drives two
+banks in neighbouring pin channels (banks 0 and 2, 1 and 3, 4 and 6, 5 and
+7), so one of its two wires crosses a macro, about 35 um.
+The sign-off command's RTL comparison follows joined registers, and the
+equivalence checker proves the whole netlist equal to the production RTL.
+
+Merging CORDIC steps does not pay at this clock. Two steps in one stage form
+one carry chain of twice the length, because the second step's direction is
+the sign of the first step's result, and the faster adders that this needs
+cost more than the 1,297 flip-flops they save. Four steps miss the clock.
+Narrowing the CORDIC's x and y to 24 bits would keep every result, because
+no vector in the lane exceeds 2^21.2 after the CORDIC gain of 1.647, but
+that bound is a property of the magnitude and not of any register, so the
+equivalence checker cannot prove the change and it would rest on the bench
+alone.
+
+Recovering power on paths with positive slack (``RECOVER_POWER_PERCENT`` of
+the lane's clock tree stage) changes no cell area at the floorplan and is
+left at 0 in the first layout. It is taken only if the power goal needs it.
+
+No latency changes, so the model's load-to-load time at 768 stays at 7,251
+cycles, 213 under the bound of 7,464, and the bank schedule is unchanged.
+
+Outline
+~~~~~~~
+
+============================== ==================== ====================
+Figure                         Production lane      Area lane
+============================== ==================== ====================
+Cell area at the floorplan     7,577.4 um2          6,874.9 um2
+Spare pool                     65.1 um2             65.1 um2
+Macros                         3,511.2 um2          3,511.2 um2
+Core                           176.796 x 115.560    172.098 x 112.590
+Die                            178.956 x 117.720    174.258 x 114.750
+Die area                       21,066.7 um2         19,996.1 um2
+Starting utilization           54.03%               53.94%
+============================== ==================== ====================
+
+The core keeps the production lane's aspect of 1.53, so the top stays near
+1.6:1, and the pins keep their edge, layer and order (*Lane floorplan*, "Area
+revision"). The 2x2 top on four area lanes is 442.692 by 278.100 um
+(123,113 um2, 1.592:1), with channels of 9.34 and 10.26 um (*Top floorplan*,
+"Area revision").
