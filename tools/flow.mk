@@ -116,6 +116,29 @@ $(BUILD)/lane_metal/equivalence/result.txt: $(BUILD)/lane_metal/equivalence/inpu
 	cd $$(realpath $(@D)/job) && $(EQUIV) --config job.yaml 2>&1 | tee ../eqcheck.log | awk '/search is at work|Verdict/ {print; fflush()}'
 	@echo "equivalent: $(BUILD)/lane_metal/final/$(DESIGN_NAME).v" > $@
 
+# Equivalence of the area lane's final netlist with the production RTL, as for the metal ECO lane
+LANE_AREA_EQUIV_INPUTS = $(BUILD)/lane_area/final/$(DESIGN_NAME).v $(BUILD)/lane_area/synth/$(DESIGN_NAME).v \
+                         $(LANE_METAL_VERILOG_FILES) $(LANE_EQUIV_JOB) scripts/remove_ports.py
+
+.PHONY: lane-area-final-equivalence
+lane-area-final-equivalence: $(BUILD)/lane_area/final_equivalence/result.txt
+
+$(BUILD)/lane_area/final_equivalence/inputs.sha256: $(BUILD)/lane_area/final/$(DESIGN_NAME).gds FORCE
+	@python3 scripts/input_hash.py $@ $(LANE_AREA_EQUIV_INPUTS) --text "$(SYNTH_VERSION)" --text "$(EQUIV_VERSION)" --text "$(LIB_FILES)"
+
+$(BUILD)/lane_area/final_equivalence/result.txt: $(BUILD)/lane_area/final_equivalence/inputs.sha256
+	@echo "lane-area-eqcheck: proving the final area lane netlist of $(DESIGN_NAME) equal to the production RTL"
+	@rm -rf $(@D)/job $@
+	@mkdir -p $(@D)/job/inputs
+	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(@D)/job/inputs/reference.v $(LANE_METAL_VERILOG_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py $(BUILD)/lane_area/final/$(DESIGN_NAME).v $(@D)/job/inputs/netlist.v --port scan_out
+	cp -r $(BUILD)/lane_area/synth/stages $(@D)/job/inputs/stages
+	sed -e 's|DESIGN_NAME|$(DESIGN_NAME)|' -e 's|NUM_CORES|$(NUM_CORES)|' \
+	  -e "s|LIBERTY_FILES|$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES)))|" $(LANE_EQUIV_JOB) > $(@D)/job/job.yaml
+	cd $$(realpath $(@D)/job) && $(EQUIV) --config job.yaml 2>&1 | tee ../eqcheck.log | awk '/search is at work|Verdict/ {print; fflush()}'
+	@echo "equivalent: $(BUILD)/lane_area/final/$(DESIGN_NAME).v" > $@
+
 # Setup slack of the final lane in the layout tool with and without joint inputs, against the sign-off timer's run
 .PHONY: lane-joint-inputs
 lane-joint-inputs: $(LANE)/final/$(DESIGN_NAME).gds
