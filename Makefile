@@ -360,6 +360,7 @@ $(call signoff_step,speed-targets-check,$(MAKE) --no-print-directory speed-targe
 # Area revision
 $(call signoff_step,lane-area,$(MAKE) --no-print-directory lane-area lane-area-abstract,metal-rtl)
 $(call signoff_step,lane-area-equivalence,$(MAKE) --no-print-directory lane-area-equivalence,lane-area)
+$(call signoff_step,lane-area-final-equivalence,$(MAKE) --no-print-directory lane-area-final-equivalence,lane-area)
 $(call signoff_step,lane-area-check,$(MAKE) --no-print-directory lane-area-check,lane-area)
 $(call signoff_step,pnc-area,$(MAKE) --no-print-directory pnc-area pnc-area-abstract,lane-area)
 $(call signoff_level,lane_area,lane-area)

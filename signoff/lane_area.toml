@@ -52,7 +52,7 @@ names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[53]", "in_data[54
 reason = "the top frames every allocation by count and sends a lane only the allocations it takes, so the lane reads neither FIRST, LAST, EOS, SLOT nor the reserved header bit (interface description, Lane ports)"
 
 # Egress marker bits that the lane sends as 0
-# Synthesis removes their registers, which hold 0 from reset on, so the outputs are tied.
+# Synthesis removes their registers, which are only ever loaded with 0, so the outputs are tied.
 [[allow]]
 what = "constant_output"
 names = ["out_data[50]", "out_data[53]", "out_data[54]"]

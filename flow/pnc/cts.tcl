@@ -2,6 +2,7 @@
 
 source flow/pnc/corners.tcl
 source flow/pnc/reports.tcl
+source flow/pnc/port_delay.tcl
 read_db $::env(INPUT_DESIGN)
 read_sdc $::env(PNC_SDC)
 source $::env(SET_RC_TCL)
@@ -395,6 +396,12 @@ report_corners "cts: before repair"
 # The functional constraints hold scan_en at 0, and the repair leaves a port under case analysis alone unless told.
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PNC_SETUP_SLACK_MARGIN)
+
+# Delay the listed ports on their own nets, ahead of the hold repair
+if {[info exists ::env(PNC_PORT_DELAY_PORTS)] && $::env(PNC_PORT_DELAY_PORTS) ne ""} {
+  delay_ports cts -placement
+}
+
 set buffers_before [llength [get_cells -filter "ref_name =~ BUF*"]]
 repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
 set hold_buffers [expr {[llength [get_cells -filter "ref_name =~ BUF*"]] - $buffers_before}]

@@ -3,6 +3,7 @@
 source flow/pnc/corners.tcl
 source flow/pnc/reports.tcl
 source flow/pnc/stage_end.tcl
+source flow/pnc/port_delay.tcl
 read_db $::env(INPUT_DESIGN)
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
@@ -41,6 +42,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # repair would buffer some 4,500 nets over the lanes that break no limit and crowd the channels.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PNC_SETUP_SLACK_MARGIN)
+if {[info exists ::env(PNC_PORT_DELAY_PORTS)] && $::env(PNC_PORT_DELAY_PORTS) ne ""} {
+  delay_ports route -global_routing
+}
 repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 global_connect

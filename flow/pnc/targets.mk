@@ -112,11 +112,11 @@ pnc-route: $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/clock_report.txt
 pnc-final: $(PNC)/final/$(PNC_DESIGN_NAME).gds $(PNC)/final/clock_report.txt $(PNC_LANE_TYPICAL_LIB)
 
 # The lane's layout is hashed but not made here, since its stages are built on their own
-PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk flow/pnc/corners.tcl flow/pnc/reports.tcl \
+PNC_LAYOUT_SCRIPTS := $(PNC_SDC) flow/pnc/config.mk $(PNC_VARIANT_CONFIG) flow/pnc/corners.tcl flow/pnc/reports.tcl \
                       flow/pnc/extract.tcl $(PNC_LAYER_RC) $(PNC_LANE_LEF) $(PNC_LANE_LIB) $(PNC_LANE_FAST_LIB) \
                       $(LAYOUT_TIMING_SETUP)
-PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl
-PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl flow/pnc/stage_end.tcl
+PNC_CTS_INPUTS     := $(PNC)/place/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) $(PNC_LANE_ARRIVALS) flow/pnc/cts.tcl flow/pnc/port_delay.tcl
+PNC_ROUTE_INPUTS   := $(PNC)/cts/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/route.tcl flow/pnc/stage_end.tcl flow/pnc/port_delay.tcl
 PNC_ECO_INPUTS     := $(PNC)/route/$(PNC_DESIGN_NAME).odb $(PNC)/route/$(PNC_DESIGN_NAME).spef $(PNC_LAYOUT_SCRIPTS) flow/pnc/eco.tcl flow/pnc/stage_end.tcl
 PNC_FINAL_INPUTS   := $(PNC)/eco/$(PNC_DESIGN_NAME).odb $(PNC_LAYOUT_SCRIPTS) flow/pnc/final.tcl flow/pnc/stage_end.tcl
 PNC_GDS_INPUTS     := $(PNC)/final/$(PNC_DESIGN_NAME).odb $(PNC_LANE_GDS) flow/common/stream_gds.py

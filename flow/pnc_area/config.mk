@@ -20,3 +20,12 @@ export PNC_PORT_DELAY_PORTS   = in_valid in_data[*] out_ready
 export PNC_PORT_DELAY_BUFFER  = BUFx2_ASAP7_75t_R
 # Hold kept above the repair's margin, in ps, for the route stage's reading on the global routes
 export PNC_PORT_DELAY_GUARD   = 5
+
+# Central channel one row wider, 10.53 um
+# With the lane columns 9.34 um apart, the first layout's global route overflowed by one of 17 horizontal tracks
+# in the central channel at the east lanes' egress pins (area-02), as the 1.125 GHz top did at 8.42 um (speed-02).
+export PNC_LANE_CHANNEL       = 10.5
+
+# Shared reorder pin channel 1.08 um wider, 9.72 um
+# The same route overflowed by one of 31 vertical tracks at its mouth below the north macros (area-02).
+export PNC_MACRO_SHARED_CHANNEL = 9.72
