@@ -642,3 +642,106 @@ and 0.940% at the top, scaled from release 1.3), the power (about 81.7 mW a
 lane and 423 mW at the top against 85.5 and 447.4 mW), the move of
 ``in_valid``, which shortens its fan-out by about 60 um, the throughput bar,
 and the aspect, channels and utilization of the plan.
+
+Area revision review
+--------------------
+
+The area revision (specification, "Area revision", *Lane floorplan* and *Top
+floorplan*, "Area revision") had an independent review by reading, which ran
+no tool of the flow, after the first layout of the area lane and before the
+area top was routed. The review read the requirements, the plan, the area
+levels' settings and sign-off configurations, the production RTL and the
+floorplan, spare pool, equivalence and check scripts, and recomputed the
+outline, the channels and the savings with short arithmetic of its own. The
+table gives the six findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - The area lane's core was derived anew on every build. Its die of
+       19,996.1 um2 met the 20,000 um2 goal only while the cell area at the
+       floorplan stayed within 2.9 um2 of its first figure: at 6,877.8 um2
+       the core widens by one site to 172.152 um and the die becomes
+       20,002.3 um2, which fails the goal. Eight more flip-flops, or 199
+       flip-flops of drive 2, would do it.
+     - serious
+     - The area lane keeps the core of its first layout
+       (``CORE_FROZEN_SIZE`` 172.098 x 112.590 um, with the half-point
+       band), as the production lane keeps its own.
+     - the area lane's floorplan log and the sign-off goals check
+     - closed: "frozen core 172.098 x 112.590 um kept, utilization 53.93% in
+       it", and the die reads 19,996.1 um2 (area-03)
+   * - A2
+     - The equivalence checker proved the area lane's placed netlist, while
+       the plan said that it proves the whole netlist. The clock tree, hold
+       buffers and repairs came after it, judged only by the sign-off
+       command's ``equiv`` and ``rtl`` checks.
+     - minor
+     - A proof of the final netlist against the production RTL
+       (``make lane-area-final-equivalence``), also a step of
+       ``make signoff``.
+     - ``lane-area-final-equivalence``
+     - closed: equivalent (area-03)
+   * - A3
+     - The specification and the lane floorplan gave different cell areas
+       for the same run (6,874.9 and 6,941.1 um2), the spare pool as 65.1 um2
+       of 27 clusters, which is the floorplan's estimate from the production
+       core, and said that the pool keeps its clusters, while the smaller
+       core has room for 24 on the checkerboard.
+     - minor
+     - Both tables give the synthesized cell area and the floorplan's figure
+       with the pool's estimate, each with its definition, and the measured
+       pool: 26 clusters, 24 on the checkerboard and 2 for gaps.
+     - the area lane's floorplan log
+     - closed
+   * - A4
+     - The plan said that the narrower core leaves wider pin channels and
+       that a joined bank write data register crosses one macro. The
+       channels are 17.05 um against the production lane's 17.99 um, and the
+       joined registers of banks 0, 1, 4 and 5 stand in the region of the
+       next channel, so their buses to those banks cross two macros, about
+       17.8 um of macro.
+     - minor
+     - The text is corrected. The registers stay where the later region puts
+       them, because the lane meets setup and hold with them.
+     - the area lane's setup and hold at sign-off
+     - closed: +13.5 ps setup at SS, +9.4 ps hold at FF (area-01)
+   * - A5
+     - The recovery table added three savings as if each were measured
+       alone, two of them levels of one setting, and its sum equalled the
+       measured total exactly.
+     - minor
+     - Each row is now a whole synthesis that adds one setting to the row
+       above it, and the run record lists every synthesis with its
+       settings.
+     - run area-00
+     - closed
+   * - A6
+     - The lane floorplan said that the integration notes give the area
+       lane's pin positions, and they held nothing on the area revision,
+       while every lane pin moves with the narrower core.
+     - minor
+     - The integration notes give the area revision's outlines, pin
+       positions and what else differs.
+     - integration notes, "Area revision"
+     - closed
+
+The review also found consistent the unit table's sums, the core, die and
+aspect of the area lane (1.529 against 1.530), the top's channels, die and
+aspect, that the joined bank and load unit registers load the same value in
+every cycle, that no reset register, synchronizer, scan port or register
+that the top reads is removed, that only ``out_data[50]``, ``[53]`` and
+``[54]`` become constant, that the reset and scan checks depend on no
+register count, that no latency changes (213 cycles to spare at 768), and
+the cause that the plan gives for not merging CORDIC steps. It noted that
+the lane's power goal of 76.2 mW lies 0.03 mW under the production lane's
+figure and that the plan gave no estimate of the reduction. The first
+sign-off run of the area lane read 75.27 mW (area-01).

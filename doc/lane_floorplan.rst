@@ -169,24 +169,30 @@ synthesized for area (specification, "Area revision"), built by the same
 scripts with the settings of ``flow/lane_area/config.mk``. Its core is derived
 anew at 54% starting utilization from its own netlist and spare pool, at the
 production lane's aspect of 1.53, because the top's 1.6:1 needs no other
-(``make lane-area-floorplan``, run area-01).
+(``make lane-area-floorplan``, run area-01), and kept from then on
+(``CORE_FROZEN_SIZE``).
 
 =============================== =================== ===================
 Figure                          Production lane     Area lane
 =============================== =================== ===================
-Cells after the scan swap       7,523.5 um2         6,941.1 um2
-Spare pool                      65.1 um2            65.1 um2
+Cells and spare pool            7,523.5 um2         6,941.1 um2
 Macros                          3,511.2 um2         3,511.2 um2
 Core                            176.796 x 115.560   172.098 x 112.590
 Die                             178.956 x 117.720   174.258 x 114.750
 Die area                        21,066.7 um2        19,996.1 um2
 Starting utilization            54.03%              53.94%
-Pin channels between macros     10.368 um           17.05 um at the
-                                                    narrowest
+Pin channels between macro      17.99 um            17.05 um
+pairs, at the narrowest
+Spare clusters, farthest point  27, 28.75 um        26, 26.96 um
+of the rows from a whole one
 =============================== =================== ===================
 
-The macro row needs 138.68 um, so the narrower core leaves wider pin channels
-between the macro pairs than the production lane's. The spare pool keeps its
-clusters and its 30 um reach. The pins keep their edge (north, M5), their
+The macro row needs 138.68 um, and the core width beyond it goes to the pin
+channels, so the narrower core leaves them 0.94 um narrower than the
+production lane's. The write data of banks 2, 3, 6 and 7 comes from the
+registers of banks 0, 1, 4 and 5, which synthesis joined with theirs, so each
+of those 32-bit buses runs from one pin channel to the next, across two
+macros (about 17.8 um of macro). The spare pool has one cluster fewer on the
+smaller core and keeps its 30 um reach. The pins keep their edge (north, M5), their
 order and their shares of the core width, so every pin moves with the
 outline. The integration notes give the new positions.

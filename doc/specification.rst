@@ -946,22 +946,27 @@ Each candidate was measured by synthesizing the lane with it alone and
 comparing the cell area at the floorplan (run area-00). The revision takes
 the three that keep the cycle behavior.
 
-======================================= =========== ============ ========= =====================================
-Change                                  Cell area   Flip-flops   Latency   Proof
-======================================= =========== ============ ========= =====================================
-Synthesis at high effort                -194.3 um2  unchanged    none      equivalence of the netlist to the RTL
-Equal registers joined, constant        -480.8 um2  -641         none      equivalence of the netlist to the RTL
-registers removed
-Synthesis at its highest effort         -27.4 um2   unchanged    none      equivalence of the netlist to the RTL
-**Revision, the three together**        -702.5 um2  -641         none
-Two CORDIC steps a stage (not taken)    +56.4 um2   -1,297       -16 a     bench and bank schedule
-                                                                 pass
-Four CORDIC steps a stage (not taken)   misses the  -1,957       -24 a     bench and bank schedule
-                                        clock by                 pass
-                                        214 ps
-CORDIC x and y of 24 bits (not taken)   about -90   -136         none      none that the checker can give
-                                        um2
-======================================= =========== ============ ========= =====================================
+Each row is a whole synthesis of the production RTL, and each adds one
+setting to the row above it.
+
+=========================================== =========== ============ ========= =====================================
+Synthesis                                   Cell area   Flip-flops   Latency   Proof
+=========================================== =========== ============ ========= =====================================
+Production settings                         7,577.4 um2 8,397        as now
+High effort, registers as written           7,383.1 um2 8,397        none      equivalence of the netlist to the RTL
+High effort, equal registers joined and     6,902.3 um2 7,756        none      equivalence of the netlist to the RTL
+constant registers removed
+Highest effort, registers as above (the     6,874.9 um2 7,756        none      equivalence of the netlist to the RTL
+revision)
+Two CORDIC steps a stage, production        7,633.8 um2 7,100        -8 a      bench and bank schedule
+settings (not taken)                                                 CORDIC
+                                                                     pass
+Four CORDIC steps a stage (not taken)       misses the  6,440        -12 a     bench and bank schedule
+                                            clock by                 CORDIC
+                                            214 ps                   pass
+CORDIC x and y of 24 bits (not taken)       about -90   -136         none      none that the checker can give
+                                            um2
+=========================================== =========== ============ ========= =====================================
 
 The production lane keeps every register as the RTL writes it, so that the
 sign-off command's RTL comparison can pair them one to one. 641 of its 8,397
@@ -976,11 +981,13 @@ the low bits of the phase estimator's angle and the high partial products of
 the derotator's gain. The revision lets synthesis join the copies and remove
 the constants, and runs it at its highest effort, which sizes the logic for
 the same clock with less area. Together they take 702.5 um2 (9.3%) off the
-cell area at the floorplan. A joined write data register drives two
+synthesized cell area: 194.3 um2 from the effort, 480.8 um2 from the
+registers and 27.4 um2 more from the highest effort. A joined write data register drives two
 banks in neighbouring pin channels (banks 0 and 2, 1 and 3, 4 and 6, 5 and
-7), so one of its two wires crosses a macro, about 35 um.
-The sign-off command's RTL comparison follows joined registers, and the
-equivalence checker proves the whole netlist equal to the production RTL.
+7), so one of its two buses crosses two macros, about 17.8 um of macro. The
+sign-off command's RTL comparison follows joined registers, and the
+equivalence checker proves the placed and the final netlists equal to the
+production RTL.
 
 Merging CORDIC steps does not pay at this clock. Two steps in one stage form
 one carry chain of twice the length, because the second step's direction is
@@ -1002,17 +1009,29 @@ cycles, 213 under the bound of 7,464, and the bank schedule is unchanged.
 Outline
 ~~~~~~~
 
-============================== ==================== ====================
-Figure                         Production lane      Area lane
-============================== ==================== ====================
-Cell area at the floorplan     7,577.4 um2          6,874.9 um2
-Spare pool                     65.1 um2             65.1 um2
-Macros                         3,511.2 um2          3,511.2 um2
-Core                           176.796 x 115.560    172.098 x 112.590
-Die                            178.956 x 117.720    174.258 x 114.750
-Die area                       21,066.7 um2         19,996.1 um2
-Starting utilization           54.03%               53.94%
-============================== ==================== ====================
+=============================== ==================== ====================
+Figure                          Production lane      Area lane
+=============================== ==================== ====================
+Synthesized cell area, every    7,577.4 um2          6,874.9 um2
+flip-flop as SDFHx1
+Cells and spare pool at the     7,523.5 um2          6,941.1 um2
+floorplan
+Macros                          3,511.2 um2          3,511.2 um2
+Core                            176.796 x 115.560    172.098 x 112.590
+Die                             178.956 x 117.720    174.258 x 114.750
+Die area                        21,066.7 um2         19,996.1 um2
+Starting utilization            54.03%               53.94%
+Spare clusters                  27                   26
+=============================== ==================== ====================
+
+The floorplan counts the synthesized cells with each flip-flop as its own
+scan twin (an SDFHx2 where synthesis chose a stronger flop) and adds the
+spare pool's estimate of 65.1 um2. The production lane keeps the outline of
+the frozen lane, whose netlist the floorplan counted at 7,523.5 um2, because
+both ECOs kept every cell in place. The area lane's core was derived at 54%
+in its first layout (area-01) and is kept from then on, because the die goal
+leaves only 3.9 um2 and a core derived anew would widen by a site once the
+cell area grew by 2.9 um2.
 
 The core keeps the production lane's aspect of 1.53, so the top stays near
 1.6:1, and the pins keep their edge, layer and order (*Lane floorplan*, "Area
