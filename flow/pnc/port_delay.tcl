@@ -10,6 +10,12 @@ proc delay_ports {stage parasitics} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {$::env(PNC_HOLD_SLACK_MARGIN) + $::env(PNC_PORT_DELAY_GUARD)}]
+
+  # Keep every load's setup slack above a bound, so that no chain costs a port's critical path
+  # A load whose setup slack would fall below it is left to the hold repair, and a chain grows
+  # only while its loads keep one more buffer's delay at the slow corner above the bound.
+  set setup_keep $::env(PNC_PORT_DELAY_SETUP_KEEP)
+  set buffer_delay $::env(PNC_PORT_DELAY_BUFFER_PS)
   set port_delays {}
   foreach port [get_ports $::env(PNC_PORT_DELAY_PORTS)] {
     set port_name [get_full_name $port]
@@ -21,6 +27,19 @@ proc delay_ports {stage parasitics} {
       error "$stage: $port_name has no port buffer to delay behind"
     }
     set net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+
+    # Walk through the buffers that a repair put in series behind the port buffer
+    while {1} {
+      set net_loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $net_loads] != 1} {
+        break
+      }
+      set series [get_cells -of_objects $net_loads]
+      if {![string match BUF* [get_property $series ref_name]] || [string match portdelay* [get_full_name $series]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $series -filter "direction == output"]]
+    }
     set loads [get_pins -of_objects $net -filter "direction == input"]
 
     # Follow the chain that an earlier stage hung on the net
@@ -42,6 +61,14 @@ proc delay_ports {stage parasitics} {
     set found [llength $chain]
     if {$found > 0} {
       unset_dont_touch [get_cells $chain]
+      set port_own_loads {}
+      foreach pin $loads {
+        if {[get_full_name [get_cells -of_objects $pin]] ne [lindex $chain 0]} {
+          lappend port_own_loads $pin
+        }
+      }
+      set loads [concat $port_own_loads [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $chain end]/Y]] \
+        -filter "direction == input"]]
     }
 
     # Hang the loads whose hold slack lies under the target behind a chain of buffers beside them
@@ -52,7 +79,9 @@ proc delay_ports {stage parasitics} {
     for {set round 0} {$round < 16} {incr round} {
       set short_loads {}
       foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_full_name [get_cells -of_objects $pin]] ne [lindex $chain 0] && [get_property $pin slack_min] < $target} {
+        set load_cell [get_full_name [get_cells -of_objects $pin]]
+        if {$load_cell ne [lindex $chain 0] && ![[$block findInst $load_cell] isDoNotTouch]
+            && [get_property $pin slack_min] < $target && [get_property $pin slack_max] > $setup_keep} {
           lappend short_loads $pin
         }
       }
@@ -60,6 +89,7 @@ proc delay_ports {stage parasitics} {
         set chain_net [get_nets -of_objects [get_pins [lindex $chain end]/Y]]
         set chain_loads [get_pins -of_objects $chain_net -filter "direction == input"]
         set slack [tcl::mathfunc::min {*}[lmap pin $chain_loads {get_property $pin slack_min}]]
+        set setup_slack [tcl::mathfunc::min {*}[lmap pin $chain_loads {get_property $pin slack_max}]]
         if {$before eq ""} {
           set before $slack
         }
@@ -68,7 +98,7 @@ proc delay_ports {stage parasitics} {
         set before [tcl::mathfunc::min {*}[lmap pin $short_loads {get_property $pin slack_min}]]
       }
 
-      # Start the chain, move the new short loads to its end, or lengthen it at its start
+      # Start the chain, move the new short loads to its end, or lengthen it
       if {[llength $short_loads] > 0 && [llength $chain] == 0} {
         set location [list 0.0 0.0]
         foreach pin $short_loads {
@@ -89,13 +119,14 @@ proc delay_ports {stage parasitics} {
           $term connect $chain_db_net
         }
         estimate_parasitics $parasitics
-      } elseif {[llength $chain] > 0 && $slack < $target && [llength $chain] < 8} {
-        set head [lindex $chain 0]
-        lassign [[$block findInst $head] getLocation] x y
-        insert_buffer -buffer_cell $::env(PNC_PORT_DELAY_BUFFER) -load_pins [get_pins $head/A] \
+      } elseif {[llength $chain] > 0 && $slack < $target && $setup_slack > $setup_keep + $buffer_delay && [llength $chain] < 8} {
+        # Lengthen the chain at its end, because the layout tool inserts before no single load of a port
+        # buffer's net, which is kept from repair
+        lassign [[$block findInst [lindex $chain end]] getLocation] x y
+        insert_buffer -buffer_cell $::env(PNC_PORT_DELAY_BUFFER) -load_pins $chain_loads \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name portdelay -net_name portdelay_net
-        set chain [linsert $chain 0 [get_full_name [get_cells -of_objects [get_pins -of_objects \
-          [get_nets -of_objects [get_pins $head/A]] -filter "direction == output"]]]]
+        lappend chain [get_full_name [get_cells -of_objects [get_pins -of_objects \
+          [get_nets -of_objects [lindex $chain_loads 0]] -filter "direction == output"]]]
       } else {
         break
       }
