@@ -178,6 +178,8 @@ FLAT_LANE_PARASITICS ?= $(LANE)/final/$(DESIGN_NAME).spef
 FLAT_TOP_PARASITICS  ?= $(if $(filter final,$(FLAT_TOP_STAGE)),$(PNC)/final/$(PNC_DESIGN_NAME).spef,$(FLAT)/$(PNC_DESIGN_NAME)_$(FLAT_TOP_STAGE).spef)
 export FLAT_CONSTRAINTS ?= func $(PNC_SDC) shift constraints/pnc_shift.sdc
 export FLAT_LANE_COUNT  := 4
+# Ports whose worst flat path is reported in full, with the hold and delay buffers on it
+export FLAT_PORT_PATHS  ?= in_valid out_ready
 export FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_PARASITICS FLAT_LANE_PARASITICS
 FLAT_MACRO_LIBS      := $(ADDITIONAL_LIBS) $(PNC_MACRO_LIB)
 
@@ -342,11 +344,11 @@ $(call signoff_step,column-pnc-scan-check,$(MAKE) --no-print-directory column-pn
 $(call signoff_step,column-pnc-reset-check,$(MAKE) --no-print-directory column-pnc-reset-check,pnc-column)
 $(call signoff_step,column-targets-check,$(MAKE) --no-print-directory column-targets-check,pnc-column)
 
-# Speed grade
+# Speed grade, whose top's floorplan reads the frozen top's synthesized netlist
 $(call signoff_step,lane-1125,$(MAKE) --no-print-directory lane-1125 lane-1125-abstract,metal-rtl)
 $(call signoff_step,lane-1125-equivalence,$(MAKE) --no-print-directory lane-1125-equivalence,lane-1125)
 $(call signoff_step,lane-1125-check,$(MAKE) --no-print-directory lane-1125-check,lane-1125)
-$(call signoff_step,pnc-1125,$(MAKE) --no-print-directory pnc-1125 pnc-1125-abstract,lane-1125)
+$(call signoff_step,pnc-1125,$(MAKE) --no-print-directory pnc-1125 pnc-1125-abstract,lane-1125 pnc-final)
 $(call signoff_level,lane_1125,lane-1125)
 $(call signoff_level,pnc_1125,pnc-1125,signoff-lane_1125)
 $(call signoff_step,speed-flat-timing,$(MAKE) --no-print-directory speed-flat-timing,lane-1125 pnc-1125)

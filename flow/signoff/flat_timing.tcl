@@ -203,6 +203,37 @@ foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
   puts "flat: $mode $check at $corner, lane to lane: [worst_of [paths_through $mode $side $all_outputs $all_inputs]]"
   report_through $crossing "Paths from lane to lane" $mode $side $all_outputs $all_inputs
   puts "flat: paths in $report, crossings in $crossing"
+
+  # Report the worst path from each port of FLAT_PORT_PATHS, with its hold and port delay buffers
+  if {[info exists ::env(FLAT_PORT_PATHS)] && $::env(FLAT_PORT_PATHS) ne ""} {
+    set port_report $results/ports_${check}_${corner}_$mode.rpt
+    close [open $port_report w]
+    foreach port $::env(FLAT_PORT_PATHS) {
+      set path [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
+      if {![llength $path]} {
+        lappend failures "$mode: no path from $port"
+        continue
+      }
+      set holds 0
+      set delays 0
+      foreach point [get_property [lindex $path 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[regexp {(^|/)hold[0-9]+$} $cell]} {
+          incr holds
+        } elseif {[regexp {(^|/)portdelay[0-9]+$} $cell]} {
+          incr delays
+        }
+      }
+      puts [format "flat: %s %s at %s from %s: %+.1f ps to %s, %d hold buffers and %d port delay buffers on the path" \
+        $mode $check $corner $port [get_property [lindex $path 0] slack] \
+        [get_full_name [get_property [lindex $path 0] endpoint]] $holds $delays]
+      report_checks -from [get_ports $port] -path_delay $side -scenes $mode -format full -digits 1 >> $port_report
+    }
+  }
 }
 
 # Fail on any negative slack or any check that could not run
