@@ -638,3 +638,91 @@ for each run marked with a name in the last column.
      - not run
      - die 130,175
      - drop-01.rst
+   * - area-00
+     - 4e905bd
+     - lane_area
+     - synthesis of the production RTL with each candidate recovery, scratch copies for the CORDIC stage merges
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - cell area 6,874.9 at the floorplan (taken), against 7,577.4
+     - area-00.rst
+   * - area-01
+     - 45c7185
+     - lane_area
+     - final layout and the sign-off command's whole run: FAIL on structure (three constant outputs, listed since) and record (no row yet)
+     - +13.5
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 19,996.1
+     - area-01.rst
+   * - area-02
+     - 45c7185
+     - pnc_area
+     - global route, stopped before detailed routing on two edges over capacity by one track
+     - +60.7 (estimate)
+     - 0
+     - +15.0 (FF, estimate)
+     - 2 edges
+     - not routed
+     - die 123,113
+     - area-02.rst
+   * - area-03
+     - 2dd22d8
+     - lane_area
+     - final layout on the kept core, final netlist proved equal to the RTL, whole sign-off run with ``--record``; SRAM tap one level higher tried on a copy
+     - +13.5
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 19,996.1
+     - area-03.rst
+   * - area-04
+     - 5864d51
+     - pnc_area
+     - final layout with chains on in_valid, in_data and out_ready; flat worst path in_valid +21.9
+     - +37.8 (extracted)
+     - 0
+     - +15.1 (FF, extracted)
+     - 0
+     - 0 router violations
+     - die 123,533
+     - area-04.rst
+   * - area-05
+     - 5864d51, port list and setup bound of 59dce0f
+     - pnc_area
+     - global route, stopped on one edge over capacity in the central channel
+     - not timed
+     - not timed
+     - not timed
+     - 1 edge
+     - not routed
+     - die 123,533
+     - area-05.rst
+   * - area-06
+     - 59dce0f, without its own netlist setting
+     - pnc_area
+     - final layout with chains on in_data and out_ready after a stop on a kept repair buffer; flat +24.6 and +9.4
+     - +48.2 (extracted)
+     - 0
+     - +12.6 (FF, extracted)
+     - 0
+     - 0 router violations
+     - die 123,653
+     - area-06.rst
+   * - area-07
+     - 59dce0f, with in_data alone delayed
+     - pnc_area
+     - final layout with chains on in_data alone; flat +24.6 and +9.4, out_ready with four hold buffers
+     - +52.8 (extracted)
+     - 0
+     - +12.7 (FF, extracted)
+     - 0
+     - 0 router violations
+     - die 123,653
+     - area-07.rst

@@ -25,6 +25,19 @@ lane_1125,setup_slack_ns,0.030472
 lane_1125,synth_cells,49791
 lane_1125,timed_endpoints,34572
 lane_1125,wire_length_um,300415
+lane_area,bench_symbol_cycles,9480
+lane_area,cell_area_um2,7479.6
+lane_area,core_area_um2,19376.5
+lane_area,die_area_um2,19996.1
+lane_area,excepted_endpoints,0
+lane_area,exceptions,2
+lane_area,hold_slack_ns,0.0094
+lane_area,period_ns,0.941
+lane_area,power_mw,75.2683
+lane_area,setup_slack_ns,0.013468
+lane_area,synth_cells,43487
+lane_area,timed_endpoints,32010
+lane_area,wire_length_um,279979
 lane_eco,bench_symbol_cycles,9480
 lane_eco,cell_area_um2,8009.55
 lane_eco,core_area_um2,20430.5
