@@ -164,6 +164,51 @@ Every other pin keeps its edge, layer and order, and moves with the outline:
 ``make speed-flat-timing`` times the speed grade flat into
 ``build/flat_1125``.
 
+Area revision
+-------------
+
+The area revision (levels ``lane_area`` and ``pnc_area``) is the production
+design, the metal ECO design, synthesized for area and laid out anew at
+0.941 ns. Its function, ports, registers as seen at the ports, scan chains,
+modes, limits and lane latency are those of the metal ECO design, and its
+views are in ``build/handoff/area/lane`` and ``build/handoff/area/pnc``, with
+the module names of the other designs. The lane holds fewer flip-flops (7,756
+against 8,397), because synthesis joins registers that always hold the same
+value and removes those that hold a constant, so a netlist of the area lane
+does not pair one to one with the RTL. Each scan chain of a lane is
+correspondingly shorter. This table gives what differs from the production
+design.
+
+=================== ============================ ==============================
+Item                Production design            Area revision
+=================== ============================ ==============================
+Lane outline        178.956 x 117.720 um         174.258 x 114.750 um
+Die                 452.79 x 284.04 um, 1.59:1   443.772 x 278.640 um, 1.593:1
+Channels between    10.04 and 10.26 um           9.34 and 10.80 um
+lanes
+``in_data``         98.56 to 215.82 um on the    97.16 to 211.84 um on the
+                    west edge                    west edge
+``in_ready``,       217.64 and 219.52 um         213.66 and 215.48 um
+``in_valid``
+``out_*``           98.56 to 219.52 um on the    97.16 to 215.48 um on the
+                    east edge                    east edge
+Register port and   14.70 to 66.49 um and 106.86 13.60 to 101.39 um and 104.32
+scan ports, south   to 308.46 um                 to 300.30 um
+Lane flip-flops,    8,397, 2,100 or 2,099        7,756, 1,939
+chain length
+Workload power      at most 422.6 mW             at most 395.8 mW
+=================== ============================ ==============================
+
+``clk`` stays at 2.60 um on the south edge, and every pin keeps its edge,
+layer and order. The ingress and egress inputs still meet hold with a
+minimum input delay of 0 ps from the mean clock arrival, so no hold budget
+applies on your side. Inside the area top each ``in_data`` input that needs
+it passes a short chain of buffers right behind its port buffer, before the
+data selects that ``in_valid`` also drives. The port's input capacitance,
+its 376 ps input delay and the 470 ps output delay are unchanged.
+``make area-flat-timing`` times the area revision flat into
+``build/flat_area``.
+
 Clocks and resets
 -----------------
 
