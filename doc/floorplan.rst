@@ -331,16 +331,17 @@ Part               Production (um)      Area revision (um)   Derivation
 Lane die           178.956 x 117.720    174.258 x 114.750    *Lane floorplan*, "Area revision"
 Channel between    10.04                9.34                 lane columns 183.6 um apart, 34 strap
 lane columns                                                 pitches of 5.4 um
-Channel between    10.26                10.26                as in the production top
-lane rows
-West column, east  11.99, 70.69, 35.10  11.99, 70.69, 35.10  as in the production top
-column, strip
-Die                452.79 x 284.04      442.692 x 278.100    1.592:1, 123,113 um2
-Top utilization    25.1%                25.9%                cells and reorder SRAMs over the core
+Channel between    10.26                10.80                two rows wider, after the first two
+lane rows                                                    tops overflowed there by one track
+                                                             (runs area-02 and area-05)
+West column, east  11.99, 70.69, 35.10  11.99, 71.77, 35.10  the shared reorder pin channel 1.08 um
+column, strip                                                wider, 9.72 um (run area-02)
+Die                452.79 x 284.04      443.772 x 278.640    1.593:1, 123,653 um2
+Top utilization    25.1%                25.5%                cells and reorder SRAMs over the core
                                                              outside the lanes, at the floorplan
 ================== ==================== ==================== =====================================
 
 The lane columns stand a whole number of strap pitches apart, as in the
 1.125 GHz top, so that a VSS and VDD pair of the upper straps crosses the
-middle of every lane. The clock trunk runs 344.4 um from the pin to the split,
-and the four branches to the lane clock pins are 97.0 um each.
+middle of every lane. The clock trunk runs 344.7 um from the pin to the split,
+and the four branches to the lane clock pins are 97.2 um each.

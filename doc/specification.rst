@@ -1035,6 +1035,30 @@ cell area grew by 2.9 um2.
 
 The core keeps the production lane's aspect of 1.53, so the top stays near
 1.6:1, and the pins keep their edge, layer and order (*Lane floorplan*, "Area
-revision"). The 2x2 top on four area lanes is 442.692 by 278.100 um
-(123,113 um2, 1.592:1), with channels of 9.34 and 10.26 um (*Top floorplan*,
+revision"). The 2x2 top on four area lanes is 443.772 by 278.640 um
+(123,653 um2, 1.593:1), with channels of 9.34 and 10.80 um (*Top floorplan*,
 "Area revision").
+
+Port hold in the area top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ingress and egress inputs have a minimum input delay of 0 ps from
+the mean clock arrival, and the registers that capture them are clocked a
+few picoseconds after the mean, so their short paths need delay at the fast
+corner. In the production tops the hold repair puts that delay at the skid
+registers' D pins, behind the data selects that ``in_valid`` and
+``out_ready`` drive, where it also lengthens those two setup-critical paths.
+The area top gives each ``in_data`` input and ``out_ready`` the delay on its
+own net instead: after the setup repair of the tree and route stages, every
+load behind the port buffer whose hold slack at FF lies under the repair's
+15 ps margin and a 5 ps guard, and whose setup slack at SS stays above
+60 ps, is moved behind a chain of BUFx2 cells beside it
+(``PNC_PORT_DELAY_PORTS``). A chain carries only its port's signal, so it
+delays no path from another start point. ``in_valid`` has no chain, because
+its short branch into the data selects and its critical branch through the
+take condition's buffer tree leave its port buffer on the same net
+(run area-04). The port's capacitance, its budgets and the 0 ps minimum input
+delay are unchanged. Each top's flat timing reports the worst path from
+``in_valid`` and ``out_ready`` with the buffers on it (runs area-06 and
+area-07).
+

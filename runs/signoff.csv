@@ -93,6 +93,20 @@ pnc_1125,setup_slack_ns,0.033364
 pnc_1125,synth_cells,13937
 pnc_1125,timed_endpoints,17518
 pnc_1125,wire_length_um,319419
+pnc_area,bench_symbol_cycles,9480
+pnc_area,cell_area_um2,2841.12
+pnc_area,core_area_um2,122097
+pnc_area,die_area_um2,123653
+pnc_area,excepted_endpoints,652
+pnc_area,exceptions,14
+pnc_area,hold_slack_ns,0.012532
+pnc_area,max_delays_ns,0.941
+pnc_area,period_ns,0.941
+pnc_area,power_mw,391.992
+pnc_area,setup_slack_ns,0.080594
+pnc_area,synth_cells,13969
+pnc_area,timed_endpoints,17518
+pnc_area,wire_length_um,314537
 pnc_column,bench_symbol_cycles,9480
 pnc_column,cell_area_um2,2850.23
 pnc_column,core_area_um2,126450
