@@ -1000,8 +1000,10 @@ equivalence checker cannot prove the change and it would rest on the bench
 alone.
 
 Recovering power on paths with positive slack (``RECOVER_POWER_PERCENT`` of
-the lane's clock tree stage) changes no cell area at the floorplan and is
-left at 0 in the first layout. It is taken only if the power goal needs it.
+the lane's clock tree stage) changes no cell area at the floorplan. On all
+spare slack it took 0.8% of the area lane's power at a uniform activity and
+11% of its combinational leakage, for 2.5 ps of setup (run area-09). The
+lane meets its power goal without it, so no level takes it.
 
 No latency changes, so the model's load-to-load time at 768 stays at 7,251
 cycles, 213 under the bound of 7,464, and the bank schedule is unchanged.

@@ -593,7 +593,8 @@ phase, the 96s at -42, -41 and -40 therefore reached their lane one cycle
 before, one cycle after and two cycles after the new value. The bench fails a
 run in which a 96's beats stall, so every 96 enters its lane without waiting.
 The configurations of ``pnc_metal``, ``lane_metal``, ``pnc_column``,
-``lane_1125`` and ``pnc_1125`` list it as a second bench (``[[extra_bench]]``), which the sign-off command counts
+``lane_1125``, ``pnc_1125``, ``lane_area`` and ``pnc_area`` list it as a second
+bench (``[[extra_bench]]``), which the sign-off command counts
 in its coverage and mutation checks of those levels. Its bench check runs only
 the main bench, so CI runs the script above after the metal ECO's function
 checks. It runs on the RTL only, not on netlists.
@@ -758,3 +759,10 @@ lane's draw passes its bars with the lane's survivors (0, 5, 6 and control 104
 and 107), and the 1.125 GHz top's draw, on the same RTL as the metal ECO top,
 left 3, 17, 23, 25, 28 and control 102 alive, so its row is pending with the
 same argument (runs speed-01 and speed-02).
+
+The area revision runs the metal ECO design's RTL and benches unchanged, so
+its draws are the metal ECO's. The area lane's draw caught 27 of 30 and 18
+of 20 (run area-03), and the area top's left 3, 17, 23, 25, 28 and control 102
+alive, 25 of 30 and 19 of 20, so its row is pending with the same argument
+(run area-08). Its mutants run took 2,994 s beside other runs on the working
+build.

@@ -22,7 +22,23 @@ equivalence checker proved the final netlist equal to the production RTL
 The sign-off command's whole run, with ``--record``, on this layout is
 given below.
 
-SIGNOFF_LINES
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+          note: not a full proof: 753 of 25357 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 44 of the die's 216 windows; --seed draws others
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=43487 die_area_um2=19996 power_mw=75.268 setup_slack_ns=0.013468 hold_slack_ns=0.0094
+    SIGNOFF PASS lane_area: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure is that of area-01. The sign-off command's RTL comparison
+follows the joined and removed registers. 753 of its 25,357 compare points,
+in the butterflies' multipliers, rest on its random cycles, as 846 of 25,686
+do in the production lane (signoff-08), and the equivalence checker's proof
+above covers the whole netlist.
 
 SRAM clock tap one level higher
 -------------------------------

@@ -82,10 +82,10 @@ insertion and skew, FF                 348.6, 36.5       348.6, 36.5       363.5
 Slacks and delays are in ps. A hold buffer counts behind the inputs when a
 path from ``in_valid``, ``in_data`` or ``out_ready`` passes it. The cells
 added by repair are the hold buffers of the clock tree stage and all cells of
-the repair on the global routes. The released
-2x2 top's clock tree stage, on the frozen lane's views, added 877 hold
-buffers and read +13.7 ps of setup at SS. Its sign-off reading puts 4 hold
-buffers (129.7 ps) on the ``in_valid`` path (timing-05).
+the repair on the global routes. The released 2x2 top's clock tree stage, on
+the frozen lane's views, added 877 hold buffers and read +13.7 ps of setup at
+SS. Its sign-off reading puts 4 hold buffers (129.7 ps) on the ``in_valid``
+path (timing-05).
 
 The chains leave the clock tree as it was built, and the clock report passed
 at both stages of both builds. At the route stage the repair on the global
@@ -95,10 +95,10 @@ from ``in_data`` into the ingress skid registers and 6 on paths to their
 output registers, and the worst ``in_valid`` path passes one of them. A wider
 guard left fewer of them but not none. With 10 ps 24 remained, the
 ``in_valid`` path still passed one (+102.5 ps), ``out_ready`` took a third
-delay buffer (+66.1 ps) and 292 delay buffers stood in the top. With 15 ps (326 delay buffers) the repair on the
-global routes left one gcell edge in the east column over capacity (25 of 24
-vertical tracks at 427.2, 164.4 um) and the route stage stopped. The guard
-stays at 5 ps.
+delay buffer (+66.1 ps) and 292 delay buffers stood in the top. With 15 ps
+(326 delay buffers) the repair on the global routes left one gcell edge in the
+east column over capacity (25 of 24 vertical tracks at 427.2, 164.4 um) and
+the route stage stopped. The guard stays at 5 ps.
 
 Failed and unchecked
 --------------------
@@ -109,7 +109,14 @@ read them, and every figure is the layout tool's, estimated at the clock tree
 stage and extracted at the route stage. Only the functional mode was timed,
 setup at SS and hold at FF. The shift mode, the scan and reset checks and the
 chains' cell count against the area revision's target were not checked. The
-stage's input hash does not cover the variant's settings file, so a change of
-these settings alone does not redo the clock tree stage of a built top. The
-route stage has no port delay step of its own, so its repair still puts hold
+stage's input hash did not cover the variant's settings file, so a change of
+these settings alone did not redo the clock tree stage of a built top. The
+route stage had no port delay step of its own, so its repair still put hold
 buffers at the ingress skid registers.
+
+Both were mended before the area top was laid out: the top's stages hash the
+variant's settings, and the step, now in ``flow/pnc/port_delay.tcl``, runs at
+the route stage too, on the global routes before its hold repair. The area
+top's own runs (area-04 to area-08) then showed that a chain on ``in_valid``
+costs its critical path, and the step keeps every load's setup slack above
+a bound.

@@ -726,3 +726,36 @@ for each run marked with a name in the last column.
      - 0 router violations
      - die 123,653
      - area-07.rst
+   * - area-08
+     - 59dce0f
+     - pnc_area
+     - final layout with chains on in_data and out_ready, and the sign-off command's whole run with ``--record``: SIGNOFF OPEN on mutants alone (25 of 30, the argued survivors)
+     - +80.6
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 123,652.6
+     - area-08.rst
+   * - area-09
+     - 14e9ba3
+     - lane_area
+     - clock tree to final layout of a copy with power recovery on all positive slack; power read in the layout tool at one activity
+     - +19.1 (layout tool)
+     - 0
+     - +10.0 (FF, layout tool)
+     - 0
+     - 0 router violations
+     - die 19,996.1
+     - area-09.rst
+   * - signoff-08
+     - 14e9ba3
+     - all eleven
+     - make signoff from a clean clone, three steps at a time, 182 minutes: five lanes PASS, pnc, pnc_column and pnc_area OPEN on mutants (pnc_metal also frozen); pnc_eco's and pnc_1125's runs killed for memory and not judged; every layout of the released levels byte for byte release 1.4's
+     - +42.6 (lane), +77.3 (2x2), +59.5 (column), +30.5 (1.125 GHz lane), +13.5 and +80.6 (area)
+     - 0
+     - +9.2 to +14.0 (FF)
+     - 0
+     - 0 in the drawn windows
+     - die 19,996.1 and 123,652.6 (area)
+     - signoff-08.rst
