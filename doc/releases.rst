@@ -17,7 +17,7 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 1.5              14e9ba3      ``lane``, ``lane_eco``, ``lane_metal``, ``lane_1125``
                               and ``lane_area`` SIGNOFF PASS, the tops judged
                               SIGNOFF OPEN on the mutation check (run signoff-08,
-                              ``pnc_eco`` and ``pnc_1125`` not judged)
+                              ``pnc_1125`` not judged)
 1.4              a29ae0d      ``lane``, ``lane_eco``, ``lane_metal`` and
                               ``lane_1125`` SIGNOFF PASS, the five tops SIGNOFF
                               OPEN on the mutation check, and ``pnc_metal`` also
@@ -50,26 +50,26 @@ and releases 1.0 to 1.4 stay buildable from their commits.
 Verdicts
 ~~~~~~~~
 
-One ``make signoff`` from a clean checkout of 14e9ba3 (run signoff-08)
-rebuilt all eleven levels, three steps at a time, and gave SIGNOFF PASS for
-the five lanes, with every figure of release 1.4 and, for ``lane_area``, of
-the working build (area-03): +13.5 ps and +9.4 ps, 75.27 mW, drop 0.722%,
-die 19,996.1 um2. ``pnc``, ``pnc_column`` and ``pnc_area`` gave SIGNOFF OPEN
-on the mutation check alone, ``pnc_area`` with +80.6 ps and +12.5 ps,
-391.99 mW, drop 0.988% and a die of 123,652.6 um2. ``pnc_metal`` gave SIGNOFF OPEN on the mutation check and the frozen check,
-as in release 1.4. The
-kernel's out-of-memory killer stopped the sign-off runs of ``pnc_area``,
-``pnc_eco`` and ``pnc_1125``, because runs started by hand beside the make
-took memory from its three slots. ``pnc_area``'s was started again in the
-same build and gave the verdict above. The second starts of ``pnc_eco``'s and ``pnc_1125``'s runs had passed every
-check up to the gate-level simulation when the session's time ran out, so
-this release has no verdict of its own for those two levels yet. Their
-layouts are byte for byte those of release 1.4, where signoff-07 gave both
-SIGNOFF OPEN on the mutation check alone, and ``pnc_1125``'s drop at the new
-SRAM power was judged apart (run drop-01). Every released level's
-synthesized netlist and final DEF is byte for byte that of release 1.4, and
-every check of the project's own passed. The release runs (``--release``)
-of the eleven levels were not made for this release yet.
+One ``make signoff`` from a clean checkout of 14e9ba3 (run signoff-08) rebuilt
+all eleven levels, three steps at a time, and gave SIGNOFF PASS for the five
+lanes, with every figure of release 1.4 and, for ``lane_area``, of the working
+build (area-03): +13.5 ps and +9.4 ps, 75.27 mW, drop 0.722%, die 19,996.1
+um2. ``pnc``, ``pnc_eco``, ``pnc_column`` and ``pnc_area`` gave SIGNOFF OPEN
+on the mutation check alone, ``pnc_area`` with +80.6 ps and +12.5 ps, 391.99
+mW, drop 0.988% and a die of 123,652.6 um2. ``pnc_metal`` gave SIGNOFF OPEN on
+the mutation check and the frozen check, as in release 1.4. The kernel's out-
+of-memory killer stopped the sign-off runs of ``pnc_area``, ``pnc_eco`` and
+``pnc_1125``, because runs started by hand beside the make took memory from
+its three slots. ``pnc_area``'s was started again in the same build and gave
+the verdict above, as did ``pnc_eco``'s. The second start of ``pnc_1125``'s
+run had passed every check up to the gate-level simulation when the session's
+time ran out, so this release has no verdict of its own for that level yet.
+Its layout is byte for byte that of release 1.4, where signoff-07 gave SIGNOFF
+OPEN on the mutation check alone, and its drop at the new SRAM power was
+judged apart (run drop-01). Every released level's synthesized netlist and
+final DEF is byte for byte that of release 1.4, and every check of the
+project's own passed. The release runs (``--release``) of the eleven levels
+were not made for this release yet.
 
 Changes
 ~~~~~~~
@@ -111,8 +111,8 @@ Open items
   (*Tests*, "Mutants"). ``pnc_area`` has the metal ECO top's RTL and draw.
 * The metal top's frozen check, on the fault of the sign-off command that
   refuses a start equal to the final layout.
-* Verdicts of ``pnc_eco`` and ``pnc_1125`` on this release's clean build,
-  whose runs were stopped for lack of memory (signoff-08).
+* The verdict of ``pnc_1125`` on this release's clean build, whose run was
+  stopped for lack of memory (signoff-08).
 * The release runs (``--release``) of the eleven levels
   (``make signoff-release``).
 

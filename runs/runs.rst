@@ -751,7 +751,7 @@ for each run marked with a name in the last column.
    * - signoff-08
      - 14e9ba3
      - all eleven
-     - make signoff from a clean clone, three steps at a time, 182 minutes: five lanes PASS, pnc, pnc_column and pnc_area OPEN on mutants (pnc_metal also frozen); pnc_eco's and pnc_1125's runs killed for memory and not judged; every layout of the released levels byte for byte release 1.4's
+     - make signoff from a clean clone, three steps at a time, 182 minutes: five lanes PASS, pnc, pnc_eco, pnc_metal, pnc_column and pnc_area OPEN on mutants (pnc_metal also frozen); pnc_1125's run killed for memory and not judged; every layout of the released levels byte for byte release 1.4's
      - +42.6 (lane), +77.3 (2x2), +59.5 (column), +30.5 (1.125 GHz lane), +13.5 and +80.6 (area)
      - 0
      - +9.2 to +14.0 (FF)

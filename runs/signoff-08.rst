@@ -22,19 +22,20 @@ killed, 10 and 27 minutes in::
 
 Each of the three was started again in the same clean build with the same
 command, with no more than three sign-off runs at once, and nothing else of
-the build was redone. The second start of ``pnc_area``'s run gave the
-verdict below. Those of ``pnc_eco`` and ``pnc_1125`` had passed every check
-up to the gate-level simulation when the session's time ran out and they were
-stopped, so this run gives no verdict for those two levels. Their layouts are
-byte for byte those of release 1.4, where signoff-07 gave both SIGNOFF OPEN on
-the mutation check alone, and ``pnc_1125``'s drop with the new SRAM power
-was judged apart (drop-01).
+the build was redone. The second starts of ``pnc_area``'s and ``pnc_eco``'s
+runs gave the verdicts below. That of ``pnc_1125`` had passed every check up
+to the gate-level simulation when the session's time ran out and it was
+stopped, so this run gives no verdict for that level. Its layout is byte for
+byte that of release 1.4, where signoff-07 gave SIGNOFF OPEN on the mutation
+check alone, and its drop with the new SRAM power was judged apart
+(drop-01).
 
 The make took 182 minutes. Of its 77 steps, 71 passed: every build,
 equivalence proof, flat timing run, clock report, scan and reset check,
 floorplan and targets check and the check that the metal ECO leaves the top's
 layout unchanged and the hand-off with the area revision's views passed. The
-sign-off steps gave these verdicts, ``pnc_area``'s from its second start:
+sign-off steps gave these verdicts, ``pnc_area``'s and ``pnc_eco``'s from
+their second starts:
 
 ============== ==================================== ======== ======= ========= ======== ===========
 Level          Verdict                              Setup SS Hold FF Power, TT IR drop  Lines,
@@ -46,8 +47,8 @@ Level          Verdict                              Setup SS Hold FF Power, TT I
 ``lane_1125``  SIGNOFF PASS, 29 checks              +30.5    +9.2    80.69     0.693%   99.3, 99.1
 ``lane_area``  SIGNOFF PASS, 29 checks              +13.5    +9.4    75.27     0.722%   99.3, 99.1
 ``pnc``        SIGNOFF OPEN on mutants              +77.3    +14.0   395.74    0.888%   99.3, 99.2
-``pnc_eco``    killed 10 minutes in, second start   \-       \-      \-        \-       \-
-               not ended in this session
+``pnc_eco``    SIGNOFF OPEN on mutants, second      +77.3    +14.0   395.79    0.888%   99.4, 99.3
+               start
 ``pnc_metal``  SIGNOFF OPEN on mutants and frozen   +77.3    +14.0   395.79    0.888%   99.4, 99.3
 ``pnc_column`` SIGNOFF OPEN on mutants              +59.5    +12.4   396.14    0.907%   99.4, 99.3
 ``pnc_1125``   killed 27 minutes in, second start   \-       \-      \-        \-       \-
