@@ -649,6 +649,17 @@ for each run marked with a name in the last column.
      - not routed
      - cell area 6,874.9 at the floorplan (taken), against 7,577.4
      - area-00.rst
+   * - ports-01
+     - between 4e905bd and 5864d51, the step in the working tree
+     - pnc_metal lanes
+     - port delay chains tried on the 2x2 top with the production lanes' views, to the route stage, chains off and on, guards of 5, 10 and 15 ps (15 ps overflowed)
+     - +49.5 (extracted)
+     - 0
+     - +15.2 (FF, extracted)
+     - 0 (1 edge at 15 ps)
+     - 0 router violations
+     - die 128,610
+     - ports-01.rst
    * - area-01
      - 45c7185
      - lane_area
@@ -758,4 +769,15 @@ for each run marked with a name in the last column.
      - 0
      - 0 in the drawn windows
      - die 19,996.1 and 123,652.6 (area)
+     - signoff-08.rst
+   * - release-06
+     - 14e9ba3
+     - lane_area
+     - ``--release`` run on the working build beside the make of signoff-08, stopped by hand at 2,234 s, after its rtl check, to free memory; no verdict
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - die 19,996.1
      - signoff-08.rst

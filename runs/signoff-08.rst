@@ -74,3 +74,9 @@ files, differ only in the date that each carries (the SPEF's ``*DATE`` line,
 the GDS's library and structure dates). The area levels' netlists and DEFs
 are byte for byte those of the working build (area-03 and area-08). So the
 side-by-side make gives the serial make's layouts.
+
+The release run of ``lane_area`` that ran beside the make on the working
+build (release-06 in the runs table) had passed every check up to the RTL
+comparison after 2,234 s, the bench, drop and coverage among them, when it
+was stopped by hand to free memory for the second start of ``pnc_area``'s
+run. It gave no verdict, and no release run of this release has been made.
