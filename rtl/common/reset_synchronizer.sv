@@ -35,7 +35,7 @@ module reset_synchronizer #(
     end
   end
 
-  // Let the second stage assert the output without waiting for an edge, so that no port acts on the edge after the pin falls
+  // Let the second stage assert the output without waiting for an edge, so that the registers it resets clear at the first edge after the pin falls
   assign rst_n = second_stage && released;
 
 endmodule

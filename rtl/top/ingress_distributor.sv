@@ -10,13 +10,15 @@ module ingress_distributor (
   output logic             in_ready,
   input  logic [63:0]      in_data,
 
-  // Pilot seeds from the register file
+  // Pilot seeds and ICI taps from the register file
   input  logic [3:0][14:0] seeds,
+  input  logic [31:0]      ici_coef,
 
   // Symbol scheduler
   output logic             start,
   output logic [1:0]       start_slot,
   output logic [1:0]       start_size,
+  output logic [31:0]      start_ici,
   input  logic             start_ready,
   input  logic             order_break,
   input  logic [1:0]       start_lane,
@@ -40,6 +42,8 @@ module ingress_distributor (
   logic        head_valid;
   logic        head_ready;
   logic [63:0] head_data;
+  logic [14:0] head_seed;
+  logic [31:0] head_ici;
 
   logic        in_allocation;
   logic        dropping;
@@ -71,18 +75,20 @@ module ingress_distributor (
   logic [63:0] beat;
 
   // Register the port
+  // Each beat takes the seed of its slot and ICI_COEF with it, so that an allocation keeps the values that held
+  // when its FIRST beat was accepted, however long it waits here for a lane or for the symbol table.
   skid_buffer #(
-    .WIDTH (64)
+    .WIDTH (111)
   ) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
     .accept    (lanes_ready),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
-    .in_data   (in_data),
+    .in_data   ({ici_coef, seeds[in_data[54:53]], in_data}),
     .out_valid (head_valid),
     .out_ready (head_ready),
-    .out_data  (head_data)
+    .out_data  ({head_ici, head_seed, head_data})
   );
 
   // Decode markers and header
@@ -124,17 +130,17 @@ module ingress_distributor (
   assign start      = take && start_route;
   assign start_slot = header_slot;
   assign start_size = header_size;
+  assign start_ici  = head_ici;
   assign close      = take && final_beat && !dropping && eos;
 
   // Send the beat to its allocation's lane, which the scheduler gives in arrival order at the header
   assign beat_lane = starting ? start_lane : lane;
 
-  // Generate pilot bits from the seed of the header's slot
+  // Generate pilot bits from the seed that the header brought
   pilot_generator u_pilot (
     .clk     (clk),
     .rst_n   (rst_n),
-    .seeds   (seeds),
-    .slot    (header_slot),
+    .seed    (head_seed),
     .first   (starting),
     .advance (take && routing),
     .pilot   (pilot)

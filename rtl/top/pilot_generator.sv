@@ -3,8 +3,7 @@
 module pilot_generator (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [3:0][14:0] seeds,
-  input  logic [1:0]       slot,
+  input  logic [14:0]      seed,
   input  logic             first,
   input  logic             advance,
   output logic             pilot
@@ -13,8 +12,8 @@ module pilot_generator (
   logic [14:0] state;
   logic [14:0] current;
 
-  // Start each allocation from its slot's seed
-  assign current = first ? seeds[slot] : state;
+  // Start each allocation from its seed
+  assign current = first ? seed : state;
   assign pilot   = current[14] ^ current[13];
 
   // Step once per routed beat

@@ -61,6 +61,7 @@ module pnc_top (
   logic                  start;
   logic [1:0]            start_slot;
   logic [1:0]            start_size;
+  logic [31:0]           start_ici;
   logic                  start_ready;
   logic                  order_break;
   logic [1:0]            start_lane;
@@ -114,7 +115,8 @@ module pnc_top (
   );
 
   // Stage the clk reset: two stages to the lanes, which add two of their own, and four to the top,
-  // so that both leave reset on the same edge. Every stage clears at once, so only the release is delayed.
+  // so that both leave reset on the same edge. Every stage clears at the first edge after the pin falls,
+  // and the registers behind the stages, the ports' ready and valid among them, at the second.
   always_ff @(posedge clk) begin
     if (!clk_rst_sync_n) begin
       lane_reset_stage_n <= '0;
@@ -144,9 +146,13 @@ module pnc_top (
     end
   end
 
-  // Pipeline ICI_COEF towards the lanes
+  // Hold each lane's ICI_COEF from the header routed to it
+  // The lane copies it when it takes that header, and no later header can reach the lane before then,
+  // because the header's allocation is longer than the buffers between here and the lane.
   always_ff @(posedge clk) begin
-    lane_ici <= {4{ici_coef}};
+    if (start) begin
+      lane_ici[start_lane] <= start_ici;
+    end
   end
 
   // Ingress distributor, west
@@ -158,9 +164,11 @@ module pnc_top (
     .in_ready         (in_ready),
     .in_data          (in_data),
     .seeds            (seeds),
+    .ici_coef         (ici_coef),
     .start            (start),
     .start_slot       (start_slot),
     .start_size       (start_size),
+    .start_ici        (start_ici),
     .start_ready      (start_ready),
     .order_break      (order_break),
     .start_lane       (start_lane),
