@@ -221,9 +221,9 @@ cycles, which assumes that ``reg_clk`` runs at 100 MHz while ``rst_n`` is
 released. You can assert either reset at any time and without a clock.
 
 After ``rst_n`` the lanes refill their twiddle tables, and ``in_ready`` stays
-low for about 600 cycles. Software should read ``STATUS`` for ``FILL_DONE`` and
-``CLK_RESET``, write the pilot seeds and ICI coefficients again when
-``CLK_RESET`` is set, and clear it.
+low until they have finished (interface description, "Clocks and resets").
+Software should read ``STATUS`` for ``FILL_DONE`` and ``CLK_RESET``, write the
+pilot seeds and ICI coefficients again when ``CLK_RESET`` is set, and clear it.
 
 Port timing
 -----------

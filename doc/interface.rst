@@ -30,26 +30,42 @@ What each reset does on its own:
   file included, so pilot seeds and ICI coefficients return to their defaults.
   It sets the sticky ``CLK_RESET`` bit of ``STATUS``, which lives in the
   ``reg_clk`` domain. Each lane refills its twiddle table, and ``in_ready`` stays
-  low until all four lanes have finished (about 560 cycles after release).
-  Allocations in flight are lost, and ``out_valid`` is low until new traffic
-  comes through.
+  low until all four lanes have finished, about 600 cycles after ``rst_n`` rises
+  (*Tests*, "Netlist checks"). Allocations in flight are lost, and ``out_valid``
+  is low until new traffic comes through.
 * ``reg_rst_n`` clears only the register bridge front end: ``csr_ack``, the
   captured request level, ``csr_rdata`` and ``CLK_RESET``. The held address,
   write data and write bit are kept, so that the reset cannot change an access
   already passed to the ``clk`` side. The configuration and all traffic are
-  unaffected. After power-up ``CLK_RESET`` reads 1 only if ``rst_n`` was released
-  after ``reg_rst_n``.
+  unaffected.
 
-No port accepts a transfer while the logic behind it is in reset: ``in_ready``
-and ``out_valid`` are low while the ``clk`` domain is in reset, and ``csr_ack``
-stays low while either domain is in reset. ``in_ready`` and ``out_valid`` fall
-within 2 ``clk`` cycles of ``rst_n`` falling and stay low while ``rst_n`` is low
-and for at least 64 ``clk`` cycles after it rises. ``in_ready`` then stays low
-until the lanes have filled their twiddle tables, and ``out_valid`` until the
-first ingress beat after the reset has been taken. After a ``clk`` reset,
-``csr_ack`` falls within 4 ``reg_clk`` cycles, because the reset reaches the
-``reg_clk`` side through a synchronizer, and rises again after the reset if
-``csr_req`` is still high, since the bridge then repeats the request.
+The ``clk`` domain leaves reset at the 70th ``clk`` edge after ``rst_n`` rises
+(two synchronizer stages, the 64-cycle hold and four stages that take the reset
+to the lanes and the top). The ``reg_clk`` domain leaves reset at the 18th
+``reg_clk`` edge after ``reg_rst_n`` rises (two stages and the 16-cycle hold).
+Either count can be one edge longer when the pin rises close to a clock edge.
+When the two resets overlap, at power-up or later, ``CLK_RESET`` ends at 1 if
+the ``clk`` domain leaves reset after the 18th ``reg_clk`` edge that follows the
+rise of ``reg_rst_n``, and at 0 if it leaves before the 17th. If it leaves at or
+between these two edges, either value is possible.
+
+No port accepts a transfer while the logic behind it is in reset. ``in_ready``
+and ``out_valid`` are low while the ``clk`` domain is in reset. ``csr_ack`` stays
+low while the ``reg_clk`` domain is in reset, and from 4 ``reg_clk`` cycles after
+``rst_n`` falls until the ``clk`` domain leaves reset. In those 4 cycles it can
+still rise for a request that the ``clk`` side finished before the reset.
+``in_ready`` and ``out_valid`` fall within 2 ``clk`` cycles of ``rst_n`` falling
+and stay low while ``rst_n`` is low and for at least 64 ``clk`` cycles after it
+rises. ``in_ready`` then stays low until the lanes have filled their twiddle
+tables, and ``out_valid`` until the first ingress beat after the reset has been
+taken.
+
+A ``clk`` reset reaches the ``reg_clk`` side from a ``clk`` register, through a
+synchronizer, so the ``reg_clk`` side sees it only while ``clk`` runs. With
+``clk`` stopped, ``csr_ack`` stays high for a held request and ``CLK_RESET`` is
+not set until the first ``clk`` edge, from which the 4 cycles count. After the
+reset ``csr_ack`` rises again if ``csr_req`` is still high, because the bridge
+then repeats the request.
 
 ``csr_ack`` and ``csr_rdata`` are cleared at the first ``reg_clk`` edge after
 ``reg_rst_n`` falls, and stay cleared while ``reg_rst_n`` is low and for 16
@@ -146,12 +162,15 @@ the open symbol                           and the allocation opens a new symbol 
 ``GROUPS`` = 3 or reserved bit set        the whole allocation is accepted and dropped
                                           (``HEADER``). It has no effect on the symbol: its
                                           slot is not checked, its ``EOS`` is ignored and it
-                                          is not counted in ``ALLOCATIONS``
+                                          is not counted in ``ALLOCATIONS``. Framing faults
+                                          inside it are not counted in ``FRAMING``
 ========================================= =====================================================
 
 A beat counts at most once in ``FRAMING``, even with both a stray ``FIRST`` and
-a wrong ``LAST``. The symbol table holds four symbols. While it is full, the
-next allocation waits (``in_ready`` low), even one that joins the open symbol.
+a wrong ``LAST``. The symbol table holds four symbols, and a symbol leaves it
+when 8 to 10 of its beats are still to be sent. While the table is full, the
+next allocation waits, even one that joins the open symbol. At most its first
+two beats are taken, and ``in_ready`` then stays low.
 
 Egress
 ------
@@ -195,14 +214,15 @@ all four until ``csr_ack`` rises. For a read, ``csr_rdata`` is valid while
 ``csr_ack`` is high. You then lower ``csr_req``, and the port lowers ``csr_ack``.
 Outside a reset, ``csr_ack`` does not fall while ``csr_req`` is high. The next
 request may start once ``csr_ack`` is low. A request takes about ten
-``reg_clk`` cycles when both domains run.
+``reg_clk`` cycles when both domains run. While ``clk`` is stopped, a request
+waits and completes once ``clk`` runs.
 
-``csr_rdata`` changes only at the ``reg_clk`` edge before ``csr_ack`` rises, for
-a write as well as a read, and when a ``reg_clk`` reset clears it to 0. A
-``clk`` reset at that edge delays the rise until the ``clk`` side runs again. At
-every other edge ``csr_rdata`` holds its value, so after a read it keeps the
-read data while ``csr_ack`` is low, until the next request completes. Its value
-after a write is not defined.
+``csr_rdata`` changes only at the ``reg_clk`` edge one cycle before the edge at
+which ``csr_ack`` rises, for a write as well as a read, and when a ``reg_clk``
+reset clears it to 0. A ``clk`` reset at that edge delays the rise until the
+``clk`` side runs again. At every other edge ``csr_rdata`` holds its value, so
+after a read it keeps the read data while ``csr_ack`` is low, until the next
+request completes. Its value after a write is not defined.
 
 Addresses are byte addresses of 32-bit registers. ``csr_addr[1:0]`` is ignored.
 An address outside the map reads 0 and ignores writes. Writes have no side
@@ -215,8 +235,10 @@ Address Name         Type Reset      Contents
 0x0000  ID           RO   0x504E4301 design identifier and version
 0x0004  STATUS       RO   0          [0] FILL_DONE, all lanes have filled their twiddle tables;
                      W1C             [1] CLK_RESET, sticky, set by every ``clk`` domain reset,
-                                     cleared by writing 1; [2] BUSY, an allocation is in the design,
-                                     one cycle late
+                                     cleared by writing 1; [2] BUSY, 1 from one cycle after an
+                                     allocation's ``FIRST`` beat leaves the port's input register
+                                     until one cycle after its last beat is sent, or taken if it
+                                     is dropped
 0x0010  PILOT_SEED0  RW   0x0001     [14:0] pilot sequence seed of slot 0
 0x0014  PILOT_SEED1  RW   0x0001     [14:0] slot 1
 0x0018  PILOT_SEED2  RW   0x0001     [14:0] slot 2
@@ -271,6 +293,11 @@ the same with a 96-subcarrier header, in the metal ECO design   the allocation's
 a counter increment and a read of it in one cycle               the read returns either value
 =============================================================== ===============================================================
 
+``ALLOCATIONS`` and the ``ERRORS`` fields count an allocation or beat when it
+leaves the port's two-beat input register, which can be many cycles after the
+port took it while ``in_ready`` is low. ``SYMBOLS`` counts when the ``EOS`` beat
+is sent.
+
 Throughput
 ----------
 
@@ -278,7 +305,9 @@ The design sustains four 768-subcarrier allocations in every symbol period of
 9,480 ``clk`` cycles with ``in_ready`` high throughout, and any mix of sizes at
 the same beat rate. A lane is ready for its next allocation within 7,464 cycles
 of the start of its previous load. Latency from the last ingress beat of an
-allocation to its first egress beat is about 6,600 cycles for M = 768.
+allocation to its first egress beat is about 7,270 cycles for M = 768, because
+the reorder buffer sends an allocation only once it holds all of it. Over G
+and S it lies between 7,257 and 7,297 cycles (run probe-01).
 
 Lane ports
 ----------

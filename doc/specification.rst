@@ -64,11 +64,12 @@ A lane runs one allocation of M = 3 * 2**n samples (n = 5 to 8, so M = 96 to
                                                                                 next load
 === ================================================ ============== =========== ====================
 
-From the start of one load to the start of the next the lane needs 7,251
-cycles at M = 768 with G = 8 and S = 4, as the model's bank schedule
-(``python3 model/bank_schedule.py``) counts them, because the next load runs
-while the previous allocation unloads. The bound is 7,464 cycles (see
-Throughput).
+From the start of one load to the start of the next the lane needs 7,282
+cycles at M = 768 with G = 8 and S = 4, 182 under the bound of 7,464 cycles
+(see Throughput), because the next load runs while the previous allocation
+unloads. The cycles are counted from one ``FIRST`` beat that the lane takes
+to the next, with the next allocation waiting at its input, and lie between
+7,240 and 7,282 over G and S (run probe-01).
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +170,11 @@ The pilot pattern has G groups (2, 4 or 8) of S samples (2 or 4). With
 ``D = M / G``, sample j of group g lies at ``t = g*D + D/2 - S/2 + j``. The
 pilots are pi/2-BPSK, ``p_t = exp(j*pi/4) * j**(t mod 2) * (1 - 2*b_t)``, with
 ``b_t`` from the top's pilot generator (interface description, register
-``PILOT_SEEDk``). With ``x`` the output of pass 2, with no shift::
+``PILOT_SEEDk``). The generator is a 15-bit register that takes ``PILOT_SEEDk``
+of the allocation's ``SLOT`` at its ``FIRST`` beat. For beat t, ``b_t`` is bit
+14 XOR bit 13 of the register, which then shifts left by one with ``b_t``
+entering at bit 0 (the polynomial ``x**15 + x**14 + 1``). With ``x`` the
+output of pass 2, with no shift::
 
     q_t       = x[t] times -j if t is odd (I, Q -> Q, -I), negated if b_t = 1
     corr[g]   = sum over the group of q_t             19-bit I and Q
@@ -459,8 +464,9 @@ Take a symbol of four 768s followed, at the nominal rate of 9,480 cycles a
 symbol, by one of three 96s and a 768. Lane 3 starts its last load 2,304
 cycles into the first symbol, and its next allocation arrives 288 cycles into
 the second, 7,464 cycles later. The lane's load-to-load time is therefore held
-under 7,464 cycles. The model reports it for every size, and the testbench
-runs this sequence with ``in_ready`` required high.
+under 7,464 cycles. The model's bank schedule estimates it for every size,
+7,251 cycles at 768, which is 31 under the lane's own count (Lane processing),
+and the testbench runs this sequence with ``in_ready`` required high.
 
 The bound holds only because lanes are taken in arrival order. Lane ``k``
 takes the ``k``-th allocation of a symbol, which starts at least ``96 k``
@@ -1005,8 +1011,8 @@ spare slack it took 0.8% of the area lane's power at a uniform activity and
 11% of its combinational leakage, for 2.5 ps of setup (run area-09). The
 lane meets its power goal without it, so no level takes it.
 
-No latency changes, so the model's load-to-load time at 768 stays at 7,251
-cycles, 213 under the bound of 7,464, and the bank schedule is unchanged.
+No latency changes, so the lane's load-to-load time at 768 stays at 7,282
+cycles, 182 under the bound of 7,464, and the bank schedule is unchanged.
 
 Outline
 ~~~~~~~

@@ -781,3 +781,14 @@ for each run marked with a name in the last column.
      - not judged
      - die 19,996.1
      - signoff-08.rst
+   * - probe-01
+     - ee09193
+     - pnc
+     - RTL simulation probe: lane load-to-load 7,240 to 7,282 cycles, latency 7,257 to 7,297, ``in_ready`` 603 cycles after ``rst_n``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - \-
+     - probe-01.rst
