@@ -599,6 +599,124 @@ in its coverage and mutation checks of those levels. Its bench check runs only
 the main bench, so CI runs the script above after the metal ECO's function
 checks. It runs on the RTL only, not on netlists.
 
+Late register writes
+~~~~~~~~~~~~~~~~~~~~
+
+An allocation takes the seed of its slot and ``ICI_COEF`` at the ``clk`` edge
+at which the port accepts its ``FIRST`` beat, and keeps them however long its
+header then waits. A write changes the register 3 to 5 ``reg_clk`` cycles (30
+to 50 ns) before ``csr_ack`` rises (interface description, Register port). The
+timed write bench checks this in two more modes, on the cases of
+``tests/cases/late_writes``, whose description gives the cases and their
+files. Each case ends with a 192 whose header waits after the port has
+accepted its ``FIRST`` beat, behind a 768 in lane 0 (``busy_ici``,
+``busy_seed``) or for an entry of a full symbol table while ``out_ready`` is
+low (``full_ici``, ``full_seed``). ``ICI_COEF`` or the 192's pilot seed is
+then written. The script takes the cases of the design's own vectors, from the
+cases folder that the description's bench runs name.
+
+With ``+mode=late`` the bench sends a case once and requests the write at the
+first ``reg_clk`` edge 1,000 ``clk`` cycles after the 192's ``FIRST`` beat is
+accepted. The run fails when ``csr_ack`` rises before that beat is accepted,
+when the register does not read back the value written, and on any egress beat
+that differs from the model's egress with the old value. The ERROR lines then
+give the first such beat with its I, Q and EXP, and say whether the whole
+allocation matches the value written.
+
+With ``+mode=window`` the bench repeats a ``full`` case in one simulation and
+writes the old value back before each step. Each step places the request and
+the ``FIRST`` beat so that ``csr_ack`` is predicted a set number of ``clk``
+cycles after the beat is accepted: every cycle from -20 to 80, and -300, -150,
+-60, 120, 200, 400, 700 and 1,100 (negative when ``csr_ack`` comes first). The
+beat is taken at the ``clk`` edge nearest its target, so a step lands within
+about half a cycle of its count. For each step the bench prints the lead,
+which is the time from the beat's acceptance to the rise of ``csr_ack``, and
+the value that the 192 took. A run fails in these cases:
+
+* a 192 matches neither egress in full
+* the new value is taken at a lead over 5 periods of the bench's ``reg_clk``
+  (50 ns)
+* the old value is taken at a lead under 3 periods (30 ns), or with
+  ``csr_ack`` ahead of the beat
+* no step has a lead over 50 ns, so the old value is not checked
+
+The last two lines give the largest lead at which the new value was taken and
+the smallest at which the old value was taken. You can change the fine steps
+with ``+window_from``, ``+window_to`` and ``+window_step``.
+
+The script's default list holds each late case once and the window of
+``full_seed`` and ``full_ici`` at the three ``reg_clk`` phases. It runs
+``ici_header`` only on a design with the metal ECO's vectors, because that
+case holds the metal ECO's rule for a 96's side taps. You run the list on the
+frozen design with::
+
+    tests/timed_writes/run_timed_writes.sh design.json build/timed_writes/pnc
+
+On the RTL of commit ee09193 every run passed (run late-01). The call on
+``design.json`` at 0.941 ns took 64 s, of which 6 to 10 s was each window run.
+The two window cases gave the same leads at each phase, and each description
+gave the same leads as ``design.json`` at its period. The late runs saw
+``csr_ack`` 1,069.16 (``busy``) and 1,070.77 (``full``) ``clk`` cycles after
+the ``FIRST`` beat at 0.941 ns, and 1,078.29 and 1,076.46 at 0.888 ns.
+
+============================ ======= ========== ========================= =========================
+Design description           Period  Late runs  Largest lead, new value   Smallest lead, old value
+                             (ns)               (``clk`` cycles)          (``clk`` cycles)
+============================ ======= ========== ========================= =========================
+``design.json``              0.941   4 of 4     38.56 to 39.09            40.09 to 40.23
+                                                (36.28 to 36.78 ns)       (37.72 to 37.86 ns)
+``design.json``              0.888   4 of 4     41.70 to 41.92            42.60 to 42.82
+                                                (37.03 to 37.22 ns)       (37.83 to 38.02 ns)
+``designs/pnc_eco.json``     0.941   4 of 4     the same                  the same
+``designs/pnc_metal.json``   0.941   4 of 4     the same                  the same
+``designs/pnc_1125.json``    0.888   4 of 4     the same                  the same
+============================ ======= ========== ========================= =========================
+
+Each check was seen to fail once on a bad input, on ``design.json`` at 0.941
+ns. The first four rows are copies of ``full_seed`` with one file changed,
+which are not kept. The fifth sets ``+window_from=-400 +window_to=1200
++window_step=2000``, and the last is the top's RTL before commit ee09193 (run
+late-01).
+
+================================================ =====================================================
+Bad input                                        First report of the check
+================================================ =====================================================
+``.late.hex`` delay set to -300 (late mode)      "late write complete 236.27 clk cycles before the
+                                                 FIRST beat was accepted, so it is not late"
+``.out.hex`` and ``.new.hex`` swapped (window)   "step 0: old value taken at a lead of -300.10 clk
+                                                 cycles (-282.40 ns), but a write has changed the
+                                                 register 30.00 ns (3 reg_clk cycles) before
+                                                 csr_ack"
+``.new.hex`` beat 500, bit 0 inverted (window)   "the checked allocation is neither the old value's
+                                                 egress nor the new value's, 192 beats of which 0
+                                                 equal the old value's and 191 the new value's"
+``.new.hex`` equal to ``.out.hex``               "egress files agree on the checked allocation's
+                                                 last beat"
+a single window step, at -400 ``clk`` cycles     "window: no step had a lead over 50.00 ns, so the
+                                                 old value went unchecked"
+RTL of commit 03a7a28, both window cases         "step 77: new value taken at a lead of 54.24 clk
+                                                 cycles (51.04 ns), but a write changes the register
+                                                 at most 50.00 ns (5 reg_clk cycles) before csr_ack",
+                                                 and at 53.22 and 53.24 cycles (50.08 and 50.10 ns)
+                                                 at the other two phases
+================================================ =====================================================
+
+Some things are not checked. The sign-off command's bench check runs only the
+main bench. The four late runs stand in the second bench (``[[extra_bench]]``)
+of ``pnc``, ``pnc_eco``, ``pnc_metal``, ``pnc_column``, ``pnc_1125`` and
+``pnc_area``, which its coverage and mutation checks run on the RTL, though
+not at a release. The window runs are left out there, because each takes 6 to
+10 s and the mutation check repeats every run. CI runs those two checks on
+``pnc`` alone, and the script's whole list on ``pnc_metal`` and ``pnc_1125``.
+Nothing runs on a netlist, and the lane configurations keep only
+``ici_header``. The acknowledge synchronizer always resolves at its first edge
+in simulation, so no write changes the register 5 ``reg_clk`` cycles before
+``csr_ack``, and only a ``reg_clk`` of 100 MHz is simulated. The window runs
+write only the seed of slot 3 and ``ICI_COEF``. The seeds of slots 0 and 1 are
+never written late, and a late run requests its write at one ``reg_clk``
+phase. ``model/test_model.py`` does not compare the late write cases with the
+generator's output.
+
 Mutants
 -------
 

@@ -13,9 +13,11 @@ import pnc_model as model
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 ECO_DIRECTORY = CASES_DIRECTORY / "eco"
 METAL_DIRECTORY = CASES_DIRECTORY / "metal"
+LATE_DIRECTORY = CASES_DIRECTORY / "late_writes"
 COMMAND = "python3 model/make_vectors.py"
 ECO_COMMAND = f"{COMMAND} --eco"
 METAL_COMMAND = f"{COMMAND} --metal"
+LATE_COMMAND = f"{COMMAND} --late-writes"
 SYMBOL_PERIOD = 9480
 CYCLE_BUDGET = 60000
 
@@ -34,6 +36,19 @@ SMALL_TAPS_ICI_COEF = 0xBF7F_3F80
 ICI_HEADER_CONFIGURED = 0x9C3B_C561
 ICI_HEADER_OFFSETS = (-56, -42, -41, -40, -1, 0, 1, 8)
 
+# Late writes: the values before traffic, the values written late, and the bench's timing
+# The late write is requested LATE_DELAY clk cycles after the checked allocation's FIRST beat
+# is accepted. In the cases with a full symbol table, out_ready is held low until EGRESS_HOLD
+# clk cycles after that write completes.
+LATE_CONFIGURED_ICI_COEF = 0x10F0_E020
+LATE_CONFIGURED_SEED = 0x1234
+LATE_ICI_COEF = 0xE080_7F30
+LATE_SEED = 0x0F0F
+LATE_DELAY = 1000
+EGRESS_HOLD = 200
+BUSY_SLOT = 2
+FULL_SLOT = 3
+
 
 @dataclasses.dataclass
 class Reference:
@@ -51,6 +66,7 @@ class Case:
     paced: bool = False
     register_reads: bool = False
     timed_writes: list = dataclasses.field(default_factory=list)
+    late_write: tuple = None
 
     def seed_of(self, slot):
         seeds = dict(self.writes)
@@ -597,6 +613,63 @@ def ici_header_case():
     return case
 
 
+def late_case(name, slot, address, data, full):
+    """One allocation whose register changes long after its FIRST beat is accepted."""
+
+    # With the lane busy, a 768 in slot 0 goes first and the 192 behind it waits for lane 0.
+    # With the symbol table full, four one-allocation symbols of a 96 take its four entries
+    # while out_ready is low, and the 192 waits for an entry.
+    writes = [(model.ICI_COEF, LATE_CONFIGURED_ICI_COEF), (model.PILOT_SEED[slot], LATE_CONFIGURED_SEED)]
+    case = Case(name, writes=writes)
+    rng = np.random.default_rng(0x1234 + slot)
+    if full:
+        for _ in range(4):
+            add_modulated(case, rng, 96, 0, 8, 4, eos=True)
+    else:
+        add_modulated(case, rng, 768, 0, 8, 4, eos=True)
+    hold = EGRESS_HOLD if full else None
+    case.late_write = (len(case.ingress), LATE_DELAY, address, data, hold)
+    add_modulated(case, rng, 192, slot, 8, 4, eos=True)
+    return case
+
+
+def busy_ici_case():
+    """ICI_COEF written while the 192's header waits for lane 0."""
+    return late_case("busy_ici", BUSY_SLOT, model.ICI_COEF, LATE_ICI_COEF, full=False)
+
+
+def busy_seed_case():
+    """PILOT_SEED2 written while the 192's header waits for lane 0."""
+    return late_case("busy_seed", BUSY_SLOT, model.PILOT_SEED[BUSY_SLOT], LATE_SEED, full=False)
+
+
+def full_ici_case():
+    """ICI_COEF written while the 192's header waits for a symbol table entry."""
+    return late_case("full_ici", FULL_SLOT, model.ICI_COEF, LATE_ICI_COEF, full=True)
+
+
+def full_seed_case():
+    """PILOT_SEED3 written while the 192's header waits for a symbol table entry."""
+    return late_case("full_seed", FULL_SLOT, model.PILOT_SEED[FULL_SLOT], LATE_SEED, full=True)
+
+
+def late_egress(case, table, weighted_pilots, small_allocation_taps):
+    """Egress with the late write applied after the checked FIRST beat, and applied before it."""
+    index, _, address, data, _ = case.late_write
+    old = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps,
+                        [(index + 1, address, data)])
+    new = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps,
+                        [(index, address, data)])
+
+    # Require the two to differ in the checked allocation alone
+    size = old.allocations[-1].header.size
+    head = len(old.egress) - size
+    changed = sum(a != b for a, b in zip(old.egress[head:], new.egress[head:]))
+    if old.egress[:head] != new.egress[:head] or changed == 0:
+        raise RuntimeError(f"{case.name}: the late write must change the last allocation alone")
+    return old, new, changed
+
+
 def model_writes(case):
     """Timed writes of a case as the model takes them, each just before its beat."""
     return [(index, address, data) for index, _, address, data in case.timed_writes]
@@ -618,6 +691,9 @@ CASES = (workload_case, sizes_case, late_early_case, single_slot_case, malformed
 
 # Cases of the metal ECO design alone, written only with --metal
 METAL_CASES = (small_taps_case, ici_header_case)
+
+# Cases of a register written after the FIRST beat, written only with --late-writes
+LATE_CASES = (busy_ici_case, busy_seed_case, full_ici_case, full_seed_case)
 
 # Cases whose stimulus is searched with the lane model, and so with the pilot option
 # The small allocation taps option cannot change a search: the peaks run with ICI_COEF
@@ -686,6 +762,14 @@ def write_timed(path, command, case, kind, writes):
             file.write(f"{index:08x} {offset & 0xFFFFFFFF:08x} {address:04x} {data:08x}\n")
 
 
+def write_late(path, command, case):
+    index, delay, address, data, hold = case.late_write
+    with open(path, "w") as file:
+        file.write(header_line(command, case, "register write timed after a FIRST beat"))
+        file.write(f"{1:08x}\n")
+        file.write(f"{index:08x} {delay:08x} {address:04x} {data:08x} {0xFFFFFFFF if hold is None else hold:08x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=pathlib.Path,
@@ -697,6 +781,9 @@ def main():
     design.add_argument("--metal", action="store_true",
                         help="the metal ECO design: weighted pilots, and zero side taps for every 96-subcarrier "
                              "allocation; adds the metal ECO's own cases")
+    parser.add_argument("--late-writes", action="store_true",
+                        help=f"only the cases of a register written after the FIRST beat, in "
+                             f"{LATE_DIRECTORY.name}, or in its folder eco or metal with --eco or --metal")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
     weighted_pilots = arguments.eco or arguments.metal
@@ -707,6 +794,10 @@ def main():
         output, command, builds = ECO_DIRECTORY, ECO_COMMAND, CASES
     else:
         output, command, builds = CASES_DIRECTORY, COMMAND, CASES
+    if arguments.late_writes:
+        output = LATE_DIRECTORY / output.relative_to(CASES_DIRECTORY)
+        command = command.replace(COMMAND, LATE_COMMAND)
+        builds = LATE_CASES
     names = [build.__name__.removesuffix("_case") for build in builds]
     unknown = [name for name in arguments.cases if name not in names]
     if unknown:
@@ -723,8 +814,13 @@ def main():
 
         # Run the model on the case
         model.saturations.clear()
-        result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps,
-                               model_writes(case))
+        if case.late_write:
+            result, written, changed = late_egress(case, table, weighted_pilots, small_allocation_taps)
+            print(f"{case.name}: the late write changes {changed} of the last allocation's "
+                  f"{result.allocations[-1].header.size} egress beats", flush=True)
+        else:
+            result = model.pnc_top(case.ingress, case.writes, table, weighted_pilots, small_allocation_taps,
+                                   model_writes(case))
         cycles = estimated_cycles(case, result)
         errors = result.read(model.ERRORS)
         print(f"{case.name}: {len(case.ingress)} beats in, {len(result.egress)} out, "
@@ -752,6 +848,10 @@ def main():
         if case.timed_writes:
             write_timed(f"{base}.writes.hex", command, case, "register writes timed against ingress beats",
                         case.timed_writes)
+        if case.late_write:
+            write_beats(f"{base}.new.hex", command, case, "egress beats with the late write before the FIRST beat",
+                        written.egress)
+            write_late(f"{base}.late.hex", command, case)
     return 1 if failed else 0
 
 

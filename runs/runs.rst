@@ -792,3 +792,14 @@ for each run marked with a name in the last column.
      - not routed
      - \-
      - probe-01.rst
+   * - late-01
+     - ee09193
+     - pnc, pnc_eco, pnc_metal, pnc_1125
+     - timed write bench, late and window runs: the RTL of 03a7a28 fails 3 of 4 late runs and every window run, ee09193 passes every run (new value at most 39.09 clk cycles before ``csr_ack`` at 0.941 ns); coverage passes with the late runs; mutants 24 of 30 on ``pnc``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - \-
+     - late-01.rst

@@ -138,6 +138,13 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 figure = "power_mw"
 max = 422.6
 
+# Register writes after the FIRST beat of an allocation that waits, which the main bench cannot send
+[[extra_bench]]
+top = "timed_write_tb"
+files = ["tests/timed_writes/timed_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/"]
+
 # SRAM clock pin beyond the insertion cap, in the build's own copy of the arrivals
 [[fault]]
 name = "late_sram_clock"

@@ -138,9 +138,9 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 figure = "power_mw"
 max = 447.4
 
-# ICI_COEF writes timed against a 96-subcarrier header, which the main bench cannot send
+# Register writes timed against a 96's header or a waiting allocation's FIRST beat, which the main bench cannot send
 [[extra_bench]]
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888"]
+plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888", "+mode=late +case=busy_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888"]

@@ -144,3 +144,10 @@ reason = "the ECO is inside the lanes, whose outline and pins are unchanged, so 
 [[goal]]
 figure = "power_mw"
 max = 422.6
+
+# Register writes after the FIRST beat of an allocation that waits, which the main bench cannot send
+[[extra_bench]]
+top = "timed_write_tb"
+files = ["tests/timed_writes/timed_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/eco/"]
