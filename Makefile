@@ -168,7 +168,7 @@ pnc-reset-check:
 	python3 scripts/reset_check.py --level pnc --netlist "$(PNC_TEST_NETLIST)" --lane-netlist "$(LANE_TEST_NETLIST)" \
 	  --build $(NETLIST_CHECKS)/pnc_reset --simulator "$(FOUR_STATE_SIMULATE)"
 
-# Flat timing of the top with four copies of the lane: setup at the slow corner, hold at the fast one
+# Flat timing of the top with four copies of the lane: setup and hold at the slow corner, hold at the fast one
 # Before the top is extracted, name its stage (FLAT_TOP_STAGE=cts), and its wires are estimated from the placement.
 FLAT                 ?= $(BUILD)/flat
 FLAT_TOP_STAGE       ?= final
@@ -190,11 +190,11 @@ flat-timing:
 	@rm -f $(FLAT)/flat_timing_slow.log $(FLAT)/flat_timing_fast.log
 	$(if $(filter final,$(FLAT_TOP_STAGE)),,$(call run_layout,flow/signoff/estimate_parasitics.tcl,$(FLAT),$(PNC)/$(FLAT_TOP_STAGE)/$(PNC_DESIGN_NAME).odb))
 	@echo "flat-timing: $(FLAT_TOP_NETLIST) and four copies of $(FLAT_LANE_NETLIST)"
-	@echo "flat-timing: setup at the slow corner, log in $(FLAT)/flat_timing_slow.log"
-	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=slow FLAT_LIB_FILES="$(WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
+	@echo "flat-timing: setup and hold at the slow corner, log in $(FLAT)/flat_timing_slow.log"
+	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=slow FLAT_CHECKS="setup hold" FLAT_LIB_FILES="$(WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
 	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_slow.log | grep --line-buffered '^flat: '
 	@echo "flat-timing: hold at the fast corner, log in $(FLAT)/flat_timing_fast.log"
-	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=fast FLAT_LIB_FILES="$(BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
+	-@RESULTS_DIR=$(FLAT) FLAT_CORNER=fast FLAT_CHECKS=hold FLAT_LIB_FILES="$(BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)" \
 	  $(FLAT_TIMING) flow/signoff/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_timing_fast.log | grep --line-buffered '^flat: '
 	@grep -q '^flat: PASS' $(FLAT)/flat_timing_slow.log && grep -q '^flat: PASS' $(FLAT)/flat_timing_fast.log
 

@@ -1,11 +1,16 @@
 # Flat timing of both levels
 
 set corner $::env(FLAT_CORNER)
-set side [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
+set checks $::env(FLAT_CHECKS)
 set results $::env(RESULTS_DIR)
 set failures {}
-puts "flat: $check at the $corner corner"
+foreach check $checks {
+  if {$check ni {setup hold}} {
+    puts "flat: FAIL unknown check $check"
+    exit 1
+  }
+}
+puts "flat: [join $checks { and }] at the $corner corner"
 
 # Read the timer's own settings
 # They must make the timer read each cell's tables as the sign-off command's timer does.
@@ -163,75 +168,78 @@ foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
   if {$unclocked} {
     lappend failures "$mode: $unclocked register and SRAM clock pins without a clock"
   }
-  set paths [find_timing_paths -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    lappend failures "$mode: no path is timed"
-    puts "flat: $mode $check at $corner: no path is timed"
-    continue
-  }
-  set worst [get_property [lindex $paths 0] slack]
-  set failing [find_timing_paths -path_delay $side -scenes $mode -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  set total [tcl::mathop::+ 0.0 {*}[lmap path $failing {get_property $path slack}]]
-  puts [format "flat: %s %s at %s: worst %+.1f ps, total %.1f ps, %d failing endpoints" \
-    $mode $check $corner $worst $total [llength $failing]]
-  if {$worst < 0} {
-    lappend failures [format "%s %s at %s: worst slack %+.1f ps" $mode $check $corner $worst]
-  }
+  foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      lappend failures "$mode: no path is timed"
+      puts "flat: $mode $check at $corner: no path is timed"
+      continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set failing [find_timing_paths -path_delay $side -scenes $mode -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+    set total [tcl::mathop::+ 0.0 {*}[lmap path $failing {get_property $path slack}]]
+    puts [format "flat: %s %s at %s: worst %+.1f ps, total %.1f ps, %d failing endpoints" \
+      $mode $check $corner $worst $total [llength $failing]]
+    if {$worst < 0} {
+      lappend failures [format "%s %s at %s: worst slack %+.1f ps" $mode $check $corner $worst]
+    }
 
-  # Report the worst paths
-  set report $results/${check}_${corner}_$mode.rpt
-  report_checks -path_delay $side -scenes $mode -group_path_count 20 -endpoint_path_count 1 -format end > $report
-  report_checks -path_delay $side -scenes $mode -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
+    # Report the worst paths
+    set report $results/${check}_${corner}_$mode.rpt
+    report_checks -path_delay $side -scenes $mode -group_path_count 20 -endpoint_path_count 1 -format end > $report
+    report_checks -path_delay $side -scenes $mode -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
 
-  # Report the paths into, out of and between lanes
-  set crossing $results/${check}_${corner}_${mode}_lanes.rpt
-  close [open $crossing w]
-  set all_inputs {}
-  set all_outputs {}
-  foreach lane $lanes {
-    set inputs [get_pins $lane/* -filter "direction == input"]
-    set outputs [get_pins $lane/* -filter "direction == output"]
-    lappend all_inputs {*}$inputs
-    lappend all_outputs {*}$outputs
-    set into [worst_of [paths_through $mode $side $inputs]]
-    set out [worst_of [paths_through $mode $side $outputs]]
-    puts "flat: $mode $check at $corner, $lane: into $into, out of $out"
-    report_through $crossing "Paths into $lane" $mode $side $inputs
-    report_through $crossing "Paths out of $lane" $mode $side $outputs
-  }
-  puts "flat: $mode $check at $corner, lane to lane: [worst_of [paths_through $mode $side $all_outputs $all_inputs]]"
-  report_through $crossing "Paths from lane to lane" $mode $side $all_outputs $all_inputs
-  puts "flat: paths in $report, crossings in $crossing"
+    # Report the paths into, out of and between lanes
+    set crossing $results/${check}_${corner}_${mode}_lanes.rpt
+    close [open $crossing w]
+    set all_inputs {}
+    set all_outputs {}
+    foreach lane $lanes {
+      set inputs [get_pins $lane/* -filter "direction == input"]
+      set outputs [get_pins $lane/* -filter "direction == output"]
+      lappend all_inputs {*}$inputs
+      lappend all_outputs {*}$outputs
+      set into [worst_of [paths_through $mode $side $inputs]]
+      set out [worst_of [paths_through $mode $side $outputs]]
+      puts "flat: $mode $check at $corner, $lane: into $into, out of $out"
+      report_through $crossing "Paths into $lane" $mode $side $inputs
+      report_through $crossing "Paths out of $lane" $mode $side $outputs
+    }
+    puts "flat: $mode $check at $corner, lane to lane: [worst_of [paths_through $mode $side $all_outputs $all_inputs]]"
+    report_through $crossing "Paths from lane to lane" $mode $side $all_outputs $all_inputs
+    puts "flat: paths in $report, crossings in $crossing"
 
-  # Report the worst path from each port of FLAT_PORT_PATHS, with its hold and port delay buffers
-  if {[info exists ::env(FLAT_PORT_PATHS)] && $::env(FLAT_PORT_PATHS) ne ""} {
-    set port_report $results/ports_${check}_${corner}_$mode.rpt
-    close [open $port_report w]
-    foreach port $::env(FLAT_PORT_PATHS) {
-      set path [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
-      if {![llength $path]} {
-        lappend failures "$mode: no path from $port"
-        continue
-      }
-      set holds 0
-      set delays 0
-      foreach point [get_property [lindex $path 0] points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
+    # Report the worst path from each port of FLAT_PORT_PATHS, with its hold and port delay buffers
+    if {[info exists ::env(FLAT_PORT_PATHS)] && $::env(FLAT_PORT_PATHS) ne ""} {
+      set port_report $results/ports_${check}_${corner}_$mode.rpt
+      close [open $port_report w]
+      foreach port $::env(FLAT_PORT_PATHS) {
+        set path [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
+        if {![llength $path]} {
+          lappend failures "$mode: no path from $port"
           continue
         }
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[regexp {(^|/)hold[0-9]+$} $cell]} {
-          incr holds
-        } elseif {[regexp {(^|/)portdelay[0-9]+$} $cell]} {
-          incr delays
+        set holds 0
+        set delays 0
+        foreach point [get_property [lindex $path 0] points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output"} {
+            continue
+          }
+          set cell [get_full_name [get_cells -of_objects $pin]]
+          if {[regexp {(^|/)hold[0-9]+$} $cell]} {
+            incr holds
+          } elseif {[regexp {(^|/)portdelay[0-9]+$} $cell]} {
+            incr delays
+          }
         }
+        puts [format "flat: %s %s at %s from %s: %+.1f ps to %s, %d hold buffers and %d port delay buffers on the path" \
+          $mode $check $corner $port [get_property [lindex $path 0] slack] \
+          [get_full_name [get_property [lindex $path 0] endpoint]] $holds $delays]
+        report_checks -from [get_ports $port] -path_delay $side -scenes $mode -format full -digits 1 >> $port_report
       }
-      puts [format "flat: %s %s at %s from %s: %+.1f ps to %s, %d hold buffers and %d port delay buffers on the path" \
-        $mode $check $corner $port [get_property [lindex $path 0] slack] \
-        [get_full_name [get_property [lindex $path 0] endpoint]] $holds $delays]
-      report_checks -from [get_ports $port] -path_delay $side -scenes $mode -format full -digits 1 >> $port_report
     }
   }
 }
@@ -243,4 +251,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "flat: PASS $check at the $corner corner"
+puts "flat: PASS [join $checks { and }] at the $corner corner"
