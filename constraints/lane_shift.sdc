@@ -17,8 +17,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
 # Scan enable
-# Hold scan_en high, because every chain shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its paths to the scan flip-flops and the clock gates' test enables are timed
+# against the shift clock, for the change between the last shift edge and the capture edge and back
 
 # Port groups
 set lane_inputs [get_ports {rst_n in_valid in_data[*] in_pilot out_ready csr_ici[*] scan_en scan_in[*]}]

@@ -21,8 +21,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Scan enable
-# Hold scan_en high, because every chain shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its paths to the scan flip-flops and the clock gates' test enables are timed
+# against the shift clocks, for the change between the last shift edge and the capture edge and back
 
 # Port groups
 set clk_inputs [get_ports {in_valid in_data[*] out_ready}]
@@ -74,6 +74,8 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # Scan ports, held to the budgets of their clock's functional ports, so the chain ends stay by their pins
 set_input_delay {*}$clk_outside -max 355 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$clk_outside -max 355 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 444 $clk_scan_outputs
@@ -97,6 +99,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Nor in the other direction
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# scan_en carries a budget against each clock for the flip-flops and clock gates of that clock. The tester
+# drives it against both, so its launch by one clock is not a crossing into the other's flip-flops.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # Asynchronous resets
 # Both resets are asserted without a clock and released through reset synchronizers, so they have no input delay.

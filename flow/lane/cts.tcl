@@ -141,7 +141,11 @@ if {$::env(RECOVER_POWER_PERCENT) > 0} {
   puts "cts: power recovered on $::env(RECOVER_POWER_PERCENT)% of the paths with positive slack"
 }
 set buffers_before [llength [get_cells -filter "ref_name =~ BUF*"]]
+# Free scan_en for the hold repair, because the shift mode times its paths to the scan flip-flops and
+# the clock gates' test enables with the same minimum input delay, and hold does not depend on the period
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
 set hold_buffers [expr {[llength [get_cells -filter "ref_name =~ BUF*"]] - $buffers_before}]
 puts "cts: hold repair added $hold_buffers buffers"
 

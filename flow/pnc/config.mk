@@ -16,7 +16,9 @@ export PNC_NETLIST          ?= $(PNC)/synth/$(PNC_DESIGN_NAME).v
 # Routing layers: signals on M2 to M7, power up to M9
 export PNC_MIN_ROUTING_LAYER = M2
 export PNC_MAX_ROUTING_LAYER = M7
-export PNC_ROUTING_ADJUSTMENT = 0.15
+# The vertical nets of the east column's shared pin channel filled one gcell edge to its capacity at a
+# reserve of 0.15, between the two macro rows, so M2 to M6 keep 12% of their tracks in reserve.
+export PNC_ROUTING_ADJUSTMENT = 0.12
 
 # M7 carries only the nets that cross the lanes, under 4% of its tracks, beside its power straps.
 # Its pairs of straps took the last track of a gcell in the east column, so M7 keeps a smaller reserve.
@@ -83,6 +85,7 @@ export PNC_SCAN_REG_CHAINS  = 19
 export PNC_SCAN_SYNCHRONIZER_PATTERN = *u_*sync*
 export PNC_RESET_SYNCHRONIZER_PATTERN = u_*_reset.*_stage*
 export PNC_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PNC_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
 export PNC_PLACE_DENSITY    = 0.55

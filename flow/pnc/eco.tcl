@@ -29,7 +29,13 @@ sta::with_output_to_variable report { report_check_types -max_slew -violators }
 set nets {}
 foreach line [split $report "\n"] {
   if {[regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin slew]} {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    # A port's own net is named after the port
+    if {[llength [get_pins -quiet $pin]]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    } else {
+      set net [[[ord::get_db_block] findBTerm $pin] getNet]
+      set net [$net getName]
+    }
     puts "eco: $pin at $slew ps on net $net"
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
@@ -45,10 +51,15 @@ set block [ord::get_db_block]
 foreach name $nets {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco: net $name has no driving cell pin"
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+  } elseif {[llength [$net getBTerms]] == 1} {
+    set pin_box [[$net getBTerms] getBBox]
+    set driver_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set driver_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } else {
+    error "eco: net $name has no driving cell pin and no single port"
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
   set farthest 0
   set target [list $driver_x $driver_y]
   foreach iterm [$net getITerms] {

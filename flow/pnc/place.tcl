@@ -23,6 +23,16 @@ puts "place: second global placement done"
 # Buffer every input and output port, so that no port meets logic directly
 # Setup repair takes out a port buffer that costs time unless it is kept, and it took out four.
 buffer_ports -inputs -outputs
+
+# Buffer scan_en at its pin too, because buffer_ports leaves out a port under case analysis, and the
+# repair of limits then drove the enable's whole tree from the pin over a long wire
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pin_box [[$block findBTerm scan_en] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+insert_buffer -net [get_nets scan_en] -buffer_cell $::env(PNC_SCAN_ENABLE_BUFFER) -location [list $pin_x $pin_y] \
+  -buffer_name scan_en_port -net_name scan_en_port
 set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
 set output_nets [get_nets -of_objects [all_outputs]]
 set port_buffers [get_cells -of_objects [concat \
