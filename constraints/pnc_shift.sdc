@@ -100,10 +100,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Nor in the other direction
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# scan_en carries a budget against each clock for the flip-flops and clock gates of that clock. The tester
-# drives it against both, so its launch by one clock is not a crossing into the other's flip-flops.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en is one port for the flip-flops and clock gates of both clocks, with a budget against each, so each
+# clock's launch is also a crossing into the other's registers. Bound all its paths by one shift period,
+# which the functional bound of one clk period cannot hold: the input delay and the reference latency
+# alone take 0.9 ns.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
 # Asynchronous resets
 # Both resets are asserted without a clock and released through reset synchronizers, so they have no input delay.

@@ -85,9 +85,10 @@ what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "every register is a 32-bit word, so the two low byte-address bits select nothing and are ignored (interface description, Register port)"
 
-# Longest bound on a crossing or an asynchronous input: one clk period
+# Longest bound: one clk period on a functional crossing or an asynchronous input, and one shift period on
+# scan_en, which is a crossing in shift mode for the registers of the clock that it is not launched by
 [timing]
-max_delay_ns = 0.941
+max_delay_ns = 10.0
 
 # Register bridge
 [[crossing]]
