@@ -22,11 +22,7 @@ report_corners "route: global"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-# Free scan_en for the hold repair, because the shift mode times its paths to the scan flip-flops and
-# the clock gates' test enables with the same minimum input delay, and hold does not depend on the period
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
