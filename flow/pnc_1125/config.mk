@@ -26,3 +26,12 @@ export PNC_LANE_COLUMN_STEP   = $(PNC_STRAP_PITCH)
 # left one gcell edge of the central channel over capacity (21 of 20 horizontal tracks), where the east lanes'
 # ingress pins meet the egress nets of the west lanes that pass them (speed-02)
 export PNC_LANE_CHANNEL       = 10.5
+
+# Delay stages on the ingress data and out_ready, as in the area revision's top
+# The hold repair put six buffers at the reorder reader's skid inputs behind out_ready, and the flat timing
+# of that path read -15.4 ps at 0.888 ns.
+export PNC_PORT_DELAY_PORTS      = in_data[*] out_ready
+export PNC_PORT_DELAY_BUFFER     = BUFx2_ASAP7_75t_R
+export PNC_PORT_DELAY_GUARD      = 5
+export PNC_PORT_DELAY_SETUP_KEEP = 60
+export PNC_PORT_DELAY_BUFFER_PS  = 35

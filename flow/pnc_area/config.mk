@@ -39,3 +39,8 @@ export PNC_LANE_CHANNEL       = 10.8
 # Shared reorder pin channel 1.08 um wider, 9.72 um
 # The same route overflowed by one of 31 vertical tracks at its mouth below the north macros (area-02).
 export PNC_MACRO_SHARED_CHANNEL = 9.72
+
+# Reorder SRAMs 20 ps ahead of the top's registers
+# The area lane's registers spread over 51 ps, against 38 in the production lane, and at the 30 ps lead of the
+# production top the earliest reorder SRAM and the latest lane register lay 101.8 ps apart at SS.
+export PNC_SRAM_LEAD          = 20
