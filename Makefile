@@ -178,8 +178,8 @@ FLAT_LANE_PARASITICS ?= $(LANE)/final/$(DESIGN_NAME).spef
 FLAT_TOP_PARASITICS  ?= $(if $(filter final,$(FLAT_TOP_STAGE)),$(PNC)/final/$(PNC_DESIGN_NAME).spef,$(FLAT)/$(PNC_DESIGN_NAME)_$(FLAT_TOP_STAGE).spef)
 export FLAT_CONSTRAINTS ?= func $(PNC_SDC) shift constraints/pnc_shift.sdc
 export FLAT_LANE_COUNT  := 4
-# Ports whose worst flat path is reported in full, with the hold and delay buffers on it
-export FLAT_PORT_PATHS  ?= in_valid out_ready
+# Ports whose worst flat path is reported in full, with the hold and delay buffers on it, PORT:MODE in one mode
+export FLAT_PORT_PATHS  ?= in_valid out_ready scan_en:shift
 export FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_PARASITICS FLAT_LANE_PARASITICS
 FLAT_MACRO_LIBS      := $(ADDITIONAL_LIBS) $(PNC_MACRO_LIB)
 

@@ -215,7 +215,12 @@ foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
     if {[info exists ::env(FLAT_PORT_PATHS)] && $::env(FLAT_PORT_PATHS) ne ""} {
       set port_report $results/ports_${check}_${corner}_$mode.rpt
       close [open $port_report w]
-      foreach port $::env(FLAT_PORT_PATHS) {
+      foreach entry $::env(FLAT_PORT_PATHS) {
+        # An entry PORT:MODE is reported in that mode alone
+        lassign [split $entry :] port only
+        if {$only ne "" && $only ne $mode} {
+          continue
+        }
         set path [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $mode -group_path_count 1 -sort_by_slack]
         if {![llength $path]} {
           lappend failures "$mode: no path from $port"
