@@ -405,9 +405,11 @@ if {[info exists ::env(PNC_PORT_DELAY_PORTS)] && $::env(PNC_PORT_DELAY_PORTS) ne
 set buffers_before [llength [get_cells -filter "ref_name =~ BUF*"]]
 # Free scan_en for the hold repair, because the shift mode times its paths to the scan flip-flops and
 # the clock gates' test enables with the same minimum input delay, against reg_clk too, and hold does not
-# depend on the period
+# depend on the period. Its paths take the shift mode's bound as well, since under the functional crossing
+# bound their setup would fail and stop the repair from adding delay to them.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]
 set hold_buffers [expr {[llength [get_cells -filter "ref_name =~ BUF*"]] - $buffers_before}]

@@ -46,6 +46,18 @@ if {[info exists ::env(PNC_PORT_DELAY_PORTS)] && $::env(PNC_PORT_DELAY_PORTS) ne
   delay_ports route -global_routing
 }
 repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
+
+# Repair the hold of scan_en's own paths on the global routes, with the clock tree stage's settings
+# Only the paths from the ports are timed for hold in this repair. Freeing scan_en for a repair of every
+# path cost the lanes' setup here, and the register bridge's enables lost 14 ps of hold from the clock tree
+# stage to the extraction, which left 0.1 ps at FF in the area top.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [all_registers]
+repair_timing -hold -hold_margin $::env(PNC_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PNC_HOLD_MAX_BUFFER_PERCENT)
+unset_path_exceptions -hold -from [all_registers]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
