@@ -318,6 +318,12 @@ ingress stretch, between ``in_data[31]`` and ``in_data[32]``, where the skid
 buffer's registers are placed, and every ingress pin keeps its even spacing.
 The released tops keep their pins.
 
+The hold repair of the speed grade's top put six buffers at the reorder
+reader's skid inputs behind ``out_ready``, and that path read -15.4 ps in
+flat timing at 0.888 ns. The top therefore delays its ``in_data`` inputs and
+``out_ready`` on their own nets, as the area revision's top does
+(specification, "Port hold in the area top"), and the path then meets.
+
 Area revision
 -------------
 
@@ -345,3 +351,9 @@ The lane columns stand a whole number of strap pitches apart, as in the
 1.125 GHz top, so that a VSS and VDD pair of the upper straps crosses the
 middle of every lane. The clock trunk runs 344.7 um from the pin to the split,
 and the four branches to the lane clock pins are 97.2 um each.
+
+The area lane's registers are clocked over 51 ps after its clock pin, against
+38 ps in the production lane. With the production top's SRAM lead of 30 ps,
+the earliest reorder SRAM and the latest lane register lay 101.8 ps apart at
+SS, over the 100 ps limit, so the area top's reorder SRAMs lead its
+registers by 20 ps (``PNC_SRAM_LEAD``), which gave 76.2 ps (run scan-01).

@@ -252,9 +252,9 @@ leaves out the paths inside the lanes and the lanes' own clock tree. ``make
 flat-timing`` times the whole design flat instead. It links the top's final
 netlist with one definition of the lane and its four instances, reads the
 top's extracted parasitics and the lane's once for each instance, and reads
-both modes' constraints with propagated clocks. Setup is timed at the slow
-corner and hold at the fast one, each corner in a session of its own, as the
-sign-off command times them. The top's
+both modes' constraints with propagated clocks. Setup and hold are timed at
+the slow corner and hold again at the fast one, each corner in a session of
+its own, as the sign-off command times them. The top's
 constraints cannot name the lanes' SRAMs, so the script derates those by 10%
 itself.
 
@@ -291,11 +291,22 @@ setup and +5.0 ps hold, run eco-03).
 Test
 ----
 
-In ``shift`` mode hold ``scan_en`` at 1 and run both clocks at 100 MHz from
-their own pins. There are 20 chains: 0 to 15 in the lanes (chain ``4k + c`` is
-chain c of lane k), 16 to 18 on ``clk`` at the top and 19 on ``reg_clk``. ASAP7
-scan flip-flops have only an inverted output, so each chain inverts at every
-flip-flop. Hold ``scan_en`` at 0 in functional mode.
+In ``shift`` mode run both clocks at 100 MHz from their own pins. There are
+20 chains: 0 to 15 in the lanes (chain ``4k + c`` is chain c of lane k), 16
+to 18 on ``clk`` at the top and 19 on ``reg_clk``. ASAP7 scan flip-flops have
+only an inverted output, so each chain inverts at every flip-flop. Hold
+``scan_en`` at 0 in functional mode.
+
+``scan_en`` is timed in ``shift`` mode, for the change from the last shift
+edge to the capture edge and back. Like the other ports, its budgets count
+from the mean clock arrival at the registers: it may change from 0 ps after
+an edge of either clock, and must have changed by 376 ps after a ``clk``
+edge and by 4 ns after a ``reg_clk`` edge. Every path from it is bounded by
+one shift period, 10 ns, because one port serves the registers of both
+clocks. At SS it reaches the last scan enable, the test enable of a lane's
+bank clock gate, 2.19 ns after its pin, so it must settle at its pin 2.3 ns
+before the next edge, and with the 4 ns budget the bound is met by 3.57 ns.
+Its hold is met by 28.9 ps at FF, at the register bridge (run signoff-09).
 
 Power
 -----

@@ -91,7 +91,9 @@ csr_addr       in    16        south  4 ns input delay against ``reg_clk``
 csr_wdata      in    32        south  4 ns input delay against ``reg_clk``
 csr_ack        out   1         south  4 ns output delay against ``reg_clk``
 csr_rdata      out   32        south  4 ns output delay against ``reg_clk``
-scan_en        in    1         south  static in ``func``, 1 in ``shift``
+scan_en        in    1         south  0 in ``func``; in ``shift`` 376 ps input delay against
+                                      ``clk`` and 4 ns against ``reg_clk`` (integration
+                                      notes, Test)
 scan_in        in    20        south  shift only
 scan_out       out   20        south  shift only
 ============== ===== ========= ====== ====================================================
@@ -253,21 +255,28 @@ Address Name         Type Reset      Contents
 ======= ============ ==== ========== =============================================================
 
 Unused bits read 0. The RW registers take effect for every allocation whose
-``FIRST`` beat is accepted after the write completes (a lane samples
-``ICI_COEF`` and its seed when the header arrives). A write completes when
-``csr_ack`` rises. A write that completes while a header is arriving may or may
-not apply to that allocation.
+``FIRST`` beat is accepted after the write completes, which is when ``csr_ack``
+rises. An allocation takes the seed of its slot and ``ICI_COEF`` at the ``clk``
+edge at which the port accepts its ``FIRST`` beat, and keeps them however long
+it then waits for a lane or for the symbol table. The write changes the
+register 3 to 5 ``reg_clk`` cycles (30 to 50 ns) before ``csr_ack`` rises, so
+an allocation whose ``FIRST`` beat is accepted in that window may take either
+value. That is 32 to 53 ``clk`` cycles before ``csr_ack`` rises at 1.0625 GHz,
+and 34 to 56 at 1.125 GHz. An allocation accepted earlier takes the old value,
+and one accepted later takes the new value. The fifth cycle counts only when
+the acknowledge synchronizer resolves late, and the timed write runs saw the
+new value taken at most 39.1 ``clk`` cycles before ``csr_ack`` (*Tests*, "Late
+register writes").
 
 In the metal ECO design a 96-subcarrier allocation (``SIZE`` 0) is corrected
 with both side taps at zero, whatever ``ICI_COEF`` holds, and ``ICI_COEF``
-still reads back the value written. An ``ICI_COEF`` write that completes while
-a 96-subcarrier header arrives therefore leaves that allocation's side taps at
-zero in either order. The order is free only in which later allocation first
-uses the new value. An allocation of another size whose header arrives with the
-write takes the old or the new value, as above, and every allocation whose
-``FIRST`` beat is accepted after the write completes takes the new one. A read
-of ``ICI_COEF`` after the write returns the value written. The frozen and ECO
-designs use ``ICI_COEF`` for every size.
+still reads back the value written. A 96-subcarrier allocation whose
+``FIRST`` beat is accepted in the window of an ``ICI_COEF`` write therefore
+has zero side taps with either value. The order is free only in which later
+allocation first uses the new value. An allocation of another size in the
+window takes the old or the new value, as above. A read of ``ICI_COEF`` after
+the write returns the value written. The frozen and ECO designs use
+``ICI_COEF`` for every size.
 
 Requests that meet on one resource
 ----------------------------------
@@ -283,11 +292,14 @@ Case                                                            Outcome
 ``reg_rst_n`` asserted while a request is in flight             the request is abandoned on the ``reg_clk`` side; a write may
                                                                 already have been applied. You must issue it again
 a write to ``STATUS`` while a ``clk`` reset sets ``CLK_RESET``  the bit ends set if the reset is seen after the write
-a write to ``PILOT_SEEDk`` while slot k's header arrives        the order is free: either seed may apply
-a write to ``ICI_COEF`` while a header arrives                  the order is free: either value may apply, except in the
-                                                                next row
-the same with a 96-subcarrier header, in the metal ECO design   the allocation's side taps are zero in either order, and a
-                                                                read after the write returns the value written. The order
+a write to ``PILOT_SEEDk`` whose ``csr_ack`` rises 30 to 50 ns   the order is free: either seed may apply. A ``FIRST`` beat
+after a slot k allocation's ``FIRST`` beat is accepted          accepted earlier keeps the old seed, and one accepted later
+                                                                takes the new
+a write to ``ICI_COEF`` whose ``csr_ack`` rises 30 to 50 ns      the order is free: either value may apply, except in the
+after an allocation's ``FIRST`` beat is accepted                next row. A ``FIRST`` beat accepted earlier keeps the old
+                                                                value, and one accepted later takes the new
+the same with a 96-subcarrier allocation, in the metal ECO      the allocation's side taps are zero in either order, and a
+design                                                          read after the write returns the value written. The order
                                                                 is free only in which later allocation first uses the new
                                                                 value
 a counter increment and a read of it in one cycle               the read returns either value

@@ -283,7 +283,8 @@ Common phase and ICI
 ~~~~~~~~~~~~~~~~~~~~
 
 With ``Y`` the output of pass 5, read with guard 3, ``Y[-1] = Y[M] = 0``, and
-the side taps ``C_M1`` and ``C_P1`` of ``ICI_COEF`` sampled with the header::
+the side taps ``C_M1`` and ``C_P1`` of the ``ICI_COEF`` that held when the port
+accepted the allocation's ``FIRST`` beat::
 
     Z[k] = sat16((w0 * Y[k] + ((C_M1 * Y[k-1] + C_P1 * Y[k+1]) << 8) + 2**14) >>> 15)
 
@@ -298,7 +299,7 @@ The metal ECO design changes one value of pass 6. For an allocation of 96
 subcarriers (``SIZE`` 0) the side taps are zero whatever ``ICI_COEF`` holds, so
 ``C_M1 = C_P1 = 0`` and ``Z[k] = sat16((w0 * Y[k] + 2**14) >>> 15)``. Every
 larger allocation takes ``C_M1`` and ``C_P1`` from ``ICI_COEF`` as above. The
-lane samples ``ICI_COEF`` with every header as before, and clears its copy of
+lane copies the taps with every header as before, and clears its copy of
 the taps in the next cycle when the allocation has 96 subcarriers. The taps are
 read only in pass 6, so the pass takes the same number of cycles, and
 ``ICI_COEF`` still reads back what software wrote. The change is made on top of the weighted pilot correlation, so
@@ -1056,8 +1057,8 @@ few picoseconds after the mean, so their short paths need delay at the fast
 corner. In the production tops the hold repair puts that delay at the skid
 registers' D pins, behind the data selects that ``in_valid`` and
 ``out_ready`` drive, where it also lengthens those two setup-critical paths.
-The area top gives each ``in_data`` input and ``out_ready`` the delay on its
-own net instead: after the setup repair of the tree and route stages, every
+The area top and the speed grade's top give each ``in_data`` input and
+``out_ready`` the delay on its own net instead: after the setup repair of the tree and route stages, every
 load behind the port buffer whose hold slack at FF lies under the repair's
 15 ps margin and a 5 ps guard, and whose setup slack at SS stays above
 60 ps, is moved behind a chain of BUFx2 cells beside it

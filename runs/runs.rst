@@ -803,3 +803,14 @@ for each run marked with a name in the last column.
      - not routed
      - \-
      - late-01.rst
+   * - scan-01
+     - ee09193 to 071122f
+     - lane, pnc, pnc_1125, pnc_area, pnc_column
+     - working builds to GDS with ``scan_en`` timed in shift mode; sign-off timing groups and flat timing only
+     - lane +16.3, 2x2 top flat +30.1, speed grade flat -15.4 then +23.6
+     - 0
+     - lane shift -35.7 then met; ``scan_en`` at FF +28.9 (2x2) and +28.0 (area)
+     - 1 gcell edge at a 15% reserve, 0 at 12%
+     - 0 router violations
+     - \-
+     - scan-01.rst
