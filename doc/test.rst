@@ -717,6 +717,90 @@ never written late, and a late run requests its write at one ``reg_clk``
 phase. ``model/test_model.py`` does not compare the late write cases with the
 generator's output.
 
+Lane copies of ICI_COEF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds a copy of ``ICI_COEF`` for each lane (``lane_ici``). A copy is
+loaded when a header is routed to its lane, and the lane takes it with that
+header, which can be thousands of cycles later when the lane is busy. The cases
+of ``tests/cases/lane_taps``, whose description gives their files, test every
+lane's copy. In each case every lane takes ``ICI_COEF`` once from a header
+that enters it at once and once from a header that has waited for it an odd
+number of ``clk`` cycles, each time in a 192 or a 384, whose side taps every
+design uses. ``lane_taps_high`` writes 0x5AC33CA5 and ``lane_taps_low`` its
+complement, so each of the 128 bits of the four copies is 1 in one case and 0
+in the other. The generator stops when inverting any one bit of the value
+leaves the egress of any allocation unchanged.
+
+With ``+mode=gaps`` the bench sends a case with ``in_valid`` held low for the
+idle cycles that the case's ``.gaps.hex`` file gives before listed beats, and
+compares every egress beat with the model's. An idle cycle before each header
+of the second symbol makes its wait odd. A run fails on any egress beat that
+differs, and when a beat after an idle cycle waits at the port, because the
+port has then absorbed the idle cycle. It also fails when the gaps file is
+missing or empty, lists no gap, a gap of 0 or over 5,000 cycles, or a beat that
+the ingress does not reach in order.
+
+The script's default list runs both cases once. The configurations of
+``pnc``, ``pnc_eco``, ``pnc_metal``, ``pnc_column``, ``pnc_1125`` and
+``pnc_area`` list them in their second bench with the design's own vectors,
+so the mutation check of each top runs them. Each run takes about 0.1 s. With
+the RTL of commit ee09193, the last to change it (run taps-01):
+
+============================ ======= ================ ================================================
+Design description           Period  Result           First report
+                             (ns)
+============================ ======= ================ ================================================
+``design.json``              0.941   2 of 2 pass
+``designs/pnc_eco.json``     0.941   2 of 2 pass
+``designs/pnc_metal.json``   0.941   2 of 2 pass
+``designs/pnc_1125.json``    0.888   2 of 2 pass
+``design.json`` with         0.941   0 of 2 pass      "case lane_taps_high egress beat 1536: got
+mutant 20 (Mutants)                                   0x02293edfe648f1ee, expected 0x02293edfe5fef252",
+                                                      the first beat of lane 1's second 192
+============================ ======= ================ ================================================
+
+The ECO, metal ECO and 1.125 GHz descriptions with mutant 20 failed both
+cases at the same beat. The whole default list passed on each description, 12
+runs on ``design.json`` and ``designs/pnc_eco.json`` and 15 on the other two. A
+probe of the RTL, outside the bench, measured the waits from the route to the
+lane. They were 2 cycles in every lane in the first symbol and 417, 1,753, 193
+and 193 cycles in lanes 0 to 3 in the second, for both cases, on every
+description above and on ``design.json`` at 0.888 ns.
+
+Each check was seen to fail once on a bad input. The first five rows are
+copies of ``lane_taps_high`` with its ``.gaps.hex`` file changed or removed,
+which are not kept, and the last row is the generator's check on a case built
+in a script.
+
+================================================ =====================================================
+Bad input                                        First report of the check
+================================================ =====================================================
+a gap before ingress beat 1350, the seventh of   "ingress beat 1350, after gap 1, waited 414 cycles,
+lane 0's second 192, where the port is full      so the port absorbed the gap"
+a gap count of 0                                 "case lane_taps_high has no gaps"
+a gap of 0 cycles                                "gap 0 of case lane_taps_high is 0 clk cycles, not 1
+                                                 to 5000"
+a second gap at beat 65,536                      "1 of 2 gaps placed, the rest name no ingress beat in
+                                                 order"
+no ``.gaps.hex`` file                            "vector file ... missing or empty (runs start from
+                                                 the project root)"
+``+mode=gap``                                    "unknown mode gap (timed, late, window or gaps)"
+a 96 in place of the first 192, metal ECO        "ICI_COEF bit 0 inverted leaves allocation 0 as it
+design                                           was"
+================================================ =====================================================
+
+Some things are not checked. The odd waits rest on the RTL's timing, which the
+probe measured and the bench does not. A change to the lane's pass lengths or
+to the buffers in front of it can make them even, and the runs would still
+pass on a correct design but no longer catch a copy that changes while it
+holds. With a single idle cycle before the first beat in place of the four,
+mutant 20 passed ``lane_taps_high``. The cases hold no 96, whose side taps the metal ECO design
+clears, and write ``ICI_COEF`` only before the traffic. Each lane takes the
+value after one wait length only, and the cases run on the RTL only, not on
+netlists. ``model/test_model.py`` does not compare these cases with the
+generator's output.
+
 Mutants
 -------
 
@@ -884,3 +968,32 @@ of 20 (run area-03), and the area top's left 3, 17, 23, 25, 28 and control 102
 alive, 25 of 30 and 19 of 20, so its row is pending with the same argument
 (run area-08). Its mutants run took 2,994 s beside other runs on the working
 build.
+
+Commit ee09193 gave each lane its own copy of ``ICI_COEF`` at the top, and the
+top's draw on that RTL caught 24 of 30. The new survivor, mutant 20, inverts
+bit 33 of ``lane_ici``, which is bit 1 of the real part of ``C_M1`` in lane 1's
+copy (``pnc_top.sv`` line 152). The check inverts the register's output, which
+also feeds the register's own hold path, so while the copy holds, the inverted
+bit is loaded back at every edge and the bit toggles. Lane 1 therefore takes
+the right value when its header reaches it an even number of cycles after the
+route, and the wrong one after an odd number. A probe of the RTL counted 78
+headers entering lane 1 in the main bench's twelve runs, 31 of them with
+``ICI_COEF`` at 0xFD0503FA and the rest at 0, and each one's wait was even.
+Only six waits in all were odd, in lanes 0, 2 and 3 during the
+``backpressure`` runs, and the late write cases use lane 0 alone. The same bit
+inverted at the lane's pin only, so that it does not toggle, fails the
+``sizes`` and ``workload`` runs.
+
+The lane taps cases (Timed register writes, Lane copies of ICI_COEF) give
+every lane an odd wait. On a copy of the RTL with bit 33 inverted as the check
+inverts it, both cases failed at the first beat of lane 1's second 192. On a
+copy in which a run selects the change, each of the 128 bits of ``lane_ici``
+was inverted in this way, inverted at the lane's pin only, stuck at 0 and stuck
+at 1 in turn. All 512 changes failed at least one of the two cases, on the
+frozen RTL at 0.941 ns and on the metal ECO RTL at 0.888 ns, and each stuck bit
+failed the one case in which that bit holds the other value. The top's
+mutation check then caught mutant 20 in the ``lane_taps_high`` run, and gave
+25 of 30 and 19 of 20, with 2 proved equivalent (run taps-01). The survivors
+are 3, 17, 23, 25, 28 and control 102, those of the table, so the top stays
+one catch short of its bar with this draw. The check took 627 s with four
+jobs. The draws of the other five tops were not run with these cases.

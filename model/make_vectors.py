@@ -14,10 +14,12 @@ CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "ca
 ECO_DIRECTORY = CASES_DIRECTORY / "eco"
 METAL_DIRECTORY = CASES_DIRECTORY / "metal"
 LATE_DIRECTORY = CASES_DIRECTORY / "late_writes"
+LANE_TAPS_DIRECTORY = CASES_DIRECTORY / "lane_taps"
 COMMAND = "python3 model/make_vectors.py"
 ECO_COMMAND = f"{COMMAND} --eco"
 METAL_COMMAND = f"{COMMAND} --metal"
 LATE_COMMAND = f"{COMMAND} --late-writes"
+LANE_TAPS_COMMAND = f"{COMMAND} --lane-taps"
 SYMBOL_PERIOD = 9480
 CYCLE_BUDGET = 60000
 
@@ -49,6 +51,11 @@ EGRESS_HOLD = 200
 BUSY_SLOT = 2
 FULL_SLOT = 3
 
+# Side taps of the lane taps cases, C_M1 = -91 + 60j and C_P1 = -61 + 90j, and their complement
+# Every part of both values is nonzero, and each bit of ICI_COEF is 1 in one of the two.
+LANE_TAPS_ICI_COEF = 0x5AC3_3CA5
+LANE_TAPS_GAP = 1
+
 
 @dataclasses.dataclass
 class Reference:
@@ -67,6 +74,7 @@ class Case:
     register_reads: bool = False
     timed_writes: list = dataclasses.field(default_factory=list)
     late_write: tuple = None
+    gaps: list = dataclasses.field(default_factory=list)
 
     def seed_of(self, slot):
         seeds = dict(self.writes)
@@ -653,6 +661,49 @@ def full_seed_case():
     return late_case("full_seed", FULL_SLOT, model.PILOT_SEED[FULL_SLOT], LATE_SEED, full=True)
 
 
+def lane_taps_case(name, ici_coef):
+    """A 192 and three 384s, then four 192s, each of the 192s after an idle cycle."""
+
+    # The first symbol's headers enter idle lanes at once. Each header of the second symbol
+    # waits for its lane, which is still busy with the first symbol's allocation, and the
+    # idle cycle before it makes that wait an odd count of cycles, as a probe of the RTL
+    # showed. Every lane then takes ICI_COEF once straight from the port and once after an
+    # odd wait, in allocations of 192 or more, whose side taps every design takes.
+    case = Case(name, writes=seed_writes(SEEDS) + [(model.ICI_COEF, ici_coef)])
+    rng = np.random.default_rng(ici_coef & 0xFFFF)
+    for symbol, sizes in enumerate(((192, 384, 384, 384), (192, 192, 192, 192))):
+        for slot, M in enumerate(sizes):
+            if symbol == 1:
+                case.gaps.append((len(case.ingress), LANE_TAPS_GAP))
+            add_modulated(case, rng, M, slot, 8, 4, eos=slot == 3, order=4 if slot % 2 else 16)
+    return case
+
+
+def lane_taps_high_case():
+    """Every lane takes LANE_TAPS_ICI_COEF before and after a wait."""
+    return lane_taps_case("lane_taps_high", LANE_TAPS_ICI_COEF)
+
+
+def lane_taps_low_case():
+    """Every lane takes the complement of LANE_TAPS_ICI_COEF before and after a wait."""
+    return lane_taps_case("lane_taps_low", ~LANE_TAPS_ICI_COEF & 0xFFFF_FFFF)
+
+
+def check_every_tap_bit(case, table, weighted_pilots, small_allocation_taps, egress):
+    """Require every allocation's egress to change when any one bit of ICI_COEF is inverted."""
+    ici_coef = dict(case.writes)[model.ICI_COEF]
+    for bit in range(32):
+        writes = case.writes + [(model.ICI_COEF, ici_coef ^ (1 << bit))]
+        result = model.pnc_top(case.ingress, writes, table, weighted_pilots, small_allocation_taps)
+        head = 0
+        for position, allocation in enumerate(result.allocations):
+            size = allocation.header.size
+            if result.egress[head:head + size] == egress[head:head + size]:
+                raise RuntimeError(f"{case.name}: ICI_COEF bit {bit} inverted leaves allocation {position} "
+                                   f"as it was")
+            head += size
+
+
 def late_egress(case, table, weighted_pilots, small_allocation_taps):
     """Egress with the late write applied after the checked FIRST beat, and applied before it."""
     index, _, address, data, _ = case.late_write
@@ -694,6 +745,9 @@ METAL_CASES = (small_taps_case, ici_header_case)
 
 # Cases of a register written after the FIRST beat, written only with --late-writes
 LATE_CASES = (busy_ici_case, busy_seed_case, full_ici_case, full_seed_case)
+
+# Cases of each lane's copy of ICI_COEF, written only with --lane-taps
+LANE_TAPS_CASES = (lane_taps_high_case, lane_taps_low_case)
 
 # Cases whose stimulus is searched with the lane model, and so with the pilot option
 # The small allocation taps option cannot change a search: the peaks run with ICI_COEF
@@ -762,6 +816,14 @@ def write_timed(path, command, case, kind, writes):
             file.write(f"{index:08x} {offset & 0xFFFFFFFF:08x} {address:04x} {data:08x}\n")
 
 
+def write_gaps(path, command, case):
+    with open(path, "w") as file:
+        file.write(header_line(command, case, "idle clk cycles before ingress beats"))
+        file.write(f"{len(case.gaps):08x}\n")
+        for index, cycles in case.gaps:
+            file.write(f"{index:08x} {cycles:08x}\n")
+
+
 def write_late(path, command, case):
     index, delay, address, data, hold = case.late_write
     with open(path, "w") as file:
@@ -784,6 +846,9 @@ def main():
     parser.add_argument("--late-writes", action="store_true",
                         help=f"only the cases of a register written after the FIRST beat, in "
                              f"{LATE_DIRECTORY.name}, or in its folder eco or metal with --eco or --metal")
+    parser.add_argument("--lane-taps", action="store_true",
+                        help=f"only the cases of each lane's copy of ICI_COEF, in {LANE_TAPS_DIRECTORY.name}, "
+                             f"or in its folder eco or metal with --eco or --metal")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
     weighted_pilots = arguments.eco or arguments.metal
@@ -798,6 +863,12 @@ def main():
         output = LATE_DIRECTORY / output.relative_to(CASES_DIRECTORY)
         command = command.replace(COMMAND, LATE_COMMAND)
         builds = LATE_CASES
+    if arguments.lane_taps:
+        if arguments.late_writes:
+            parser.error("--late-writes and --lane-taps write different folders; give one")
+        output = LANE_TAPS_DIRECTORY / output.relative_to(CASES_DIRECTORY)
+        command = command.replace(COMMAND, LANE_TAPS_COMMAND)
+        builds = LANE_TAPS_CASES
     names = [build.__name__.removesuffix("_case") for build in builds]
     unknown = [name for name in arguments.cases if name not in names]
     if unknown:
@@ -830,6 +901,10 @@ def main():
         if cycles > CYCLE_BUDGET:
             print(f"{case.name}: over the budget of {CYCLE_BUDGET} cycles")
             failed = True
+        if build in LANE_TAPS_CASES:
+            check_every_tap_bit(case, table, weighted_pilots, small_allocation_taps, result.egress)
+            print(f"{case.name}: each of the 32 bits of ICI_COEF, inverted, changes every allocation's egress",
+                  flush=True)
         if case.timed_writes:
             check_free_orders(case, table, weighted_pilots, small_allocation_taps, result.egress)
             print(f"{case.name}: {len(case.timed_writes)} timed writes, egress the same in either order "
@@ -852,6 +927,8 @@ def main():
             write_beats(f"{base}.new.hex", command, case, "egress beats with the late write before the FIRST beat",
                         written.egress)
             write_late(f"{base}.late.hex", command, case)
+        if case.gaps:
+            write_gaps(f"{base}.gaps.hex", command, case)
     return 1 if failed else 0
 
 

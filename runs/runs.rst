@@ -814,3 +814,14 @@ for each run marked with a name in the last column.
      - 0 router violations
      - \-
      - scan-01.rst
+   * - taps-01
+     - ee09193
+     - pnc
+     - timed write bench ``+mode=gaps`` on ``tests/cases/lane_taps``; mutation check 25 of 30 with mutant 20 caught, survivors 3, 17, 23, 25, 28
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - \-
+     - taps-01.rst

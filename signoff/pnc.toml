@@ -144,7 +144,7 @@ max = 422.6
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/"]
+plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/", "+mode=gaps +case=lane_taps_high +cases=tests/cases/lane_taps/", "+mode=gaps +case=lane_taps_low +cases=tests/cases/lane_taps/"]
 
 # SRAM clock pin beyond the insertion cap, in the build's own copy of the arrivals
 [[fault]]

@@ -144,4 +144,4 @@ max = 447.4
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888", "+mode=late +case=busy_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888"]
+plusargs = ["+case=ici_header +cases=tests/cases/metal/ +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5 +period_ns=0.888", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7 +period_ns=0.888", "+mode=late +case=busy_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_ici +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=late +case=full_seed +cases=tests/cases/late_writes/metal/ +period_ns=0.888", "+mode=gaps +case=lane_taps_high +cases=tests/cases/lane_taps/metal/ +period_ns=0.888", "+mode=gaps +case=lane_taps_low +cases=tests/cases/lane_taps/metal/ +period_ns=0.888"]

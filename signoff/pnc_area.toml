@@ -149,4 +149,4 @@ max = 395.8
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7", "+mode=late +case=busy_ici +cases=tests/cases/late_writes/metal/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/metal/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/metal/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/metal/"]
+plusargs = ["+case=ici_header +cases=tests/cases/metal/", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=0.5", "+case=ici_header +cases=tests/cases/metal/ +reg_phase_ns=7.7", "+mode=late +case=busy_ici +cases=tests/cases/late_writes/metal/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/metal/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/metal/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/metal/", "+mode=gaps +case=lane_taps_high +cases=tests/cases/lane_taps/metal/", "+mode=gaps +case=lane_taps_low +cases=tests/cases/lane_taps/metal/"]

@@ -151,4 +151,4 @@ max = 422.6
 top = "timed_write_tb"
 files = ["tests/timed_writes/timed_write_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/eco/"]
+plusargs = ["+mode=late +case=busy_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=busy_seed +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_ici +cases=tests/cases/late_writes/eco/", "+mode=late +case=full_seed +cases=tests/cases/late_writes/eco/", "+mode=gaps +case=lane_taps_high +cases=tests/cases/lane_taps/eco/", "+mode=gaps +case=lane_taps_low +cases=tests/cases/lane_taps/eco/"]

@@ -31,10 +31,12 @@ PYTHON
     exit 1
 fi
 late=tests/cases/late_writes/${variant:+$variant/}
+taps=tests/cases/lane_taps/${variant:+$variant/}
 
 # Runs, one line of plusargs each
-# The ici_header case at three reg_clk phases, each late write case once, and the
-# window of a late seed write and a late ICI_COEF write at the same three phases.
+# The ici_header case at three reg_clk phases, each late write case once, the
+# window of a late seed write and a late ICI_COEF write at the same three phases,
+# and both lane taps cases once.
 # The ici_header case holds the metal ECO's rule for a 96's side taps, so it runs
 # only on a design with the metal ECO's vectors.
 runs=("$@")
@@ -59,6 +61,8 @@ if [ $# -eq 0 ]; then
         "+mode=window +case=full_ici +cases=$late"
         "+mode=window +case=full_ici +cases=$late +reg_phase_ns=0.5"
         "+mode=window +case=full_ici +cases=$late +reg_phase_ns=7.7"
+        "+mode=gaps +case=lane_taps_high +cases=$taps"
+        "+mode=gaps +case=lane_taps_low +cases=$taps"
     )
 fi
 
@@ -100,7 +104,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-modul
 fi
 
 # Run each, judged by its exit status, its last line and any failure message
-summary='^timed writes:\|^late write:\|^window: \(largest\|smallest\) lead\|^window: no step took'
+summary='^timed writes:\|^late write:\|^window: \(largest\|smallest\) lead\|^window: no step took\|^gaps:'
 passed=0
 failed=0
 for run in "${runs[@]}"; do

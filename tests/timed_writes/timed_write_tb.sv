@@ -8,6 +8,7 @@ module timed_write_tb;
   localparam int MAX_BEATS = 65536;
   localparam int MAX_ACCESSES = 256;
   localparam int FILL_TIMEOUT = 5000;
+  localparam int MAX_GAP = 5000;
   localparam int CSR_TIMEOUT = 300;
   localparam longint EGRESS_TIMEOUT = 40000;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -86,6 +87,7 @@ module timed_write_tb;
   string cases_folder = "tests/cases/metal/";
   string mode = "timed";
   bit late_mode = 1'b0;
+  bit gaps_mode = 1'b0;
   real clk_period = 0.941;
   real reg_phase = 3.217;
 
@@ -171,6 +173,7 @@ module timed_write_tb;
   logic [31:0] timed_words [0:4 * MAX_ACCESSES];
   logic [63:0] new_beats [0:MAX_BEATS];
   logic [31:0] late_words [0:5];
+  logic [31:0] gap_words [0:2 * MAX_ACCESSES];
   int in_count = 0;
   int out_count = 0;
   int cfg_count = 0;
@@ -178,6 +181,7 @@ module timed_write_tb;
   int timed_count = 0;
   int new_count = 0;
   int late_count = 0;
+  int gap_count = 0;
 
   // Check the count at the head of a vector file
   // The count word is preset to all ones, which no file holds, so a missing
@@ -210,6 +214,10 @@ module timed_write_tb;
       load_late(base);
       return;
     end
+    if (gaps_mode) begin
+      load_gaps(base);
+      return;
+    end
     csr_words[0] = '1;
     timed_words[0] = '1;
     $readmemh({base, ".csr.hex"}, csr_words);
@@ -221,6 +229,24 @@ module timed_write_tb;
     end
     $display("case %s: %0d ingress beats, %0d egress beats, %0d register writes before traffic, %0d timed writes",
              case_name, in_count, out_count, cfg_count, timed_count);
+  endtask
+
+  // Read the idle cycles of a gaps case
+  task automatic load_gaps(input string base);
+    gap_words[0] = '1;
+    $readmemh({base, ".gaps.hex"}, gap_words);
+    check_count({base, ".gaps.hex"}, 64'(gap_words[0]), 64'(32'hFFFF_FFFF), MAX_ACCESSES, gap_count);
+    if (gap_count == 0) begin
+      fail($sformatf("case %s has no gaps", case_name));
+    end
+    for (int i = 0; i < gap_count; i++) begin
+      if (gap_words[2 * i + 2] == 0 || gap_words[2 * i + 2] > 32'(MAX_GAP)) begin
+        fail($sformatf("gap %0d of case %s is %0d clk cycles, not 1 to %0d", i, case_name, gap_words[2 * i + 2],
+                       MAX_GAP));
+      end
+    end
+    $display("case %s: %0d ingress beats, %0d egress beats, %0d register writes before traffic, %0d gaps",
+             case_name, in_count, out_count, cfg_count, gap_count);
   endtask
 
   function automatic int timed_beat(input int entry);
@@ -455,17 +481,23 @@ module timed_write_tb;
   // Ingress driver
   // The beats after a timed header must go in without a stall. A stall shows
   // that the header waited for its lane, which then took ICI_COEF later than
-  // the header's place says.
+  // the header's place says. A beat after a gap must go in without a stall too,
+  // or the port has absorbed the gap and the beat reaches the design no later.
   bit ingress_done = 1'b0;
   int in_index = 0;
+  int gap_cycles = 0;
+  int gap_beats_taken = 0;
 
   task automatic send_traffic();
     int entry;
+    int gap_entry;
     int timed_beats_left;
     int stalls;
+    bit after_gap;
     realtime taken_time;
     logic [63:0] beat;
     entry = 0;
+    gap_entry = 0;
     timed_beats_left = 0;
     #(DRIVE_DELAY);
     while (in_index < in_count) begin
@@ -483,7 +515,22 @@ module timed_write_tb;
           @(posedge clk);
           #(DRIVE_DELAY);
         end
+
+        // Hold in_valid low before a gap's beat
+        after_gap = gap_entry < gap_count && int'(gap_words[2 * gap_entry + 1]) == in_index;
+        if (after_gap) begin
+          repeat (gap_words[2 * gap_entry + 2]) @(posedge clk);
+          #(DRIVE_DELAY);
+          gap_cycles += int'(gap_words[2 * gap_entry + 2]);
+          gap_entry++;
+        end
         send_beat(beat, taken_time, stalls);
+        if (after_gap && stalls > 0) begin
+          error($sformatf("ingress beat %0d, after gap %0d, waited %0d cycles, so the port absorbed the gap",
+                          in_index, gap_entry - 1, stalls));
+        end else if (after_gap) begin
+          gap_beats_taken++;
+        end
         if (timed_beats_left > 0) begin
           timed_beats_left--;
           if (stalls > 0) begin
@@ -496,6 +543,9 @@ module timed_write_tb;
     end
     if (entry != timed_count) begin
       fail($sformatf("%0d of %0d timed writes placed, the rest name no ingress beat in order", entry, timed_count));
+    end
+    if (gap_entry != gap_count) begin
+      fail($sformatf("%0d of %0d gaps placed, the rest name no ingress beat in order", gap_entry, gap_count));
     end
     ingress_done = 1'b1;
     $display("ingress: all %0d beats sent by clk cycle %0d", in_count, clk_edges);
@@ -918,10 +968,11 @@ module timed_write_tb;
     void'($value$plusargs("window_from=%d", window_from));
     void'($value$plusargs("window_to=%d", window_to));
     void'($value$plusargs("window_step=%d", window_step));
-    if (mode != "timed" && mode != "late" && mode != "window") begin
-      fail($sformatf("unknown mode %s (timed, late or window)", mode));
+    if (mode != "timed" && mode != "late" && mode != "window" && mode != "gaps") begin
+      fail($sformatf("unknown mode %s (timed, late, window or gaps)", mode));
     end
-    late_mode = mode != "timed";
+    late_mode = mode == "late" || mode == "window";
+    gaps_mode = mode == "gaps";
     if (window_step < 1) begin
       fail($sformatf("window step of %0d clk cycles", window_step));
     end
@@ -985,8 +1036,13 @@ module timed_write_tb;
       for (int i = 0; i < csr_count; i++) begin
         csr_expect(csr_words[2 * i + 1][15:0], csr_words[2 * i + 2], "expected register read after traffic");
       end
-      $display("timed writes: %0d complete before their header, %0d within a clk cycle of it, %0d after it",
-               writes_before, writes_at, writes_after);
+      if (gaps_mode) begin
+        $display("gaps: %0d idle clk cycles before %0d beats, %0d of them taken in the first cycle presented",
+                 gap_cycles, gap_count, gap_beats_taken);
+      end else begin
+        $display("timed writes: %0d complete before their header, %0d within a clk cycle of it, %0d after it",
+                 writes_before, writes_at, writes_after);
+      end
       $display("%0d clk cycles", clk_edges);
       if (error_count > 0) begin
         fail($sformatf("%0d errors", error_count));
