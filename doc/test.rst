@@ -176,6 +176,16 @@ FAIL func: 1315 register and SRAM clock pins without a clock", though the
 worst slacks read as on the clean constraints (+28.2 ps setup, +5.4 ps hold),
 and make stopped with an error. The copy is not kept.
 
+Hold at the slow corner was seen to fail on a copy of the top's ``func``
+constraints with a hold uncertainty of 60 ps in place of 8, on the working
+build of run scan-01. The slow session printed "flat: FAIL func hold at
+slow: worst slack -25.6 ps" (1,526 failing endpoints), the fast one "flat:
+FAIL func hold at fast: worst slack -43.3 ps", and make stopped with an
+error. In that session the timer then refused to read the points of the
+worst paths from ``in_valid``, ``out_ready`` and ``scan_en`` ("path objects
+do not have a pin property"), which first stopped the script, and now fails
+the run with a line for each port. The copy is not kept.
+
 The sign-off command plants these two faults on every whole run, from the
 ``[[fault]]`` entries ``scan_enable_off`` in ``signoff/lane.toml`` and
 ``late_sram_clock`` in ``signoff/pnc.toml``. Each script damages its file in

@@ -229,7 +229,11 @@ foreach mode [dict keys $::env(FLAT_CONSTRAINTS)] {
         set holds 0
         set delays 0
         foreach point [get_property [lindex $path 0] points] {
-          set pin [get_property $point pin]
+          # The timer has refused the pin of a point on a failing hold path, which then fails the run here
+          if {[catch {get_property $point pin} pin]} {
+            lappend failures "$mode $check at $corner: the path from $port could not be read: $pin"
+            break
+          }
           if {[get_property $pin direction] ne "output"} {
             continue
           }
