@@ -270,23 +270,22 @@ the top's clock tree stage with its wires estimated from the placement.
 =================== ==============
 Check               Worst
 =================== ==============
-Setup, SS, func     +28.2 ps
-Setup, SS, shift    +191.4 ps
-Hold, FF, func      +5.4 ps
-Hold, FF, shift     +5.4 ps
+Setup, SS, func     +30.1 ps
+Setup, SS, shift    +197.4 ps
+Hold, SS, func      +26.4 ps
+Hold, SS, shift     +26.4 ps
+Hold, FF, func      +8.7 ps
+Hold, FF, shift     +8.7 ps
 =================== ==============
 
-These figures come from the final databases of release 1.1 (runs pnc-09 and
-flat-01), rest on the SRAMs' typical views and are estimates. The worst setup
-path lies inside the lanes, in the radix-3 core, at the +28.2 ps that the
-lane's own sign-off measures. The worst hold path runs from the ingress port
-``in_data[58]`` to the top's ingress register, 3.7 ps below the top's own
-sign-off figure. The timer times each gate's inputs one at a time, as the
-sign-off command's timer does, because the layout tool's default of timing
-inputs that carry one signal as switching together gave the four identical
-lanes different delays (run flat-01). With the ECO lane in every instance,
-``make eco-flat-timing`` times the same way into ``build/flat_eco`` (+28.2 ps
-setup and +5.0 ps hold, run eco-03).
+These figures come from the final databases of release 1.6 (run
+signoff-09), rest on the SRAMs' typical views and are estimates. The ECO,
+metal ECO and column tops read the same. The timer times each gate's inputs
+one at a time, as the sign-off command's timer does, because the layout
+tool's default of timing inputs that carry one signal as switching together
+gave the four identical lanes different delays (run flat-01). The derived
+designs' targets time into their own folders (``build/flat_eco``,
+``build/flat_1125`` and so on).
 
 Test
 ----

@@ -265,8 +265,8 @@ value. That is 32 to 53 ``clk`` cycles before ``csr_ack`` rises at 1.0625 GHz,
 and 34 to 56 at 1.125 GHz. An allocation accepted earlier takes the old value,
 and one accepted later takes the new value. The fifth cycle counts only when
 the acknowledge synchronizer resolves late, and the timed write runs saw the
-new value taken at most 39.1 ``clk`` cycles before ``csr_ack`` (*Tests*, "Late
-register writes").
+new value taken at most 39.1 ``clk`` cycles before ``csr_ack`` at 1.0625 GHz
+and 41.9 at 1.125 GHz (*Tests*, "Late register writes").
 
 In the metal ECO design a 96-subcarrier allocation (``SIZE`` 0) is corrected
 with both side taps at zero, whatever ``ICI_COEF`` holds, and ``ICI_COEF``

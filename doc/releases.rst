@@ -6,7 +6,7 @@ commit in a clean clone and run ``make signoff``, which rebuilds every level
 from an empty ``build/``, both ECO designs included, runs the sign-off command
 on every level and every check of the project's own, and collects the
 hand-off views. Releases 1.0 and 1.1 have four levels, release 1.2 six,
-release 1.3 seven, release 1.4 nine and release 1.5 eleven. For release 1.0::
+release 1.3 seven, release 1.4 nine and releases 1.5 and 1.6 eleven. For release 1.0::
 
     git checkout d6bd5b6
     make signoff
@@ -14,6 +14,10 @@ release 1.3 seven, release 1.4 nine and release 1.5 eleven. For release 1.0::
 ================ ============ =====================================================
 Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 ================ ============ =====================================================
+1.6              720a286      no level SIGNOFF PASS: every level fails the record
+                              check alone, whose file held release 1.5's
+                              figures, and the tops also their levels check,
+                              with open mutation checks (run signoff-09)
 1.5              14e9ba3      ``lane``, ``lane_eco``, ``lane_metal``, ``lane_1125``
                               and ``lane_area`` SIGNOFF PASS, the tops judged
                               SIGNOFF OPEN on the mutation check (run signoff-08,
@@ -35,6 +39,100 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
                               ``pnc_eco`` SIGNOFF OPEN on the mutation check alone
                               (run signoff-03)
 ================ ============ =====================================================
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 720a286. It mends the top's sampling of the pilot seed
+and ``ICI_COEF``, times ``scan_en`` in shift mode and flat hold at SS, and
+corrects the interface description and the specification where they
+differed from the design. The top's RTL changed, and every level is laid
+out anew. Releases 1.0 to 1.5 stay buildable from their commits.
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of 720a286 (run signoff-09)
+rebuilt all eleven levels, three steps at a time. Every check of every level
+passed but for these. The record check failed at every level, because
+``runs/signoff.csv`` still held release 1.5's figures, and the newly timed
+``scan_en`` paths move the timed endpoints and exceptions, and the tops'
+cell area and synthesized cells. Each top's levels check failed on its
+lane's verdict. The tops' mutation checks stay open at 25 of 30, with the
+survivors of release 1.5, and ``pnc_metal``'s frozen check stays open on the
+fault of the sign-off command. No level is signed off. The lanes meet setup
+by +30.1, +30.1, +9.5, +23.7 and +16.6 ps (``lane``, ``lane_eco``,
+``lane_metal``, ``lane_1125``, ``lane_area``) and hold by +8.7 to +9.2 ps,
+and the tops by +53.4 to +81.4 ps and +7.7 to +14.5 ps. Flat timing passed
+at SS and FF for every top, and every check of the project's own passed.
+The kernel killed ``pnc_eco``'s first run for memory, because a renewal run
+was started by hand beside the make. Its second start in the same build gave
+the verdict above (run signoff-09).
+
+Changes
+~~~~~~~
+
+* An allocation takes the seed of its slot and ``ICI_COEF`` at the ``clk``
+  edge at which the port accepts its ``FIRST`` beat, and keeps them however
+  long it waits for a lane or for the symbol table. Both values travel with
+  the beat through the port's input register, the pilot generator starts
+  from the seed that the header brought, and each lane's copy of
+  ``ICI_COEF`` is loaded when its header is routed to it. Before, an
+  allocation accepted before a write could take the new value (run late-01).
+  The interface gives the window, 3 to 5 ``reg_clk`` cycles before
+  ``csr_ack`` rises, in which an accepted ``FIRST`` beat may take either
+  value.
+* The timed write bench has late-write runs for cases (a) and (b) of both
+  registers, a window mode that bounds both ends of that window, and a gaps
+  mode whose cases test every lane's copy of ``ICI_COEF`` after an odd wait
+  (runs late-01 and taps-01). The tops' sign-off configurations run the late
+  and gaps runs as their second bench.
+* ``scan_en`` is timed in shift mode at both levels, against ``clk`` with
+  376 ps and against ``reg_clk`` with 4 ns, and every path from it is
+  bounded by one shift period. The clock tree stage repairs its hold with
+  it free, the top's route stage repairs the hold of the port paths again
+  with it free, and the top gives it a port buffer. The integration notes
+  give its settle time (run scan-01).
+* ``make flat-timing`` times setup and hold at SS and hold at FF, in both
+  modes, for every top, and reports the worst path from ``scan_en``.
+* The top keeps 12% of the tracks of M2 to M6 in reserve, against 15%,
+  after one gcell edge of the east column filled to capacity; the area top's
+  reorder SRAMs lead by 20 ps, against 30; the speed grade's top takes the
+  area top's port delay stages (run scan-01).
+* The interface and the specification give the latency, the lane's
+  load-to-load time, the fill time, the symbol table's release, the
+  behaviour of the register port across a ``clk`` reset with ``clk``
+  stopped, ``CLK_RESET`` after overlapping resets, when each counter and
+  ``BUSY`` change, and the pilot generator (run probe-01).
+* The comments of the top's reset staging and of the reset synchronizer say
+  at which edge the stages clear.
+
+Open items
+~~~~~~~~~~
+
+* The record check of every level, and with it each top's levels check.
+  ``runs/signoff.csv`` has since been renewed from signoff-09's build with
+  ``--record``, and a new ``make signoff`` is needed for the verdicts.
+* The six tops' mutation checks, with the survivors of release 1.5
+  (*Tests*, "Mutants").
+* The metal top's frozen check, on the fault of the sign-off command that
+  refuses a start equal to the final layout.
+* The release runs (``--release``) of the eleven levels.
+
+Weaknesses
+~~~~~~~~~~
+
+* The reference model counts framing faults inside a dropped allocation in
+  ``FRAMING``, and the design and the interface do not. No test case holds
+  such a fault, so the bench does not see the difference.
+* The production lane's setup margin fell with its new layout, from +42.6
+  ps in release 1.5 to +30.1 ps, and the 1.125 GHz lane's from +30.5 to
+  +23.7 ps (run signoff-09).
+* The gaps cases catch a toggling lane copy of ``ICI_COEF`` only while the
+  lanes' waits stay odd, which the bench does not measure (*Tests*, "Lane
+  copies of ICI_COEF").
+* The release runs (``--release``) of the eleven levels were not made.
+* The weaknesses of release 1.5 stand, but for the lane's setup margin.
 
 Release 1.5
 -----------

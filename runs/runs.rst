@@ -825,3 +825,25 @@ for each run marked with a name in the last column.
      - not routed
      - \-
      - taps-01.rst
+   * - signoff-09
+     - 720a286
+     - all eleven levels
+     - ``make signoff`` from a clean clone, 193 minutes: 66 of 77 steps passed; every sign-off step FAIL on the record check (release 1.5's figures), the tops also on the levels check, open mutation checks and ``pnc_metal``'s frozen check; ``pnc_eco``'s run killed for memory and repeated
+     - lanes +9.5 to +30.1, tops +53.4 to +81.4
+     - 0
+     - lanes +8.7 to +9.2, tops +7.7 to +14.5
+     - 0
+     - clean in the drawn windows
+     - die 21,066.7 and 128,610.5 (2x2)
+     - signoff-09.rst
+   * - record-01
+     - 720a286
+     - all eleven levels
+     - ``--record --only`` on signoff-09's build, renewing the moved figures in ``runs/signoff.csv``
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - \-
+     - signoff-09.rst
