@@ -31,6 +31,11 @@ Level          Verdict                                    Setup SS Hold    Power
 ``pnc_area``   FAIL on record and levels, open mutants    +80.1    +14.1   392.16    0.989%
 ============== ========================================== ======== ======= ========= ========
 
+The last lines of the lane's and the 2x2 top's logs::
+
+    SIGNOFF FAIL lane (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL pnc (not signed off): 28 passed; failed: levels, record; open: mutants; not applicable: frozen, antenna, rebuilt
+
 Slacks are in ps, hold the worst of the corners, power in mW with the four
 lanes at the tops. The tops' mutation checks catch 25 of 30, with survivors
 3, 17, 23, 25 and 28 and control mutant 102, as in release 1.5, and
