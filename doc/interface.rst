@@ -319,7 +319,9 @@ the same beat rate. A lane is ready for its next allocation within 7,464 cycles
 of the start of its previous load. Latency from the last ingress beat of an
 allocation to its first egress beat is about 7,270 cycles for M = 768, because
 the reorder buffer sends an allocation only once it holds all of it. Over G
-and S it lies between 7,257 and 7,297 cycles (run probe-01).
+and S, counted from the edge that takes the last ingress beat to the edge that
+takes the first egress beat, it lies between 7,255 and 7,297 cycles (run
+probe-02).
 
 Lane ports
 ----------

@@ -34,3 +34,6 @@ lane's figure, 182 cycles under the bound of 7,464. On the RTL of commit
 03a7a28 the same probe gave the same load-to-load counts and fill time, and
 latencies of 7,255 to 7,297 cycles. No other run checked these figures, and
 the probe's testbench is part of no check.
+
+The latency column holds the counts of the allocations behind the first,
+which wait for lane 0. The first gives two cycles less (run probe-02).

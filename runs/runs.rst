@@ -792,6 +792,17 @@ for each run marked with a name in the last column.
      - not routed
      - \-
      - probe-01.rst
+   * - probe-02
+     - c7035c9
+     - pnc
+     - RTL simulation probe: latency at 768 counted between the two transfers, 7,255 to 7,295 alone and 7,257 to 7,297 behind another allocation on the lane
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - \-
+     - probe-02.rst
    * - late-01
      - ee09193
      - pnc, pnc_eco, pnc_metal, pnc_1125
