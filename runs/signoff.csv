@@ -85,11 +85,11 @@ pnc_1125,core_area_um2,128579
 pnc_1125,die_area_um2,130175
 pnc_1125,excepted_endpoints,12074
 pnc_1125,exceptions,14
-pnc_1125,hold_slack_ns,0.012317
+pnc_1125,hold_slack_ns,0.014205
 pnc_1125,max_delays_ns,10.888
 pnc_1125,period_ns,0.888
 pnc_1125,power_mw,418.812
-pnc_1125,setup_slack_ns,0.033364
+pnc_1125,setup_slack_ns,0.063136
 pnc_1125,synth_cells,14462
 pnc_1125,timed_endpoints,21704
 pnc_1125,wire_length_um,329846
