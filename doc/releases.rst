@@ -14,10 +14,11 @@ release 1.3 seven, release 1.4 nine and releases 1.5 and 1.6 eleven. For release
 ================ ============ =====================================================
 Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 ================ ============ =====================================================
-1.6              720a286      no level SIGNOFF PASS: every level fails the record
-                              check alone, whose file held release 1.5's
-                              figures, and the tops also their levels check,
-                              with open mutation checks (run signoff-09)
+1.6              c7035c9      the five lanes SIGNOFF PASS, the six tops SIGNOFF
+                              OPEN on the mutation check, ``pnc_metal`` also on
+                              the frozen check, and ``pnc_1125`` FAIL on the
+                              record check as well, OPEN when run again with
+                              its record renewed (run signoff-10)
 1.5              14e9ba3      ``lane``, ``lane_eco``, ``lane_metal``, ``lane_1125``
                               and ``lane_area`` SIGNOFF PASS, the tops judged
                               SIGNOFF OPEN on the mutation check (run signoff-08,
@@ -43,31 +44,40 @@ Release          Commit       Verdicts of ``make signoff`` from a clean checkout
 Release 1.6
 -----------
 
-Release 1.6 is commit 720a286. It mends the top's sampling of the pilot seed
+Release 1.6 is commit c7035c9. It mends the top's sampling of the pilot seed
 and ``ICI_COEF``, times ``scan_en`` in shift mode and flat hold at SS, and
 corrects the interface description and the specification where they
 differed from the design. The top's RTL changed, and every level is laid
-out anew. Releases 1.0 to 1.5 stay buildable from their commits.
+out anew. The design is that of commit 720a286, and the later commits renew
+the sign-off record and the documents. Releases 1.0 to 1.5 stay buildable
+from their commits.
 
 Verdicts
 ~~~~~~~~
 
-One ``make signoff`` from a clean checkout of 720a286 (run signoff-09)
-rebuilt all eleven levels, three steps at a time. Every check of every level
-passed but for these. The record check failed at every level, because
-``runs/signoff.csv`` still held release 1.5's figures, and the newly timed
-``scan_en`` paths move the timed endpoints and exceptions, and the tops'
-cell area and synthesized cells. Each top's levels check failed on its
-lane's verdict. The tops' mutation checks stay open at 25 of 30, with the
-survivors of release 1.5, and ``pnc_metal``'s frozen check stays open on the
-fault of the sign-off command. No level is signed off. The lanes meet setup
-by +30.1, +30.1, +9.5, +23.7 and +16.6 ps (``lane``, ``lane_eco``,
-``lane_metal``, ``lane_1125``, ``lane_area``) and hold by +8.7 to +9.2 ps,
-and the tops by +53.4 to +81.4 ps and +7.7 to +14.5 ps. Flat timing passed
-at SS and FF for every top, and every check of the project's own passed.
-The kernel killed ``pnc_eco``'s first run for memory, because a renewal run
-was started by hand beside the make. Its second start in the same build gave
-the verdict above (run signoff-09).
+One ``make signoff`` from a clean checkout of c7035c9 (run signoff-10)
+rebuilt all eleven levels, three steps at a time, in 201 minutes. The five
+lanes gave SIGNOFF PASS. ``pnc``, ``pnc_eco``, ``pnc_column`` and
+``pnc_area`` gave SIGNOFF OPEN on the mutation check alone, at 25 of 30 with
+the survivors of release 1.5, and ``pnc_metal`` on the mutation check and
+the frozen check, whose refusal of a start equal to the final layout is a
+fault of the sign-off command. ``pnc_1125`` failed the record check as well,
+since its recorded setup slack was release 1.4's +33.4 ps against +63.1 ps
+now. That figure was renewed with ``--record`` from the same build (commit
+54ba973), and the level's sign-off run again on that build gave SIGNOFF OPEN
+on the mutation check alone. Every check of the project's own passed, and
+every figure equals that of run signoff-09.
+
+One ``make signoff`` from a clean checkout of 720a286 (run signoff-09) had
+failed every level on the record check alone, because ``runs/signoff.csv``
+still held release 1.5's figures, and each top also on its levels check.
+
+The lanes meet setup by +30.1, +30.1, +9.5, +23.7 and +16.6 ps (``lane``,
+``lane_eco``, ``lane_metal``, ``lane_1125``, ``lane_area``) and hold by +8.7
+to +9.2 ps, and the tops by +53.4 to +81.4 ps and +7.7 to +14.5 ps. Flat
+timing passed at SS and FF for every top.
+
+RELEASE_RUNS
 
 Changes
 ~~~~~~~
@@ -103,21 +113,18 @@ Changes
   load-to-load time, the fill time, the symbol table's release, the
   behaviour of the register port across a ``clk`` reset with ``clk``
   stopped, ``CLK_RESET`` after overlapping resets, when each counter and
-  ``BUSY`` change, and the pilot generator (run probe-01).
+  ``BUSY`` change, and the pilot generator (runs probe-01 and probe-02).
 * The comments of the top's reset staging and of the reset synchronizer say
   at which edge the stages clear.
 
 Open items
 ~~~~~~~~~~
 
-* The record check of every level, and with it each top's levels check.
-  ``runs/signoff.csv`` has since been renewed from signoff-09's build with
-  ``--record``, and a new ``make signoff`` is needed for the verdicts.
 * The six tops' mutation checks, with the survivors of release 1.5
   (*Tests*, "Mutants").
 * The metal top's frozen check, on the fault of the sign-off command that
   refuses a start equal to the final layout.
-* The release runs (``--release``) of the eleven levels.
+* OPEN_RELEASE
 
 Weaknesses
 ~~~~~~~~~~
@@ -131,7 +138,6 @@ Weaknesses
 * The gaps cases catch a toggling lane copy of ``ICI_COEF`` only while the
   lanes' waits stay odd, which the bench does not measure (*Tests*, "Lane
   copies of ICI_COEF").
-* The release runs (``--release``) of the eleven levels were not made.
 * The weaknesses of release 1.5 stand, but for the lane's setup margin.
 
 Release 1.5

@@ -858,3 +858,25 @@ for each run marked with a name in the last column.
      - not judged
      - \-
      - signoff-09.rst
+   * - signoff-10
+     - c7035c9
+     - all eleven levels
+     - ``make signoff`` from a clean clone, 201 minutes: 71 of 77 steps passed; the five lanes SIGNOFF PASS, the tops OPEN on the mutation check, ``pnc_metal`` also on the frozen check, ``pnc_1125`` FAIL on the record check as well
+     - lanes +9.5 to +30.1, tops +53.4 to +81.4
+     - 0
+     - lanes +8.7 to +9.2, tops +7.7 to +14.5
+     - 0
+     - clean in the drawn windows
+     - die 21,066.7 and 128,610.5 (2x2)
+     - signoff-10.rst
+   * - record-02
+     - 54ba973
+     - ``pnc_1125``
+     - ``--record --only slack`` on signoff-10's build, then the level's whole sign-off run again on that build: SIGNOFF OPEN on the mutation check alone
+     - +63.1
+     - 0
+     - +14.2
+     - 0
+     - clean in the drawn windows
+     - die 130,174.8
+     - signoff-10.rst
