@@ -77,7 +77,14 @@ The lanes meet setup by +30.1, +30.1, +9.5, +23.7 and +16.6 ps (``lane``,
 to +9.2 ps, and the tops by +53.4 to +81.4 ps and +7.7 to +14.5 ps. Flat
 timing passed at SS and FF for every top.
 
-RELEASE_RUNS
+The release runs (``--release``) on the build of signoff-10, at commit
+54ba973 (run release-06), gave SIGNOFF PASS for the five lanes. ``pnc``,
+``pnc_metal`` and ``pnc_1125`` gave SIGNOFF FAIL on the mutation check, and
+``pnc_metal`` also on the frozen check, since nothing may stay open at a
+release. At the release bar only the design's own bench counts, which
+catches 24 of 30 mutants, because mutant 20 falls only to the timed write
+bench. The release runs of ``pnc_eco``, ``pnc_column`` and ``pnc_area`` were
+not made.
 
 Changes
 ~~~~~~~
@@ -124,7 +131,9 @@ Open items
   (*Tests*, "Mutants").
 * The metal top's frozen check, on the fault of the sign-off command that
   refuses a start equal to the final layout.
-* OPEN_RELEASE
+* The release runs of ``pnc_eco``, ``pnc_column`` and ``pnc_area``, not
+  made, and the release verdicts of all six tops, which fail on the mutation
+  check (run release-06).
 
 Weaknesses
 ~~~~~~~~~~
@@ -138,6 +147,9 @@ Weaknesses
 * The gaps cases catch a toggling lane copy of ``ICI_COEF`` only while the
   lanes' waits stay odd, which the bench does not measure (*Tests*, "Lane
   copies of ICI_COEF").
+* At the release bar the tops' own bench catches 24 of 30 mutants, one
+  fewer than the sign-off run, since mutant 20 is caught only by the timed
+  write bench's gaps runs (run release-06).
 * The weaknesses of release 1.5 stand, but for the lane's setup margin.
 
 Release 1.5

@@ -880,3 +880,14 @@ for each run marked with a name in the last column.
      - clean in the drawn windows
      - die 130,174.8
      - signoff-10.rst
+   * - release-06
+     - 54ba973
+     - eight levels
+     - ``--release`` on signoff-10's build: the five lanes SIGNOFF PASS; ``pnc``, ``pnc_metal`` and ``pnc_1125`` FAIL on mutants (24 of 30 by the own bench), ``pnc_metal`` also on frozen
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - 0
+     - clean in the drawn windows
+     - \-
+     - release-06.rst
